@@ -656,10 +656,11 @@ combination packets against F + 2 passes.
 9.1 Sizes
 ---------
 
-The following table derives the main sizes. The cell area and every size that
-depends on it come from the first synthesis at six lanes, with the clock gates
-that synthesis infers, and the instance counts from the first placement at six
-lanes (runs/).
+The following table derives the main sizes. The outline was fixed at RTL
+freeze from the frozen netlist (the synthesis of run r08 in runs/), and the
+floorplan takes it as fixed figures, so a later netlist change moves the
+utilization and not the die. The instance counts come from the first placement
+at six lanes.
 
 +----------------------+--------------------------+----------------------------------------------------+
 | Item                 | Value                    | Derivation                                         |
@@ -670,31 +671,32 @@ lanes (runs/).
 +----------------------+--------------------------+----------------------------------------------------+
 | Macro area           | 5,618 um2                | Sum of the two rows above.                         |
 +----------------------+--------------------------+----------------------------------------------------+
-| Synthesized netlist  | 71,102 cells, of which   | First synthesis at six lanes.                      |
+| Synthesized netlist  | 71,428 cells, of which   | Frozen netlist.                                    |
 |                      | 20,779 are registers     |                                                    |
 +----------------------+--------------------------+----------------------------------------------------+
-| Standard cells       | 12,356 um2               | Cells of the synthesized netlist, each flip-flop   |
+| Standard cells       | 12,378 um2               | Cells of the frozen netlist, each flip-flop        |
 |                      |                          | counted at the size of its scan twin.              |
 +----------------------+--------------------------+----------------------------------------------------+
 | Placed instances     | 81,848, of which 76,231  | First placement at six lanes.                      |
 |                      | are logic cells          |                                                    |
 +----------------------+--------------------------+----------------------------------------------------+
-| Core outline         | 204.01 x 169.29 um       | (12,356 + 5,618) / 0.52 = 34,565 um2 at 52%        |
-|                      |                          | starting utilization, with a die of aspect 1.2 and |
+| Core outline         | 204.336 x 169.560 um     | (12,378 + 5,618) / 0.52 = 34,608 um2 at 52%        |
+|                      | (3,784 sites by 628 rows)| starting utilization, with a die of aspect 1.2 and |
 |                      |                          | the long side north, snapped to rows and sites.    |
-|                      |                          | The core of 34,537 um2 holds 52.0%.                |
+|                      |                          | The core of 34,647 um2 holds 51.9%.                |
 +----------------------+--------------------------+----------------------------------------------------+
-| Die                  | 208.33 x 173.61 um       | Core with a margin of 2.16 um on each side.        |
+| Die                  | 208.656 x 173.880 um,    | Core with a margin of 2.16 um on each side.        |
+|                      | 36,281 um2               |                                                    |
 +----------------------+--------------------------+----------------------------------------------------+
 | North band           | 34 um deep               | The 28.0 um FIFO macros leave 3 um above and       |
 |                      |                          | below.                                             |
 +----------------------+--------------------------+----------------------------------------------------+
-| Engine stripes       | three of 68.0 x 135.3 um | 204.01 / 3 wide and 169.29 - 34 tall.              |
+| Engine stripes       | three of 68.1 x 135.6 um | 204.34 / 3 wide and 169.56 - 34 tall.              |
 +----------------------+--------------------------+----------------------------------------------------+
-| Stripe channel       | 51.3 um wide             | 68.0 um less two macro columns of 8.36 um.         |
+| Stripe channel       | 51.4 um wide             | 68.1 um less two macro columns of 8.36 um.         |
 +----------------------+--------------------------+----------------------------------------------------+
-| Macro column         | 100.8 um of 135.3 um     | Three stacked 128x64 macros leave 34.5 um, which   |
-|                      |                          | gives 11.5 um above each macro with the lowest one |
+| Macro column         | 100.8 um of 135.6 um     | Three stacked 128x64 macros leave 34.8 um, which   |
+|                      |                          | gives 11.6 um above each macro with the lowest one |
 |                      |                          | on the south core edge.                            |
 +----------------------+--------------------------+----------------------------------------------------+
 

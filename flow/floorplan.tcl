@@ -14,9 +14,11 @@ link_design $design_top
 read_checked_sdc floorplan $func_sdc
 
 # ---------------------------------------------------------------------------
-# Outline from the synthesized area
+# Outline
 # ---------------------------------------------------------------------------
-# Flip-flops count at the size of their scan twins, which replace them below.
+# The outline is fixed at RTL freeze, so a late netlist change moves the
+# utilization and not the die. Flip-flops count at the size of their scan
+# twins, which replace them below.
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -36,27 +38,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The die is aspect_ratio times as wide as it is tall. Solve for the die
-# height that leaves the wanted core area inside the margins, then snap the
-# core to rows and sites.
-foreach library [$db getLibs] {
-  set site [$library findSite $site_name]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set site_width  [expr {[$site getWidth] / double($dbu)}]
-set row_height  [expr {[$site getHeight] / double($dbu)}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set margin_sum  [expr {2 * $core_margin}]
-set a [expr {$aspect_ratio}]
-set b [expr {-$margin_sum * ($aspect_ratio + 1)}]
-set c [expr {$margin_sum * $margin_sum - $core_target}]
-set die_height  [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set core_height [expr {round(($die_height - $margin_sum) / $row_height) * $row_height}]
-set die_height  [expr {$core_height + $margin_sum}]
-set core_width  [expr {round(($aspect_ratio * $die_height - $margin_sum) / $site_width) * $site_width}]
-set die_width   [expr {$core_width + $margin_sum}]
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

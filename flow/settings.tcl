@@ -32,10 +32,14 @@ set corners           {ss SS ff FF}
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
+# The core is fixed at RTL freeze (specification, Floorplan): 3,784 sites by
+# 628 rows, which the frozen netlist fills to 52%.
+set core_width        204.336
+set core_height       169.560
+set core_margin       2.16
 set utilization       0.52
 set max_utilization   0.62
 set aspect_ratio      1.2
-set core_margin       2.16
 set band_depth        34.0
 set fifo_channel      20.0
 set min_stack_gap     2.0

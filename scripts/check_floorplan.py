@@ -181,6 +181,10 @@ def check_outline(design, settings, report):
         problems.append(f"long side is not north: {width:.2f} x {height:.2f} um")
     if abs(width / height - aspect) > 0.005 * aspect:
         problems.append(f"aspect {width / height:.3f}, expected {aspect}")
+    margin = float(settings["core_margin"])
+    fixed = (float(settings["core_width"]) + 2 * margin, float(settings["core_height"]) + 2 * margin)
+    if abs(width - fixed[0]) > 0.001 or abs(height - fixed[1]) > 0.001:
+        problems.append(f"die {width:.3f} x {height:.3f} um, fixed outline {fixed[0]:.3f} x {fixed[1]:.3f} um")
     report.result("outline", problems, f"die {width:.2f} x {height:.2f} um, aspect {width / height:.3f}")
 
 

@@ -87,3 +87,9 @@ macro_mw.fakeregfile_64x64 = 1.0
 [[goal]]
 figure = "bench_engine_nnz_per_cycle"
 min = 3.2
+
+# Outline at RTL freeze: aspect 1.2, long side north, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 36200
+max = 36400
