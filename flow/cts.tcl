@@ -81,7 +81,10 @@ repair_timing -hold -hold_margin $hold_margin
 
 # A delay cell placed ahead of a long register-file address wire can still
 # miss the slew limit. The design rules are repaired behind hold repair, and
-# hold is repaired once more for what the faster drivers gave back.
+# hold is repaired once more for what the faster drivers gave back. The
+# fanout limit is set again because the tree builder clones clock gates
+# onto the scan enable's tree.
+set_max_fanout $max_fanout [current_design]
 repair_design
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $scan_enable_port]

@@ -58,6 +58,10 @@ foreach inst [$block getInsts] {
 set nets_before [llength [$block getNets]]
 global_route -start_incremental
 set_dont_use $hold_barred
+
+# Repairs in every stage clone clock gates onto the scan enable's tree, so
+# its fanout is repaired here, after the last stage that adds loads.
+set_max_fanout $max_fanout [current_design]
 repair_design
 
 # Hold is repaired only where it is really missed, since the stage before
@@ -94,3 +98,11 @@ check_placement -verbose
 write_db  $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
+
+# ---------------------------------------------------------------------------
+# Parasitics of the final database
+# ---------------------------------------------------------------------------
+# The netlist above and these parasitics come from one database, so that
+# every net name matches.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef

@@ -26,6 +26,7 @@ estimate_parasitics -global_routing
 # Repair on global routes
 # ---------------------------------------------------------------------------
 global_route -start_incremental
+set_max_fanout $max_fanout [current_design]
 repair_design
 repair_timing -setup
 
