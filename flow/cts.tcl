@@ -69,7 +69,7 @@ read_sdc $func_sdc
 # constraints say, so that the scan enable's tree to the clock gates' test
 # pins is not timed at the functional period.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 # Hold is repaired with scan_en free, so that shift paths get their repair.
 unset_case_analysis [get_ports $scan_enable_port]

@@ -64,11 +64,10 @@ set_dont_use $hold_barred
 set_max_fanout $max_fanout [current_design]
 repair_design
 
-# Hold is repaired only where it is really missed, since the stage before
-# kept a margin and a repair here rips up wires.
-if {[worst_slack -min] < 0.0} {
-  repair_timing -hold
-}
+# Routing takes a few ps of the hold margin that global routing left, and
+# flat timing at the chip level reads hold inside a block 4 to 6 ps worse,
+# so the margin is restored on the routed parasitics.
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 

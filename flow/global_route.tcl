@@ -28,7 +28,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 set_max_fanout $max_fanout [current_design]
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 # Hold is repaired with scan_en free, so that shift paths get their repair.
 unset_case_analysis [get_ports $scan_enable_port]

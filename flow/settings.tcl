@@ -106,6 +106,7 @@ set cts_root          BUFx12_ASAP7_75t_L
 set cts_wire_layer    M5
 set cts_max_skew      30
 set hold_margin       10
+set setup_margin      20
 set hold_barred       {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL}
 
 # ---------------------------------------------------------------------------
