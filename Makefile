@@ -362,24 +362,38 @@ check-idle-power: $(CHECK_NETLIST) $(CELL_MODELS) $(CHECKS)/bench_files.f script
 	  $(VERDICT) --name "idle power" --log $(POWER_DIR)/power.log --status $$status --label $(CHECK_NETLIST)
 
 # The bad activity keeps a counter running while idle and stops both clocks
-# in the workload.
-check-idle-power-selftest: scripts/saif_pins.py scripts/idle_power.tcl
-	@mkdir -p $(POWER_DIR)/selftest
+# in the workload. The bad parasitics leave out one loaded net.
+POWER_SELFTEST := $(POWER_DIR)/selftest
+
+check-idle-power-selftest: scripts/saif_pins.py scripts/idle_power.tcl tests/cases/power_bad_spef.py
+	@mkdir -p $(POWER_SELFTEST)
 	@for run in idle workload; do \
 	  $(PYTHON) scripts/saif_pins.py --netlist tests/cases/power_bad.v --saif tests/cases/power_bad_$$run.saif \
-	    --scope lintel_agg_tb/dut --out $(POWER_DIR)/selftest/$$run.pins.saif || exit 1; done
-	@if $(POWER_ENV) POWER_NETLIST=tests/cases/power_bad.v POWER_SPEF= POWER_REPORTS=$(POWER_DIR)/selftest \
-	    POWER_IDLE=$(POWER_DIR)/selftest/idle.pins.saif POWER_WORKLOAD=$(POWER_DIR)/selftest/workload.pins.saif \
-	    $(STA) scripts/idle_power.tcl > $(POWER_DIR)/selftest/bad.log 2>&1; \
-	    $(VERDICT) --name "idle power" --log $(POWER_DIR)/selftest/bad.log --status $$?; then \
+	    --scope lintel_agg_tb/dut --out $(POWER_SELFTEST)/$$run.pins.saif || exit 1; done
+	@$(PYTHON) tests/cases/power_bad_spef.py tests/cases/power_bad.v > $(POWER_SELFTEST)/good.spef
+	@$(PYTHON) tests/cases/power_bad_spef.py tests/cases/power_bad.v --leave-out count_d > $(POWER_SELFTEST)/bad.spef
+	@if $(POWER_ENV) POWER_NETLIST=tests/cases/power_bad.v POWER_SPEF=$(POWER_SELFTEST)/good.spef \
+	    POWER_REPORTS=$(POWER_SELFTEST) POWER_IDLE=$(POWER_SELFTEST)/idle.pins.saif \
+	    POWER_WORKLOAD=$(POWER_SELFTEST)/workload.pins.saif \
+	    $(STA) scripts/idle_power.tcl > $(POWER_SELFTEST)/bad.log 2>&1; \
+	    $(VERDICT) --name "idle power" --log $(POWER_SELFTEST)/bad.log --status $$?; then \
 	  echo "selftest: the power check passed bad activity"; exit 1; fi
-	@grep -q "^FAIL idle power: idle .* (limit $(IDLE_LIMIT_PCT)%)" $(POWER_DIR)/selftest/bad.log
-	@if $(POWER_ENV) POWER_NETLIST=tests/cases/power_bad.v POWER_SPEF= POWER_REPORTS=$(POWER_DIR)/selftest \
-	    POWER_IDLE=$(POWER_DIR)/selftest/missing.saif POWER_WORKLOAD=$(POWER_DIR)/selftest/workload.pins.saif \
-	    $(STA) scripts/idle_power.tcl > $(POWER_DIR)/selftest/missing.log 2>&1; \
-	    $(VERDICT) --name "idle power" --log $(POWER_DIR)/selftest/missing.log --status $$?; then \
+	@grep -q "^power: parasitics from .* on every loaded net" $(POWER_SELFTEST)/bad.log
+	@grep -q "^FAIL idle power: idle .* (limit $(IDLE_LIMIT_PCT)%)" $(POWER_SELFTEST)/bad.log
+	@if $(POWER_ENV) POWER_NETLIST=tests/cases/power_bad.v POWER_SPEF=$(POWER_SELFTEST)/bad.spef \
+	    POWER_REPORTS=$(POWER_SELFTEST) POWER_IDLE=$(POWER_SELFTEST)/idle.pins.saif \
+	    POWER_WORKLOAD=$(POWER_SELFTEST)/workload.pins.saif \
+	    $(STA) scripts/idle_power.tcl > $(POWER_SELFTEST)/unannotated.log 2>&1; \
+	    $(VERDICT) --name "idle power" --log $(POWER_SELFTEST)/unannotated.log --status $$?; then \
+	  echo "selftest: the power check passed a net without parasitics"; exit 1; fi
+	@grep -q "power: 1 loaded nets without parasitics from .*, first count_out/Y" $(POWER_SELFTEST)/unannotated.log
+	@if $(POWER_ENV) POWER_NETLIST=tests/cases/power_bad.v POWER_SPEF=$(POWER_SELFTEST)/good.spef \
+	    POWER_REPORTS=$(POWER_SELFTEST) POWER_IDLE=$(POWER_SELFTEST)/missing.saif \
+	    POWER_WORKLOAD=$(POWER_SELFTEST)/workload.pins.saif \
+	    $(STA) scripts/idle_power.tcl > $(POWER_SELFTEST)/missing.log 2>&1; \
+	    $(VERDICT) --name "idle power" --log $(POWER_SELFTEST)/missing.log --status $$?; then \
 	  echo "selftest: the power check passed a missing activity file"; exit 1; fi
-	@echo "selftest: power check failed on the bad activity and on a missing file, as it must"
+	@echo "selftest: power check failed on the bad activity, a net without parasitics and a missing file, as it must"
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -390,7 +404,8 @@ check-idle-power-selftest: scripts/saif_pins.py scripts/idle_power.tcl
 CI_BUILD := build/ci
 CI_VARS  := BUILD=$(CI_BUILD)/$(TOP) FLOW_BUILD=$(CI_BUILD) CHECKS=$(CI_BUILD)/checks
 CI_STEPS := ci-signoff synth floorplan place equiv early check-floorplan check-flow-gates-selftest \
-            check-celllist-selftest check-floorplan-selftest check-xprop-selftest check-scan-selftest
+            check-celllist-selftest check-floorplan-selftest check-xprop-selftest check-scan-selftest \
+            check-idle-power-selftest check-ir-selftest
 
 ci:
 	@rm -rf $(CI_BUILD)
@@ -433,7 +448,7 @@ signoff: gds pictures
 signoff-checks:
 	$(MAKE) --no-print-directory check-celllist check-scan check-xprop
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_DEF=$(BUILD)/6_final.def
-	$(MAKE) --no-print-directory check-idle-power CHECK_SPEF=$(wildcard $(SIGNOFF_SPEF))
+	$(MAKE) --no-print-directory check-idle-power
 	$(MAKE) --no-print-directory check-ir
 
 check-ir:
@@ -441,7 +456,8 @@ check-ir:
 
 # The bad case drops VDD by 5.7%, over the 3% limit.
 check-ir-selftest:
-	@if $(PYTHON) scripts/check_ir.py --limit-pct 3 tests/cases/ir_bad > build/check_ir_selftest.log; then \
-	  cat build/check_ir_selftest.log; echo "selftest: the drop check passed a bad case"; exit 1; fi
-	@grep -q "FAIL ir VDD: 40.0 mV, 5.71%" build/check_ir_selftest.log
+	@mkdir -p $(FLOW_BUILD)
+	@if $(PYTHON) scripts/check_ir.py --limit-pct 3 tests/cases/ir_bad > $(FLOW_BUILD)/ir_selftest.log; then \
+	  cat $(FLOW_BUILD)/ir_selftest.log; echo "selftest: the drop check passed a bad case"; exit 1; fi
+	@grep -q "FAIL ir VDD: 40.0 mV, 5.71%" $(FLOW_BUILD)/ir_selftest.log
 	@echo "selftest: the drop check failed on the 5.7% rail, as it must"

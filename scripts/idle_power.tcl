@@ -33,12 +33,65 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
 read_verilog $netlist
 link_design lintel_agg
 read_sdc $sdc
-if {$spef ne ""} {
-  read_spef $spef
-  puts "power: parasitics from $spef"
-} else {
-  puts "power: note: no SPEF for this netlist, so wires add no load beyond the pins"
+if {$spef eq "" || ![file exists $spef]} {
+  error "power: no parasitics for $netlist"
 }
+read_spef $spef
+
+# ---------------------------------------------------------------------------
+# Parasitics on every loaded net
+# ---------------------------------------------------------------------------
+# A net whose name misses the parasitics carries no wire load in either run,
+# so one unannotated net with a load fails the check. Drivers of nets without
+# a load, such as unused input ports, are listed by the report and skipped.
+proc load_count {driver} {
+  if {[get_ports -quiet $driver] ne ""} {
+    set net [get_nets -quiet $driver]
+  } elseif {[get_pins -quiet $driver] ne ""} {
+    set net [get_nets -quiet -of_objects [get_pins $driver]]
+  } else {
+    error "power: driver $driver of the annotation report is not in the netlist"
+  }
+  if {$net eq ""} {
+    return 0
+  }
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  set port [get_ports -quiet [get_full_name $net]]
+  if {$port ne "" && [get_property $port direction] eq "output"} {
+    incr loads
+  }
+  return $loads
+}
+
+report_parasitic_annotation -report_unannotated > $report_dir/parasitics.rpt
+set channel [open $report_dir/parasitics.rpt]
+set section ""
+set sections 0
+set unannotated {}
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^Found (\d+) unannotated drivers\.$} $line]} {
+    set section whole
+    incr sections
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line]} {
+    set section partial
+    incr sections
+  } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+    if {$section eq "partial" || [load_count $driver] > 0} {
+      lappend unannotated $driver
+    }
+  } elseif {$line ne "" && ![regexp {^  \S+$} $line]} {
+    error "power: unparsed line in $report_dir/parasitics.rpt: $line"
+  }
+}
+close $channel
+if {$sections != 2} {
+  error "power: the annotation report of $spef has $sections of its 2 sections"
+}
+if {[llength $unannotated] > 0} {
+  error [format "power: %d loaded nets without parasitics from %s, first %s" \
+    [llength $unannotated] $spef [lrange $unannotated 0 4]]
+}
+puts "power: parasitics from $spef on every loaded net"
 
 # ---------------------------------------------------------------------------
 # Power of each run
