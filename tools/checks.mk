@@ -23,3 +23,10 @@ SIM_RTL     = poppy sim $(SIM_OPTIONS) -f $(1) --top $(2)
 SIM_WINDOW       = --activity $(1) --activity-scope $(2) --activity-from $(3) -timeout $(4) \
                    --status $(1).status --status-ended
 SIM_WINDOW_ENDED = grep -q '^timeout ' $(1).status
+
+# ---------------------------------------------------------------------------
+# Two-state bench build with bound checks
+# ---------------------------------------------------------------------------
+# Takes the options of the open two-state compiler that sign-off runs the
+# bench in, and writes a bench executable.
+SIM_VERILATE = poppy verilate

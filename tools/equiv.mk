@@ -66,3 +66,57 @@ equiv: $(BUILD)/rtl_files.f tools/equiv_netlist.tcl tools/equiv_job.yaml
 	  if [ $$status -ne 0 ]; then \
 	    echo "FAIL equiv: $(EQUIV_STAGE) against the RTL, eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; exit 1; fi; \
 	  echo "PASS equiv: $(EQUIV_STAGE) equals the RTL, in $$(( $$(date +%s) - start )) s"
+
+# ---------------------------------------------------------------------------
+# Row-end product bit held at 1
+# ---------------------------------------------------------------------------
+# A copy of the row end with one bit of the low partial product held at 1 is
+# written into tests/cases from the RTL, synthesized, and compared with the
+# RTL as the reference. Bit 0 must prove equivalent, because the rounding
+# constant sits at bit 14 and an even product plus one never reaches the next
+# multiple of 2^15. Bit 14 must give a difference, which shows that the job
+# can fail.
+MUTANT_DIR    = $(BUILD)/equiv_row_end
+MUTANT_DEPS   = rtl/lintel_pkg.sv rtl/engine_round_robin.sv
+MUTANT_LIBS   = $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib.gz)) \
+                $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+MUTANT_LIST   = $(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(strip $(foreach lib,$(MUTANT_LIBS),'$(lib)')))
+
+.PHONY: equiv-mutant25 equiv-mutant25-selftest
+
+tests/cases/engine_row_end_part_low_bit%.sv: rtl/engine_row_end.sv tools/equiv.mk
+	@{ echo "// ---------------------------------------------------------------------------"; \
+	   echo "// $(notdir $@)  Row end with part_low bit $* held at 1"; \
+	   echo "// ---------------------------------------------------------------------------"; \
+	   echo "// Generated from rtl/engine_row_end.sv by 'make $@'. Do not edit."; \
+	   sed -e '1,3d' -e 's/^\(      part_low    <= \)\(.*multiply_scale\[7:0\]})\);$$/\1(\2) | $$signed(PART_W'"'"'(1 << $*));/' $<; } > $@
+	@test $$(grep -c "| \$$signed(PART_W'(1 << $*));" $@) -eq 1 || \
+	  { rm -f $@; echo "FAIL equiv: the part_low line of rtl/engine_row_end.sv was not found"; exit 1; }
+
+# $(call mutant_proof,BIT,NAME): synthesize the copy and run the proof, leaving eqcheck's exit in NAME/status
+define mutant_proof
+	@rm -rf $(MUTANT_DIR)/$(2) && mkdir -p $(MUTANT_DIR)/$(2)/in
+	@gatesyn ref --top engine_row_end --findings $(MUTANT_DIR)/$(2)/in/reference.findings \
+	  -o $(MUTANT_DIR)/$(2)/in/reference.v $(MUTANT_DEPS) rtl/engine_row_end.sv > $(MUTANT_DIR)/$(2)/reference.log 2>&1 || \
+	  { tail -20 $(MUTANT_DIR)/$(2)/reference.log; echo "FAIL equiv: no reference of engine_row_end"; exit 1; }
+	@! grep "^stop" $(MUTANT_DIR)/$(2)/in/reference.findings || { echo "FAIL equiv: the reference stopped"; exit 1; }
+	@gatesyn --top engine_row_end $(MUTANT_LIBS:%=--lib %) --threads $(THREADS) --same-polarity \
+	  -o $(MUTANT_DIR)/$(2)/in/candidate.v $(MUTANT_DEPS) tests/cases/engine_row_end_part_low_bit$(1).sv \
+	  > $(MUTANT_DIR)/$(2)/candidate.log 2>&1 || \
+	  { tail -20 $(MUTANT_DIR)/$(2)/candidate.log; echo "FAIL equiv: no netlist of the bit $(1) copy"; exit 1; }
+	@sed -e "s|@LIBS@|$(MUTANT_LIST)|" -e "s|@THREADS@|$(THREADS)|" tools/mutant25_equiv.yaml > $(MUTANT_DIR)/$(2)/job.yaml
+	@cd "$$(realpath $(MUTANT_DIR)/$(2))" && { eqcheck --config job.yaml > eqcheck.out 2>&1; echo $$? > status; \
+	  grep -h "Found difference\|Verdict:" eqcheck.out | sed 's/^.*\[eqcheck\] //'; }
+endef
+
+equiv-mutant25: tests/cases/engine_row_end_part_low_bit0.sv $(MUTANT_DEPS) tools/mutant25_equiv.yaml
+	$(call mutant_proof,0,bit0)
+	@test "$$(cat $(MUTANT_DIR)/bit0/status)" = 0 || \
+	  { echo "FAIL equiv: part_low bit 0 held at 1, eqcheck exit $$(cat $(MUTANT_DIR)/bit0/status)"; exit 1; }
+	@echo "PASS equiv: engine_row_end with part_low bit 0 held at 1 equals the RTL"
+
+equiv-mutant25-selftest: tests/cases/engine_row_end_part_low_bit14.sv $(MUTANT_DEPS) tools/mutant25_equiv.yaml
+	$(call mutant_proof,14,bit14)
+	@test "$$(cat $(MUTANT_DIR)/bit14/status)" = 1 || \
+	  { echo "selftest: part_low bit 14 held at 1 gave eqcheck exit $$(cat $(MUTANT_DIR)/bit14/status), expected 1"; exit 1; }
+	@echo "selftest: the proof found the difference of part_low bit 14, as it must"
