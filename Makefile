@@ -40,7 +40,7 @@ SIGNOFF_PARTIAL = status=$$?; cat $(1); \
 .PHONY: cell-list check-celllist check-celllist-selftest synth floorplan place cts global-route route eco gds \
         early pictures check-floorplan check-floorplan-selftest check-flow-gates-selftest clean-layout \
         check-scan check-scan-selftest check-xprop check-xprop-selftest check-idle-power check-idle-power-selftest \
-        ci ci-signoff FORCE
+        check-bound check-bound-selftest ci ci-signoff FORCE
 
 # ---------------------------------------------------------------------------
 # Cell list
@@ -396,6 +396,24 @@ check-idle-power-selftest: scripts/saif_pins.py scripts/idle_power.tcl tests/cas
 	@echo "selftest: power check failed on the bad activity, a net without parasitics and a missing file, as it must"
 
 # ---------------------------------------------------------------------------
+# Bound checks of the bench
+# ---------------------------------------------------------------------------
+# The sign-off bench may not bind into the design, so the bound assertions
+# (bank wait, issue order, vector-buffer enables after a halt) run in a build
+# of their own, with every run of the bench.
+BOUND_DIR := $(CHECKS)/bound
+BOUND_RUN  = VERILATE="$(SIM_VERILATE)" THREADS=$(THREADS) bash scripts/run_bound_checks.sh
+
+check-bound: scripts/run_bound_checks.sh tb/bound_checks.sv
+	@$(BOUND_RUN) $(BOUND_DIR)
+
+# A fault for each assertion in a patched copy of the RTL, and the drain
+# bound after an error tightened by one beat
+check-bound-selftest: scripts/run_bound_checks.sh tb/bound_checks.sv
+	@$(BOUND_RUN) $(BOUND_DIR)/selftest selftest
+	@echo "selftest: every bound check and the drain bound failed on their faults, as they must"
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 # The steps run in order in a build folder of their own, emptied first, and
@@ -405,7 +423,8 @@ CI_BUILD := build/ci
 CI_VARS  := BUILD=$(CI_BUILD)/$(TOP) FLOW_BUILD=$(CI_BUILD) CHECKS=$(CI_BUILD)/checks
 CI_STEPS := ci-signoff synth floorplan place equiv early check-floorplan check-flow-gates-selftest \
             check-celllist-selftest check-floorplan-selftest check-xprop-selftest check-scan-selftest \
-            check-idle-power-selftest check-ir-selftest
+            check-idle-power-selftest check-ir-selftest check-bound check-bound-selftest \
+            equiv-mutant25 equiv-mutant25-selftest
 
 ci:
 	@rm -rf $(CI_BUILD)

@@ -9,7 +9,8 @@ LINTEL-AGG Design Review
 The specification was reviewed before design work began, and again after its
 stream, reset and done rules were revised. The findings R1 to R11 and S1 to S5
 come from these reviews, and D1 to D7 are faults that the project's own runs
-found in the design. Each row of the following table is a fault shown with a
+found in the design. D8 to D12 are gaps in the testbench that the mutant check
+and a review of the error rules showed. Each row of the following table is a fault shown with a
 concrete failing case, with its severity, the fix now in the design and the
 LINTEL-AGG Specification or the reason for none, and the test or run that
 covers it. Testbench runs are named by their ``+test`` argument, and results
@@ -142,4 +143,46 @@ are recorded in runs/.
 |      | four slots, so eight data pins of two    |          | zero in the others, and each data pin has    |                            |
 |      | macros shared one net, and the route left|          | its own driver.                              |                            |
 |      | 13 markers at the pin edge.              |          |                                              |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| D8   | A mutant that holds bit 4 of the         | low      | None in the design, because no result        | tb/run_bound_checks.sh.    |
+|      | first-round pointer of bank 3 of engine  |          | depends on the order. A first-round request  | With the mutant the        |
+|      | 0 at 1 lets lane 4 win that bank again   |          | is now bounded to LANES cycles (LINTEL-AGG   | workload, reset_core,      |
+|      | and again while the other lanes wait.    |          | Specification, Section 8.2), and an          | reset_noc and columns runs |
+|      | Every bench run passed, because rows may |          | assertion bound into engine_bank_arbiter     | fail.                      |
+|      | finish in any order and every sum is     |          | checks it. The sign-off bench may not bind   |                            |
+|      | exact.                                   |          | into the design, so the mutant still         |                            |
+|      |                                          |          | survives the sign-off mutant check.          |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| D9   | A mutant that holds the older-index flag | low      | None in the design. The rule that the older  | tb/run_bound_checks.sh.    |
+|      | of lane 1 of engine 0 at 1 takes every   |          | index makes the first-round request is       | With the mutant 11 of the  |
+|      | refill of the second issue register as   |          | stated (LINTEL-AGG Specification, Section    | 12 runs fail.              |
+|      | older. The younger index keeps the       |          | 8.1), and an assertion bound into            |                            |
+|      | first-round request and the older one    |          | engine_lane checks it against the order in   |                            |
+|      | waits until the buffer drains. Only      |          | which the issue registers were loaded. The   |                            |
+|      | timing changed (engine_nnz_per_cycle     |          | mutant survives the sign-off mutant check,   |                            |
+|      | 3.348 against 3.360 in +test=workload),  |          | as in D8.                                    |                            |
+|      | and every bench run passed.              |          |                                              |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| D10  | A mutant that holds bit 0 of the low     | none     | None needed. The equivalence tool proves a   | make equiv-mutant25        |
+|      | partial product in the row end of engine |          | copy of the row end with that bit held at 1  | (equivalent), make         |
+|      | 2 at 1 survived, and the sign-off proof  |          | equal to the RTL, and finds a difference     | equiv-mutant25-selftest (a |
+|      | did not finish. An even product plus 1   |          | with bit 14 held at 1 instead.               | difference)                |
+|      | never reaches the next multiple of 2^15  |          |                                              |                            |
+|      | once 2^14 is added for rounding, so no   |          |                                              |                            |
+|      | result changes.                          |          |                                              |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| D11  | The testbench allowed 500 ns or 80 beats | low      | The rule is given in the LINTEL-AGG          | +test=errors, whose last   |
+|      | of write traffic after sb_error rose,    |          | Interface (Section 8): at most 68 beats      | case fills the write path  |
+|      | which are not limits of the slice. With  |          | after sb_error rises, whole packets only and | and sees exactly 68 beats, |
+|      | the write path full at the error, 68     |          | no time limit. The scoreboard counts the     | and +test=done_hold. The   |
+|      | beats leave as fast as wr_tready allows, |          | beats from the rise of sb_error, and before  | errors run fails with      |
+|      | and the time limit failed that correct   |          | each reset checks that the port is idle      | +error_drain_beats=67.     |
+|      | drain in +test=errors.                   |          | after a beat with wr_tlast.                  |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| D12  | No check covered D3. With the read       | low      | An assertion bound into vector_buffer        | tb/run_bound_checks.sh,    |
+|      | enables of the engines left ungated, as  |          | requires every read and write enable of the  | whose selftest ungates the |
+|      | before the fix of D3, every bench run    |          | banks to be 0 from one cycle after the halt  | read enables and sees the  |
+|      | passed.                                  |          | until reset. The cycle is the write input    | errors run fail.           |
+|      |                                          |          | register of the buffer. It runs outside the  |                            |
+|      |                                          |          | sign-off bench, as in D8.                    |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+

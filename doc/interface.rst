@@ -352,10 +352,10 @@ Where the order is free, the testbench must accept any order.
 |                                | low and for at least 4 cycles of each clock. The input ports reopen    |
 |                                | only after both domains have left reset.                               |
 +--------------------------------+------------------------------------------------------------------------+
-| Error while traffic is in      | Processing stops. The write FIFO sends the whole packets it holds, and |
-| flight                         | a packet only partly written into it is never sent. The input ports    |
-|                                | accept and discard every beat. sb_error stays 1 until reset, and no    |
-|                                | further configuration is accepted before it.                           |
+| Error while traffic is in      | Processing stops, and the write port sends only the packets that       |
+| flight                         | Section 8 allows. The input ports accept and discard every beat.       |
+|                                | sb_error stays 1 until reset, and no further configuration is accepted |
+|                                | before it.                                                             |
 +--------------------------------+------------------------------------------------------------------------+
 | sb_done against the write port | sb_done rises only when the packer is idle and the count of beats      |
 |                                | accepted at the write port, returned to core_clk in Gray code, equals  |
@@ -363,3 +363,37 @@ Where the order is free, the testbench must accept any order.
 |                                | last write handshake and never while a beat waits in the packer, the   |
 |                                | FIFO or the output register.                                           |
 +--------------------------------+------------------------------------------------------------------------+
+
+8. Write port after an error
+============================
+
+Processing stops one core_clk cycle before ``sb_error`` rises, and after that
+the output packer hands no beat to the write FIFO. A packet of which the FIFO
+holds only a part is never sent. The write port still sends every
+packet that the FIFO held whole, in order and each packet whole, as fast as
+``wr_tready`` allows. After the last of them ``wr_tvalid`` stays 0 until
+reset. The stream therefore stops after a beat with ``wr_tlast`` = 1, and a
+combination record whose header left before ``sb_error`` rose is completed by
+its second beat.
+
+The following table derives the largest number of beats that can leave the
+write port after ``sb_error`` rises.
+
++--------------------------------+--------+------------------------------------------------------+
+| Store                          | Beats  | Reason                                               |
++================================+========+======================================================+
+| Write FIFO storage             | 64     | Two fakeregfile_64x64 macros of 64 words. The        |
+|                                |        | packer side stops taking beats when 64 are held.     |
++--------------------------------+--------+------------------------------------------------------+
+| Prefetch buffer                | 3      | Three words behind the storage read, the read in     |
+|                                |        | flight included.                                     |
++--------------------------------+--------+------------------------------------------------------+
+| Output register                | 1      | The beat shown on wr_tdata.                          |
++--------------------------------+--------+------------------------------------------------------+
+| Total                          | 68     | Reached when the write path is full as the error     |
+|                                |        | occurs, as in the errors run of the testbench.       |
++--------------------------------+--------+------------------------------------------------------+
+
+The at most two beats held in the packer never leave. No time bound applies,
+because ``wr_tready`` can hold the port for any number of cycles. A reset ends
+the drain as Section 7 gives for a write port in the middle of a packet.

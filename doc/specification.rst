@@ -513,7 +513,12 @@ more indices than its buffer has room for.
 The two issue registers of a lane hold its two oldest unissued indices, which
 may belong to different rows. The lane requests the bank of each and issues
 at most one gather per cycle. One refill per cycle from the buffer keeps up
-with one issue per cycle.
+with one issue per cycle. The older index is the one loaded from the buffer
+first, and it keeps that rank until it issues, also while the other register
+is refilled behind it. Only the older index makes a first-round request
+(Section 8.2). A lane therefore issues its indices in buffer order, and the
+row in its earlier row slot is served first, except where the younger index
+takes a bank that no older index requests.
 
 8.2 Banks and gathers
 ---------------------
@@ -521,8 +526,14 @@ with one issue per cycle.
 Each of the four banks grants one lane per cycle in two stages, both round
 robin from the pointer of the bank. A bank first grants one of the lanes whose
 older index lies in it. A bank that no older index requests then grants one
-lane without a grant elsewhere whose other index lies in it. The return
-crossbar brings the selected 16-bit slot back with its lane and row-slot tag.
+lane without a grant elsewhere whose other index lies in it. After each grant
+the pointer moves just past the granted lane. A first-round request stands
+until it is granted, and meanwhile the bank grants a first-round request in
+every cycle and its pointer passes each other lane at most once. A lane whose
+older index lies in a bank is therefore granted within LANES cycles of the
+engine clock, the cycle of the grant included (6 cycles at six lanes). The
+return crossbar brings the selected 16-bit slot back with its lane and
+row-slot tag.
 The following table lists the stages of a gather without a bank conflict.
 
 +--------+----------------------------------------------------------+
@@ -756,6 +767,25 @@ synthesis and joined to the register tree after it. A macro clock pin is
 macro clock pin is therefore an ICGx5, and its delay counts in the macro hold
 budget.
 
+9.5 Repair margins
+------------------
+
+Timing repair in the flow aims past zero slack by the margins in the
+following table, because the flow's estimates differ from sign-off and the
+chip level reads the slice's paths in flat timing.
+
++--------+--------+----------------------------------------------------------------+
+| Check  | Margin | Reason                                                         |
++========+========+================================================================+
+| Setup  | 20 ps  | With setup repaired to zero, sign-off read 17 ps at SS on the  |
+|        |        | row-end and combination multiplies, which leaves the chip no   |
+|        |        | room for the 5% OCV on a longer clock tree.                    |
++--------+--------+----------------------------------------------------------------+
+| Hold   | 10 ps  | Flat timing at the chip level reads hold inside a block 4 to   |
+|        |        | 6 ps worse than the block alone, and routing takes a few ps    |
+|        |        | more. The ECO stage restores the margin on the routed design.  |
++--------+--------+----------------------------------------------------------------+
+
 10. Clock gating and scan
 =========================
 
@@ -808,9 +838,7 @@ reports the SLVT share. Flip-flops are LVT or RVT. SLVT cells make up at most
 ===========
 
 The following table lists the targets of the slice and the run that measures
-each one. Throughput and size have been measured (Sections 8.3 and 9.1), and
-no other target has a recorded result yet. Each result is recorded in runs/
-with the run that made it.
+each one. Each result is recorded in runs/ with the run that made it.
 
 +----------------------------+--------------------------------------------+--------------------------------+
 | Target                     | Limit                                      | Measured by                    |
@@ -855,8 +883,9 @@ with the run that made it.
 |                            | and streams empty at most 15% of the       |                                |
 |                            | workload figure.                           |                                |
 +----------------------------+--------------------------------------------+--------------------------------+
-| Outline                    | Aspect 1.2, long side north, 52% starting  | Floorplan check script.        |
-|                            | utilization.                               |                                |
+| Outline                    | Aspect 1.2, long side north, 52% starting  | Floorplan check script and     |
+|                            | utilization, fixed at RTL freeze to a die  | sign-off (die_area_um2).       |
+|                            | of 36,200 to 36,400 um2 (Section 9.1).     |                                |
 +----------------------------+--------------------------------------------+--------------------------------+
 | Routing layers             | Signals on M1 to M7, power on M8 and M9.   | Floorplan check script and     |
 |                            |                                            | sign-off.                      |

@@ -902,9 +902,7 @@ module lintel_agg_tb;
       fail($sformatf("tile %0d: sb_error did not rise on a configuration sent before sb_done of tile %0d",
                      early.id, fourth.id));
 
-    // Keep the hold until every beat of the early tile has been discarded.
-    // The release must still fall inside the scoreboard's drain window after
-    // sb_error, which does not stretch while wr_tready is low.
+    // Keep the hold until every beat of the early tile has been discarded
     deadline = $realtime + 300.0;
     while (!(u_adj_source.idle() && u_col_source.idle()) && $realtime < deadline) begin
       @(posedge noc_clk);
@@ -940,6 +938,7 @@ module lintel_agg_tb;
                      early.id, u_scoreboard.beats - beats - 3));
 
     // Reset and a full tile after it
+    u_scoreboard.check_drain_end();
     core_reset(8.0);
     recovery = random_tile(32, 2, 4.0, 0, 1);
     u_scoreboard.expect_tile(recovery);
@@ -1377,7 +1376,7 @@ module lintel_agg_tb;
   // ---------------------------------------------------------------------------
   // errors
   // ---------------------------------------------------------------------------
-  localparam int  ERROR_CASES         = 25;
+  localparam int  ERROR_CASES         = 26;
   localparam real ERROR_DRAIN_WAIT_NS = 500.0;
 
   function automatic beat_t junk_beat(logic last);
@@ -1415,6 +1414,7 @@ module lintel_agg_tb;
       22: return "col_tlast missing on a layer-0 column";
       23: return "combination packet after the tile";
       24: return "layer-0 column 1 after the tile";
+      25: return "unknown column type with the write path full";
       default: return "?";
     endcase
   endfunction
@@ -1457,6 +1457,22 @@ module lintel_agg_tb;
       u_adj_source.push(bad);
       u_adj_source.push_all(pass);
       push_layer0(t, 0);
+      return;
+    end
+
+    // The router holds wr_tready low from the start, so the write FIFO, its
+    // prefetch buffer and its output register fill before the error
+    if (kind == 25) begin
+      t = random_tile(128, 2, 3.0, 0, 1);
+      u_write_sink.hold = 1;
+      u_scoreboard.expect_tile(t);
+      push_config(t);
+      push_passes(t, t.features + 2);
+      push_layer0(t, 0);
+      push_layer0(t, 1);
+      wait_ns(2000.0);
+      u_col_source.push(make_beat(0, 0, 0, 0, 0, 0, 0, 16'h9000, 1'b0));
+      u_col_source.push(junk_beat(1'b1));
       return;
     end
 
@@ -1566,7 +1582,19 @@ module lintel_agg_tb;
         u_col_source.push(junk_beat(i == 99 || chance(10)));
       end
       wait_sources_idle(3000.0);
+
+      // Nothing leaves while held, and then the full write path drains
+      if (kind == 25) begin
+        if (u_scoreboard.error_beats != 0 || !wr_tvalid)
+          fail($sformatf("error case %0d: %0d write beats passed while held, wr_tvalid %b", kind,
+                         u_scoreboard.error_beats, wr_tvalid));
+        u_write_sink.release_hold();
+      end
       wait_ns(ERROR_DRAIN_WAIT_NS);
+      if (kind == 25 && u_scoreboard.error_beats != u_scoreboard.ERROR_DRAIN_BEATS)
+        fail($sformatf("error case %0d: %0d write beats left after sb_error, the full write path holds %0d",
+                       kind, u_scoreboard.error_beats, u_scoreboard.ERROR_DRAIN_BEATS));
+      u_scoreboard.check_drain_end();
       if (!sb_error)
         fail($sformatf("error case %0d: sb_error fell before reset", kind));
 

@@ -37,8 +37,14 @@ module scoreboard (
   localparam int  DONE_FALL_CYCLES   = 64;
   localparam real DONE_RISE_NS       = 300.0;
   localparam real ERROR_SETTLE_NS    = 50.0;
-  localparam real ERROR_DRAIN_NS     = 500.0;
-  localparam int  ERROR_DRAIN_BEATS  = 80;
+
+  // Beats that may leave after sb_error rises: the write FIFO's 64 words, the
+  // three words of its prefetch buffer and its output register. Time is not
+  // bounded, because wr_tready governs. +error_drain_beats=N sets another
+  // bound, so that the check can be seen to fail.
+  localparam int  ERROR_DRAIN_BEATS  = 68;
+
+  int      drain_limit    = ERROR_DRAIN_BEATS;
 
   // ---------------------------------------------------------------------------
   // Tiles
@@ -54,6 +60,7 @@ module scoreboard (
   tile     comb_owner = null;
 
   longint  beats      = 0;
+  bit      last_tlast = 1;
 
   // ---------------------------------------------------------------------------
   // Status outputs
@@ -92,6 +99,21 @@ module scoreboard (
     error_allowed = 1;
   endfunction
 
+  // The port must be idle, and its last beat must end a packet
+  function automatic void check_drain_end();
+    if (!error_seen)
+      return;
+    if (wr_tvalid)
+      fail("write beat still offered at the end of the drain after sb_error");
+    if (!last_tlast)
+      fail($sformatf("write stream stopped inside a packet, %0d beats after sb_error",
+                     error_beats));
+  endfunction
+
+  initial
+    if ($value$plusargs("error_drain_beats=%d", drain_limit))
+      note($sformatf("write beats allowed after sb_error: %0d", drain_limit));
+
   // ---------------------------------------------------------------------------
   // Reset entry
   // ---------------------------------------------------------------------------
@@ -111,6 +133,7 @@ module scoreboard (
       old_any    = 0;
       old_finish = 0;
       comb_open  = 0;
+      last_tlast = 1;
     end
     active           = null;
     reset_active     = 1;
@@ -241,11 +264,12 @@ module scoreboard (
     tile owner;
 
     beats++;
+    last_tlast = beat[128];
     if (error_seen) begin
       error_beats++;
-      if ($realtime - error_time > ERROR_DRAIN_NS || error_beats > ERROR_DRAIN_BEATS)
-        fail($sformatf("write beat %0d after sb_error rose %0.1f ns ago", error_beats,
-                       $realtime - error_time));
+      if (error_beats > drain_limit)
+        fail($sformatf("write beat %0d after sb_error rose %0.1f ns ago, at most %0d may leave",
+                       error_beats, $realtime - error_time, drain_limit));
     end
 
     if (comb_open) begin
