@@ -454,21 +454,19 @@ ci-signoff:
 # command and the project's own checks on the final layout
 # ---------------------------------------------------------------------------
 SIGNOFF_OUT  := build/signoff/$(TOP)
-SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics/TT.spef
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-checks check-ir check-ir-selftest
 signoff: gds pictures
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff.log 2>&1; \
 	  status=$$?; tail -3 build/signoff.log; \
-	  $(MAKE) --no-print-directory signoff-checks; \
-	  exit $$status
+	  $(MAKE) --no-print-directory signoff-checks; checks=$$?; \
+	  exit $$((status | checks))
 
+# Every check runs, also after one has failed.
 signoff-checks:
-	$(MAKE) --no-print-directory check-celllist check-scan check-xprop
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_DEF=$(BUILD)/6_final.def
-	$(MAKE) --no-print-directory check-idle-power
-	$(MAKE) --no-print-directory check-ir
+	$(MAKE) -k --no-print-directory check-celllist check-scan check-xprop check-idle-power check-ir check-bound \
+	  check-floorplan FLOORPLAN_CHECK_DEF=$(BUILD)/6_final.def
 
 check-ir:
 	$(PYTHON) scripts/check_ir.py --limit-pct 3 $(SIGNOFF_OUT)/ir
