@@ -17,6 +17,7 @@ export FLOW_HOME PDK_ROOT
 include tools/tools.mk
 include tools/checks.mk
 include tools/equiv.mk
+include flow/handoff.mk
 
 CELL_LIST   := $(BUILD)/cell_list
 APPROVED    := $(CELL_LIST)/approved.txt
@@ -424,7 +425,7 @@ CI_VARS  := BUILD=$(CI_BUILD)/$(TOP) FLOW_BUILD=$(CI_BUILD) CHECKS=$(CI_BUILD)/c
 CI_STEPS := ci-signoff synth floorplan place equiv early check-floorplan check-flow-gates-selftest \
             check-celllist-selftest check-floorplan-selftest check-xprop-selftest check-scan-selftest \
             check-idle-power-selftest check-ir-selftest check-bound check-bound-selftest \
-            equiv-mutant25 equiv-mutant25-selftest
+            equiv-mutant25 equiv-mutant25-selftest eco handoff-readback-selftest
 
 ci:
 	@rm -rf $(CI_BUILD)

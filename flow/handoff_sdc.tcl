@@ -1,0 +1,105 @@
+# ---------------------------------------------------------------------------
+# handoff_sdc.tcl  Stand-alone constraints of one mode and corner
+# ---------------------------------------------------------------------------
+source [file join [file dirname [info script]] settings.tcl]
+set mode        $::env(HANDOFF_MODE)
+set corner      $::env(HANDOFF_CORNER)
+set tag         [string toupper $corner]
+set handoff_dir $::env(HANDOFF_DIR)
+set sdc_file    $handoff_dir/${design_top}_${mode}_$corner.sdc
+
+# ---------------------------------------------------------------------------
+# Libraries of the corner
+# ---------------------------------------------------------------------------
+# The file is written in the timer that sign-off uses, because the port
+# budgets pick their reference register from the clock arrivals, and in shift
+# mode the layout tool picked other registers than the timer (3 ps apart).
+define_corners $corner
+foreach vt $vt_flavors {
+  dict for {group release} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${release}.lib.gz
+  }
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
+foreach master $macro_masters {
+  read_liberty -corner $corner $lib_dir/$master.lib
+}
+
+# ---------------------------------------------------------------------------
+# Final netlist and parasitics with the tree
+# ---------------------------------------------------------------------------
+read_verilog $handoff_dir/$design_top.v
+link_design $design_top
+read_spef $handoff_dir/$design_top.spef
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/${design_top}_$mode.sdc
+write_sdc -digits 4 $sdc_file.written
+
+# ---------------------------------------------------------------------------
+# Port delays against the clock sources
+# ---------------------------------------------------------------------------
+# The constraints count each port delay from the clock's arrival at a
+# reference register. That arrival at this corner, late for -max and early
+# for -min, is added to an input delay and taken off an output delay, so
+# that the file sources nothing and no command in it names an inner pin.
+set channel [open $sdc_file.written]
+set written [split [read $channel] "\n"]
+close $channel
+
+set lines {}
+set references {}
+set converted 0
+foreach line $written {
+  if {[string match "# generated-by:*" $line] || [string match "# libraries:*" $line]} {
+    continue
+  }
+  if {![regexp {^(set_(?:input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
+          $line -> command delay before pin_name after]} {
+    if {[string match "*-reference_pin*" $line]} {
+      error "handoff: unparsed reference pin in '$line'"
+    }
+    lappend lines $line
+    continue
+  }
+  if {![regexp {\-clock \[get_clocks \{(\S+)\}\]} $before -> clock_name] ||
+      ![regexp -- {-(max|min)} $before -> side]} {
+    error "handoff: no clock or side in '$line'"
+  }
+  set edge [expr {[string match "*-clock_fall*" $before] ? "v" : "^"}]
+  if {![info exists latency($pin_name,$clock_name,$edge)]} {
+    set pin [get_pins $pin_name]
+    sta::redirect_string_begin
+    report_arrival -digits 6 $pin
+    set arrival [sta::redirect_string_end]
+    set mark [expr {$edge eq "^" ? "r" : "f"}]
+    if {![regexp -line "^\\($clock_name \\$edge\\) .*$mark (\[-0-9.\]+):(\[-0-9.\]+)" $arrival -> early late]} {
+      error "handoff: no arrival of $clock_name at $pin_name in '$arrival'"
+    }
+    set period [get_property [get_clocks $clock_name] period]
+    set base [expr {$edge eq "^" ? 0.0 : $period / 2.0}]
+    set latency($pin_name,$clock_name,$edge) [list [expr {$early - $base}] [expr {$late - $base}]]
+    set stated [format "%s latency %.3f to %.3f ps at %s" $clock_name \
+      [expr {$early - $base}] [expr {$late - $base}] $pin_name]
+    puts "handoff: $stated"
+    lappend references "# $stated"
+  }
+  lassign $latency($pin_name,$clock_name,$edge) early late
+  set shift [expr {$side eq "max" ? $late : $early}]
+  if {$command eq "set_output_delay"} {
+    set shift [expr {-$shift}]
+  }
+  lappend lines [format "%s %.4f %s %s" $command [expr {$delay + $shift}] $before $after]
+  incr converted
+}
+if {!$converted} {
+  error "handoff: $sdc_file.written has no port delay with a reference pin"
+}
+
+set header [list \
+  "# $design_top, $mode mode at the $corner corner, written by write_sdc from the final netlist and parasitics." \
+  "# Port delays count from the clock source and hold this corner's latency to the reference register:"]
+set channel [open $sdc_file w]
+puts -nonewline $channel [join [concat $header $references $lines] "\n"]
+close $channel
+file delete $sdc_file.written
+puts "handoff: $sdc_file with $converted port delays against the clock sources"
