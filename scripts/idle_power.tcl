@@ -52,7 +52,7 @@ proc load_count {driver} {
   } else {
     error "power: driver $driver of the annotation report is not in the netlist"
   }
-  if {$net eq ""} {
+  if {$net eq "" || $net eq "NULL"} {
     return 0
   }
   set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
