@@ -415,6 +415,16 @@ check-bound-selftest: scripts/run_bound_checks.sh tb/bound_checks.sv
 	@echo "selftest: every bound check and the drain bound failed on their faults, as they must"
 
 # ---------------------------------------------------------------------------
+# Pin table of the integration notes
+# ---------------------------------------------------------------------------
+# The table is committed, so it is written only on request, from the
+# hand-off DEF and the stand-alone func constraints at SS.
+.PHONY: pin-table
+pin-table: $(BUILD)/handoff/$(TOP).def $(BUILD)/handoff/$(TOP)_func_ss.sdc scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py --def $(BUILD)/handoff/$(TOP).def --sdc $(BUILD)/handoff/$(TOP)_func_ss.sdc \
+	  --out doc/integration_pins.rst
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 # The steps run in order in a build folder of their own, emptied first, and
