@@ -24,12 +24,18 @@ r05    e5a769b   sign-off         +30.7      0        +5.7      2 gcell edges   
 r06    0d750c5   GDS (la4)        +25.5      0        +10.1     0                 0      n/a
 r07    78caba2   sign-off         +23.8      0        +7.6      n/a               0      13,716
 r08    dcd92d6   sign-off         +18.0      0        +9.2      n/a               0      13,657
+c1     7be145f   sign-off (part)  +17.4      0        +7.5      n/a               0      n/a
+c2     (trial)   sign-off (part)  +38.4      0        +4.1      n/a               0      n/a
+c3     90653c7   sign-off (part)  +38.3      0        +12.0     n/a               0      13,803
+r09    e0187f8   sign-off         +38.3      0        +12.0     n/a               0      13,803
 =====  ========  ===============  =========  =======  ========  ================  =====  =============
 
 Area marked (fp) is the floorplan's standard-cell area with flip-flops at
-their scan size. The r05, r07 and r08 slacks and areas are the sign-off
-command's figures on the routed and extracted layout, with WNS at SS in func
-mode. DRC counts router markers; the sign-off deck found no marker beyond a
+their scan size. The r05, r07, r08 and r09 slacks and areas, and those of the
+trials c1 to c3, are the sign-off command's figures on the routed and
+extracted layout, with WNS at SS in func mode. The trials ran its slack and
+electrical checks only (c3 also a whole run without the bench checks), and
+c2 is the c3 flow without the ECO's hold margin. DRC counts router markers; the sign-off deck found no marker beyond a
 stock block's on r05, r07 and r08. Overflow is given where the global router
 reported edges over capacity; r05 had 2, each with free tracks.
 
@@ -39,7 +45,9 @@ r02_trial_route.rst (markers at the register-file pins), r03_six_lanes.rst
 write-data nets), r05_signoff_first.rst (first whole sign-off run),
 r06_hold_slew.rst (hold repair against the slew limit),
 r07_signoff_drop.rst (sign-off runs against the static drop limit) and
-r08_signoff_final.rst (the sign-off run of the final layout, SIGNOFF PASS).
+r08_signoff_final.rst (the sign-off run of the final layout, SIGNOFF PASS)
+and r09_closing.rst (the closing run from a clean checkout, with the trials
+c1 to c3 that set the repair margins).
 
 The pictures are place.png (placed design) and layout.png (routed design,
-supply wires hidden), both from the final layout of r08.
+supply wires hidden), both from the final layout of r09.

@@ -5,16 +5,16 @@ lintel_agg,bench_idle_end_ns,3038.1
 lintel_agg,bench_idle_start_ns,88.1
 lintel_agg,bench_workload_end_ns,17859.1
 lintel_agg,bench_workload_start_ns,9040.1
-lintel_agg,cell_area_um2,13656.9
+lintel_agg,cell_area_um2,13803.4
 lintel_agg,core_area_um2,34647.2
 lintel_agg,die_area_um2,36281.1
 lintel_agg,excepted_endpoints,244
 lintel_agg,exceptions,8
-lintel_agg,hold_slack_ns,0.009211
+lintel_agg,hold_slack_ns,0.012001
 lintel_agg,max_delays_ns,0.909
 lintel_agg,period_ns,0.909
-lintel_agg,power_mw,126.211
-lintel_agg,setup_slack_ns,0.017967
+lintel_agg,power_mw,126.394
+lintel_agg,setup_slack_ns,0.038324
 lintel_agg,synth_cells,71407
 lintel_agg,timed_endpoints,93786
-lintel_agg,wire_length_um,510466
+lintel_agg,wire_length_um,512363
