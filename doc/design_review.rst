@@ -10,7 +10,8 @@ The specification was reviewed before design work began, and again after its
 stream, reset and done rules were revised. The findings R1 to R11 and S1 to S5
 come from these reviews, and D1 to D7 are faults that the project's own runs
 found in the design. D8 to D12 are gaps in the testbench that the mutant check
-and a review of the error rules showed. Each row of the following table is a fault shown with a
+and a review of the error rules showed, and D13 to D16 are gaps in the
+project's own checks and hand-off found by reading the landed design. Each row of the following table is a fault shown with a
 concrete failing case, with its severity, the fix now in the design and the
 LINTEL-AGG Specification or the reason for none, and the test or run that
 covers it. Testbench runs are named by their ``+test`` argument, and results
@@ -144,7 +145,7 @@ are recorded in runs/.
 |      | macros shared one net, and the route left|          | its own driver.                              |                            |
 |      | 13 markers at the pin edge.              |          |                                              |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+
-| D8   | A mutant that holds bit 4 of the         | low      | None in the design, because no result        | tb/run_bound_checks.sh.    |
+| D8   | A mutant that holds bit 4 of the         | low      | None in the design, because no result        | make check-bound.          |
 |      | first-round pointer of bank 3 of engine  |          | depends on the order. A first-round request  | With the mutant the        |
 |      | 0 at 1 lets lane 4 win that bank again   |          | is now bounded to LANES cycles (LINTEL-AGG   | workload, reset_core,      |
 |      | and again while the other lanes wait.    |          | Specification, Section 8.2), and an          | reset_noc and columns runs |
@@ -153,7 +154,7 @@ are recorded in runs/.
 |      | exact.                                   |          | into the design, so the mutant still         |                            |
 |      |                                          |          | survives the sign-off mutant check.          |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+
-| D9   | A mutant that holds the older-index flag | low      | None in the design. The rule that the older  | tb/run_bound_checks.sh.    |
+| D9   | A mutant that holds the older-index flag | low      | None in the design. The rule that the older  | make check-bound.          |
 |      | of lane 1 of engine 0 at 1 takes every   |          | index makes the first-round request is       | With the mutant 11 of the  |
 |      | refill of the second issue register as   |          | stated (LINTEL-AGG Specification, Section    | 12 runs fail.              |
 |      | older. The younger index keeps the       |          | 8.1), and an assertion bound into            |                            |
@@ -179,10 +180,31 @@ are recorded in runs/.
 |      | and the time limit failed that correct   |          | each reset checks that the port is idle      | +error_drain_beats=67.     |
 |      | drain in +test=errors.                   |          | after a beat with wr_tlast.                  |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+
-| D12  | No check covered D3. With the read       | low      | An assertion bound into vector_buffer        | tb/run_bound_checks.sh,    |
-|      | enables of the engines left ungated, as  |          | requires every read and write enable of the  | whose selftest ungates the |
+| D12  | No check covered D3. With the read       | low      | An assertion bound into vector_buffer        | make check-bound, whose    |
+|      | enables of the engines left ungated, as  |          | requires every read and write enable of the  | self-test ungates the      |
 |      | before the fix of D3, every bench run    |          | banks to be 0 from one cycle after the halt  | read enables and sees the  |
 |      | passed.                                  |          | until reset. The cycle is the write input    | errors run fail.           |
 |      |                                          |          | register of the buffer. It runs outside the  |                            |
 |      |                                          |          | sign-off bench, as in D8.                    |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| D13  | The idle-power check annotated the flow's| low      | The ECO stage writes the netlist and the     | Self-test of the idle      |
+|      | netlist with the sign-off run's          |          | parasitics from the final database, and the  | power check (a net left    |
+|      | parasitics, whose net names differed for |          | check fails when any loaded net has no       | out of the parasitics);    |
+|      | about 30% of the nets, so those nets     |          | parasitics.                                  | closing run (runs/)        |
+|      | carried no wire load and both figures    |          |                                              |                            |
+|      | read low.                                |          |                                              |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| D14  | Clock gates that the tree builder cloned | low      | The flow's fanout limit is set before every  | Floorplan check on the     |
+|      | joined the scan_en tree after it was     |          | repair_design, the ECO stage's included.     | final DEF, closing run     |
+|      | built, and one net of the tree drove 66  |          |                                              | (runs/)                    |
+|      | loads against the flow's limit of 64.    |          |                                              |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| D15  | The drop check's and the idle-power      | low      | Every self-test of the project's own checks  | make ci                    |
+|      | check's self-tests did not run in CI, so |          | is a CI step.                                |                            |
+|      | a broken check could land unseen.        |          |                                              |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| D16  | The constraints source the sign-off      | medium   | The hand-off writes stand-alone SDC for both | Read-back of the hand-off  |
+|      | installation's port-budget helper, so    |          | modes from the final database, with the port | views (runs/)              |
+|      | they cannot be handed to chip            |          | delays as figures. The files in constraints/ |                            |
+|      | integration as they stand.               |          | stay the flow's source.                      |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+

@@ -1,17 +1,49 @@
 .. ---------------------------------------------------------------------------
-.. integration.rst  Pins, clocks, resets, power and hand-off views
+.. integration.rst  Datasheet of the slice for chip integration
 .. ---------------------------------------------------------------------------
 
 ============================
 LINTEL-AGG Integration Notes
 ============================
 
-1. Pins and edges
-=================
+LINTEL-AGG is delivered as a hardened block of ASAP7 standard cells and 21
+register-file macros, with its own clock trees, power grid and scan chains.
+The figures below come from the closing sign-off run r09 (runs/) and from the
+hand-off views built from its final database, unless a section names another
+run. Figures that rest on the register files' typical-only timing view or on
+their specified power are estimates.
+
+1. Outline and layers
+=====================
+
+The die is a rectangle with the long side on the north edge. The following
+table gives its outline and the use of each metal layer.
+
++------------------------+------------------------------------------------------+
+| Item                   | Value                                                |
++========================+======================================================+
+| Die                    | 208.656 x 173.880 um (36,281 um2), origin at the     |
+|                        | south-west corner                                    |
++------------------------+------------------------------------------------------+
+| Core                   | 204.336 x 169.560 um, 2.16 um inside each die edge   |
++------------------------+------------------------------------------------------+
+| M1 to M7               | Signal routing and the slice's own grid. The LEF     |
+|                        | abstract blocks every track of these layers over the |
+|                        | whole die.                                           |
++------------------------+------------------------------------------------------+
+| M8, M9                 | Power only: VDD and VSS straps 1.6 um wide, each net |
+|                        | every 8.0 um (M8 horizontal, M9 vertical)            |
++------------------------+------------------------------------------------------+
+| Signal pins            | M4 on the west edge, M5 on the north edge            |
++------------------------+------------------------------------------------------+
+
+2. Pins
+=======
 
 The slice sits beside a network router, and its three stream interfaces face
-the router on the north edge. The following table gives the edge and position
-of each pin group.
+the router on the north edge. Clocks, resets of the core side, the sideband
+and the scan ports are on the west edge. The following table gives the pin
+groups.
 
 +----------------------+----------------------------------------------+--------------+------------------------------+
 | Group                | Pins                                         | Clock        | Edge and position            |
@@ -35,105 +67,310 @@ of each pin group.
 +----------------------+----------------------------------------------+--------------+------------------------------+
 
 Every ready and valid output comes straight from a flip-flop, and so do
-``wr_tdata``, ``wr_tlast``, ``sb_done`` and ``sb_error``. The port budgets and
-the assumed driver and load are given in the LINTEL-AGG Specification
-(Section 12).
+``wr_tdata``, ``wr_tlast``, ``sb_done`` and ``sb_error``.
 
-2. Clocks
+The following table gives every signal pin as placed. The offset is the pin
+centre's distance from the south-west die corner along its edge (x on the
+north edge, y on the west edge). The clock is the one that the stand-alone
+constraints time the pin against. The table is generated from the final DEF
+and the stand-alone func constraints.
+
+.. include:: integration_pins.rst
+
+3. Clocks
 =========
 
 ``core_clk`` (0.909 ns) enters on the west edge and ``noc_clk`` (1.000 ns) on
 the north edge. The two clocks are asynchronous to each other, and every path
-between them inside the slice goes through a crossing FIFO or a synchronizer.
-Each clock has its own tree inside the slice, so the chip only needs to bring
-each clock to its pin. In shift mode both clocks run at 5.0 ns.
+between them inside the slice goes through a crossing FIFO or a synchronizer
+under a set_max_delay of 0.909 ns. Each clock has its own tree inside the
+slice, built of LVT buffers, so the chip only brings each clock to its pin. In
+shift mode both clocks run at 5.0 ns.
 
-3. Resets
+The following table gives the insertion delay of each tree, taken as the mean
+arrival at the registers that face the ports, and the spread of those
+arrivals (port skew), from sign-off run r09. The chip tree must deliver each
+clock to its pin so that the slice's port registers and the router's
+registers see the same edge, which means the router's registers are balanced
+against the pin arrival plus this insertion delay. The Liberty models carry
+the range of each tree's insertion delay over all its registers (Section 8).
+
++-----------+--------+------------------------+-----------------+
+| Clock     | Corner | Insertion delay (ps)   | Port skew (ps)  |
++===========+========+========================+=================+
+| core_clk  | SS     | 335.1                  | 9.3             |
++-----------+--------+------------------------+-----------------+
+| core_clk  | TT     | 248.4                  | 7.8             |
++-----------+--------+------------------------+-----------------+
+| core_clk  | FF     | 199.0                  | 5.9             |
++-----------+--------+------------------------+-----------------+
+| noc_clk   | SS     | 190.2                  | 6.9             |
++-----------+--------+------------------------+-----------------+
+| noc_clk   | TT     | 138.3                  | 6.8             |
++-----------+--------+------------------------+-----------------+
+| noc_clk   | FF     | 109.1                  | 6.5             |
++-----------+--------+------------------------+-----------------+
+
+The skew over all 20,800 clock pins is 20.1 ps, and the clock slew at the
+register and macro clock pins is at most 30.9 ps at TT (limit 60 ps).
+
+4. Port budgets
+===============
+
+The slice meets its timing with the port budgets in the following table. An
+input budget is the time that the chip may use outside the slice, from the
+launching clock edge at the router's register to the slice pin. An output
+budget is the time from the slice pin to the capturing register outside. The
+budgets count from the clock edge at the slice's port registers, so they hold
+only when the chip tree balances as Section 3 gives. Inputs are assumed to be
+driven by BUFx2_ASAP7_75t_R and outputs to see 10 fF.
+
++----------------------------------+------------+----------------+----------------+
+| Pins                             | Clock      | Input (ps)     | Output (ps)    |
++==================================+============+================+================+
+| adj_tdata, adj_tvalid, adj_tlast | noc_clk    | 400            |                |
++----------------------------------+------------+----------------+----------------+
+| adj_tready                       | noc_clk    |                | 400            |
++----------------------------------+------------+----------------+----------------+
+| col_tdata, col_tvalid, col_tlast | noc_clk    | 450            |                |
++----------------------------------+------------+----------------+----------------+
+| col_tready                       | noc_clk    |                | 450            |
++----------------------------------+------------+----------------+----------------+
+| wr_tdata, wr_tvalid, wr_tlast    | noc_clk    |                | 400            |
++----------------------------------+------------+----------------+----------------+
+| wr_tready                        | noc_clk    | 400            |                |
++----------------------------------+------------+----------------+----------------+
+| sb_done, sb_error                | core_clk   |                | 500            |
++----------------------------------+------------+----------------+----------------+
+| scan_en, scan_in, scan_out       | own chain  | 30% of the     | 30% of the     |
+|                                  | clock      | period         | period         |
++----------------------------------+------------+----------------+----------------+
+
+The constraints in constraints/ are the flow's source. They take the
+insertion delay from the sign-off installation's port-budget helper, so they
+are not handed to chip integration. The hand-off holds stand-alone SDC files
+of each mode and corner instead, in which every port delay is a figure
+against its clock, with that corner's insertion delay already added.
+
+5. Resets
 =========
 
-The chip must connect ``noc_rst_n`` to the reset of the stream ports of the
-router as well. A noc reset drops ``wr_tvalid`` without waiting for
-``wr_tready``, which the AXI4-Stream rules allow only because the router's
-ports are in reset at the same time.
+``core_rst_n`` and ``noc_rst_n`` are asynchronous and active low. Each is
+synchronized into both domains, and either one resets the whole slice. The
+sequence is given in the LINTEL-AGG Specification (Section 5). The following
+table gives what the chip must provide for each reset alone.
 
-Both clocks must run while either reset is asserted, because each reset is
-synchronized into both domains and the slice leaves reset only after at least
-4 cycles of each clock. A reset pulse must last at least 3 periods of the
-slower clock, which is 3 ns in func mode and 15 ns in shift mode.
++------------------+----------------------------------------+----------------------------------------+
+| Rule             | Core reset alone                       | Noc reset alone                        |
++==================+========================================+========================================+
+| Clocks           | Both clocks run during the reset.      | Both clocks run during the reset.      |
++------------------+----------------------------------------+----------------------------------------+
+| Pulse            | At least 3 periods of the slower       | The same.                              |
+|                  | clock: 3 ns in func mode, 15 ns in     |                                        |
+|                  | shift mode.                            |                                        |
++------------------+----------------------------------------+----------------------------------------+
+| Write port       | The router must go on accepting write  | wr_tvalid drops without waiting for    |
+|                  | beats after core_rst_n falls, because  | wr_tready. The chip must connect       |
+|                  | the slice first finishes the packet it | noc_rst_n to the reset of the router's |
+|                  | has started. While wr_tready stays 0   | stream ports as well.                  |
+|                  | the slice keeps its inputs closed and  |                                        |
+|                  | does not enter reset.                  |                                        |
++------------------+----------------------------------------+----------------------------------------+
+| Input ports      | Closed from the request until both     | The same.                              |
+|                  | domains have left reset.               |                                        |
++------------------+----------------------------------------+----------------------------------------+
+| Restart          | Send the tile again from its           | The same.                              |
+|                  | configuration packet. The slice        |                                        |
+|                  | discards the rest of any packet that   |                                        |
+|                  | the reset cut.                         |                                        |
++------------------+----------------------------------------+----------------------------------------+
 
-A core reset completes only after the write port has finished the packet it
-had started, so the router must go on accepting write beats after
-``core_rst_n`` falls. If ``wr_tready`` stays 0, the slice stays with its input
-ports closed and does not enter reset. The input ports reopen only after both
-domains have left reset.
+After an error the write port sends at most 68 more beats, only whole
+packets, and then holds ``wr_tvalid`` at 0 until reset (LINTEL-AGG Interface,
+Section 8).
 
-After any reset the slice discards adjacency packets until a configuration
-packet, and column packets until the layer-0 column of feature 0. The host
-should therefore restart a tile from its configuration packet. The sequence is
-given in the LINTEL-AGG Specification (Section 5).
-
-4. Power
+6. Power
 ========
 
-The supply pins of the slice are its M9 straps, and M8 and M9 carry nothing
-but power. The static IR analysis of the slice feeds the supplies only at
-assumed chip bump sites, one for each rail on a 40 um grid on M9. The chip
-grid must feed the slice at least that densely, or the analysis must be
-repeated with the real sites.
+The supply pins of the slice are its M8 and M9 straps. M9 carries VDD straps
+at x = 8.16 + 8k um (k = 0 to 24) and VSS straps at x = 4.16 + 8k um
+(k = 0 to 25), each 1.6 um wide and running the height of the core. The chip
+grid must land on these M9 straps, or on the M8 straps below them where it
+stops at M8.
 
-The IR-drop limit is shared between the levels of the hierarchy, because their
-drops add. The limit of under 3% on each rail covers the drop inside the slice
-from its M9 straps to every cell and macro. The drop of the chip grid and
-package up to those straps must fit in what remains of the chip budget. The
-analysis counts 1.5 mW for each of the 15 bank and queue macros and 1.0 mW for
-each of the 6 FIFO macros.
+The static IR drop was analysed with the supplies fed only at assumed chip
+bump sites, which the chip must match or improve on. Each rail has one bump on
+a 40 um grid: VDD bumps at (20 + 40i, 20 + 40j) um and VSS bumps at
+(40 + 40i, 40 + 40j) um, each taken as a 16 um square pad that feeds every M9
+strap of its net under it. The analysis counts 1.5 mW for each of the 15 bank
+and queue macros and 1.0 mW for each of the 6 FIFO macros, and the standard
+cells' power in the workload window. The following table gives the result of
+run r09.
 
-5. Scan
++------+-----------------+-------------+-------+
+| Rail | Worst drop (mV) | Drop (%)    | Limit |
++======+=================+=============+=======+
+| VDD  | 11.4            | 1.63        | 3%    |
++------+-----------------+-------------+-------+
+| VSS  | 12.5            | 1.79        | 3%    |
++------+-----------------+-------------+-------+
+
+The 3% limit covers the drop inside the slice from its M9 straps to every cell
+and macro. The chip grid and package up to those straps must fit in what
+remains of the chip's budget. The slice draws 126.4 mW in the workload
+window at TT, of which 95.3 mW is the register files' specified power
+(an estimate).
+
+7. Scan
 =======
 
-Scan chain k runs from ``scan_in[k]`` to ``scan_out[k]`` and is shifted by the
-clock that the LINTEL-AGG Interface (Section 1) gives for it. The RTL ties
-``scan_out`` to 0, and the delivered netlist connects it once the chains are
-stitched. ``scan_en`` must be held at 0 in func mode. It opens every clock gate
-of the slice, the gates that synthesis infers included, so that every
-register shifts.
+Scan chain k runs from ``scan_in[k]`` to ``scan_out[k]``. ``scan_en`` at 1
+selects shift, and it also opens every clock gate of the slice, so that every
+register shifts. In func mode ``scan_en`` must be held at 0. Every chain holds
+flip-flops of one clock, so no chain needs a lockup latch. Each scan
+flip-flop passes its QN to the next, and the chains also pass through
+inverting buffers, so a chain inverts its data when the count of inversions
+along it is odd. The following table gives each chain as stitched in run
+r09, with that polarity.
 
-6. Hand-off views
+=====  ========  ===========  ========
+Chain  Clock     Flip-flops   Inverts
+=====  ========  ===========  ========
+0      core_clk  1,406        no
+1      core_clk  1,412        no
+2      core_clk  1,407        yes
+3      core_clk  1,407        yes
+4      core_clk  1,406        no
+5      core_clk  1,406        no
+6      core_clk  1,407        yes
+7      core_clk  1,406        no
+8      core_clk  1,415        yes
+9      core_clk  1,415        yes
+10     core_clk  1,414        no
+11     core_clk  1,406        no
+12     core_clk  1,406        no
+13     core_clk  1,407        yes
+14     noc_clk   540          no
+15     noc_clk   519          yes
+=====  ========  ===========  ========
+
+Shift mode runs both clocks at 5.0 ns with ``scan_en`` at 1, and every scan
+port has 30% of the period as its budget. The scan shift simulation of run r09
+shifted a pattern through all 16 chains of the final netlist at that period.
+
+8. Hand-off views
 =================
 
-The repository builds the views in the following table from the final
-routed database. None of them has been built yet.
+``make handoff`` builds the views in the following table from the final
+routed database of the flow (6_final.odb) and from nothing else, and
+``make handoff-readback`` reads each one back once. What the read-back saw is
+recorded in runs/.
 
-+------------+------------------------------------------------------------------------+
-| View       | Content                                                                |
-+============+========================================================================+
-| GDS        | Layout of the slice with the standard cells merged in. The kit         |
-|            | provides the fakeregfile macros as abstract views only, without        |
-|            | layout.                                                                |
-+------------+------------------------------------------------------------------------+
-| LEF        | Abstract of the slice, with its outline, pins, routing obstructions on |
-|            | M1 to M7 and supply straps on M9.                                      |
-+------------+------------------------------------------------------------------------+
-| Liberty    | Timing model of the slice at the SS, TT and FF corners, written from   |
-|            | the routed design. Arcs through the macros rest on their typical-only  |
-|            | model and are estimates.                                               |
-+------------+------------------------------------------------------------------------+
-| Netlist    | Verilog netlist of the routed slice, with the scan chains stitched.    |
-+------------+------------------------------------------------------------------------+
-| SPEF       | Parasitics extracted from the routed slice for each corner.            |
-+------------+------------------------------------------------------------------------+
-| SDC        | Constraints for the func and shift modes, arranged by clock and        |
-|            | interface.                                                             |
-+------------+------------------------------------------------------------------------+
++-------------------------------+------------------------------------------------------+----------------------------------+
+| File                          | Content                                              | Produced by                      |
++===============================+======================================================+==================================+
+| lintel_agg.gds,               | Layout of the slice merged with the kit's cell       | flow/merge_gds.py (KLayout),     |
+| lintel_agg.gds_cells.txt      | layouts, and the list of its cells. The register     | flow/gds_cells.py                |
+|                               | files are empty cells, as the list notes.            |                                  |
++-------------------------------+------------------------------------------------------+----------------------------------+
+| lintel_agg.v                  | Netlist of the final layout, scan chains stitched,   | flow/handoff_views.tcl           |
+|                               | without fill, decap and tap cells.                   |                                  |
++-------------------------------+------------------------------------------------------+----------------------------------+
+| lintel_agg.pg.v               | The same with supply connections and every cell, for | flow/handoff_views.tcl           |
+|                               | LVS at the chip level.                               |                                  |
++-------------------------------+------------------------------------------------------+----------------------------------+
+| lintel_agg.def                | Final layout.                                        | flow/handoff_views.tcl           |
++-------------------------------+------------------------------------------------------+----------------------------------+
+| lintel_agg.spef               | Parasitics of the final layout, extracted in the     | flow/handoff_views.tcl           |
+|                               | same session as the netlists with the kit's RC       |                                  |
+|                               | rules, every loaded net annotated. One extraction    |                                  |
+|                               | serves all corners.                                  |                                  |
++-------------------------------+------------------------------------------------------+----------------------------------+
+| lintel_agg.lef                | Abstract: outline, signal pins as placed, VDD and    | flow/handoff_views.tcl,          |
+|                               | VSS pins on every M8 and M9 strap, and obstructions  | flow/abstract_lef.tcl            |
+|                               | over M1 to M7 except a spacing around each pin.      |                                  |
++-------------------------------+------------------------------------------------------+----------------------------------+
+| lintel_agg_ss.lib,            | Timing models of func mode, one session a corner,    | flow/handoff_model.tcl           |
+| lintel_agg_tt.lib,            | with setup, hold and clock-to-output arcs of every   |                                  |
+| lintel_agg_ff.lib             | port and each clock's insertion delay.               |                                  |
++-------------------------------+------------------------------------------------------+----------------------------------+
+| lintel_agg_func_{ss,tt,ff}.sdc| Stand-alone constraints of each mode and corner,     | flow/handoff_sdc.tcl             |
+| lintel_agg_shift_{ss,tt,ff}   | written from the final netlist and parasitics. They  |                                  |
+| .sdc                          | source nothing.                                      |                                  |
++-------------------------------+------------------------------------------------------+----------------------------------+
+| cell_list_audit.txt           | Audit of every netlist and DEF of the build, with    | scripts/cell_list.py             |
+|                               | the SLVT share.                                      |                                  |
++-------------------------------+------------------------------------------------------+----------------------------------+
 
-7. Cell-list audit
+The read-back of run r09 saw the following figures.
+
++-------------------+-----------------------------------------------------------------------+
+| View              | Seen on read-back                                                     |
++===================+=======================================================================+
+| GDS               | Top cell lintel_agg with 328 cells below it, 2 of them empty (the     |
+|                   | register files), 43 layers, outline 208.656 x 173.880 um, equal to    |
+|                   | the LEF's SIZE, with every shape inside it.                           |
++-------------------+-----------------------------------------------------------------------+
+| LEF               | Class BLOCK, 432 signal pins (395 on M5 north, 37 on M4 west), VDD on |
+|                   | 21 M8 and 25 M9 straps, VSS on 21 M8 and 26 M9 straps, M1 to M7       |
+|                   | obstructed with no opening away from the pins.                        |
++-------------------+-----------------------------------------------------------------------+
+| Netlist and SPEF  | 91,108 nets read, no loaded net unannotated. 95 drivers have no load  |
+|                   | and so no wire (unused full-adder carry outputs and register-file     |
+|                   | read bits).                                                           |
++-------------------+-----------------------------------------------------------------------+
+| Stand-alone SDC   | Read with no warning. At SS its worst slack per clock equals the      |
+|                   | flow's constraints' in both modes (func: core_clk setup +24.1 ps,     |
+|                   | hold +35.5 ps, noc_clk setup +167.1 ps, hold +49.4 ps), and every     |
+|                   | port slack agrees within 0.001 ps.                                    |
++-------------------+-----------------------------------------------------------------------+
+| Liberty and LEF   | A top that holds the block once, timed through the model with the     |
+| in a top          | stand-alone SDC, against the flat block: col_tvalid setup +167.1 ps   |
+|                   | flat and +167.1 ps through the model at SS. Over 854 clocked port     |
+|                   | slacks the largest difference is 5.4 ps at SS and 3.8 ps at FF, both  |
+|                   | on input hold, with the model on the safe side. The top reads the     |
+|                   | SDC's current_design line with one warning.                           |
++-------------------+-----------------------------------------------------------------------+
+| Liberty           | 432 pins with 281 setup, 277 hold and 300 clock-to-output arcs.       |
+|                   | Insertion delay of core_clk 301 to 421 ps at SS, 225 to 308 ps at TT  |
+|                   | and 180 to 243 ps at FF; of noc_clk 154 to 244 ps at SS, 115 to 175   |
+|                   | ps at TT and 92 to 137 ps at FF.                                      |
++-------------------+-----------------------------------------------------------------------+
+
+The flat block with the hand-off SPEF reads +24.1 ps of setup at SS, against
++38.3 ps in sign-off, which extracts the layout with its own rules. The
+chip-level figure follows the SPEF that the chip team reads.
+
+9. Cell-list audit
 ==================
 
 The slice uses only cells of the approved list. This list excludes every xp33
 cell in every Vt and every SLVT sequential cell, clock gates included. A
 script derives the list from the installed Liberty files at build time and
-audits every saved netlist against it, repair and hold buffers included. Its
-report goes with the views. It gives the count of unapproved instances, which
-must be 0, and the SLVT share, which must be at most 28% of the instances. The
-chip must not resize or replace cells inside the slice with cells outside the
-list.
+audits every saved netlist and DEF against it, repair and hold buffers
+included. The hand-off's audit report gives the count of unapproved
+instances, which must be 0, and the SLVT share, which must be at most 28% of
+the instances. The chip must not resize or replace cells inside the slice
+with cells outside the list.
+
+10. Known limits of the views
+=============================
+
+The views have the following known limits.
+
+- The kit ships no layout for the register files, so the GDS holds them as
+  empty cells, and LVS at the chip level must take them as black boxes at
+  their LEF pins.
+- The register files have a typical-only timing view, derated by 10% at every
+  corner. Every slack, model arc and power figure that passes through them is
+  an estimate.
+- The Liberty models cover func mode only. Shift mode is given by the
+  stand-alone shift constraints on the netlist and SPEF.
+- The models' clock-to-output arcs carry no OCV derate. The chip must apply
+  its 5% derate to the slice's arcs as to its own cells, as the stand-alone
+  constraints do.
+- The models turn the set_max_delay of the reset inputs into setup arcs, which
+  read looser than the flat design (by about 160 ps at SS). The reset inputs
+  are asynchronous, so the chip should time them as the flat netlist does.
+- The LEF abstract carries no antenna data, and ASAP7 has no antenna rules.
+- The SPEF comes from one set of RC rules for all corners.
