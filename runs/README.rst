@@ -28,6 +28,7 @@ c1     7be145f   sign-off (part)  +17.4      0        +7.5      n/a             
 c2     (trial)   sign-off (part)  +38.4      0        +4.1      n/a               0      n/a
 c3     90653c7   sign-off (part)  +38.3      0        +12.0     n/a               0      13,803
 r09    e0187f8   sign-off         +38.3      0        +12.0     n/a               0      13,803
+r10    d267bdd   sign-off, views  +38.3      0        +12.0     n/a               0      13,803
 =====  ========  ===============  =========  =======  ========  ================  =====  =============
 
 Area marked (fp) is the floorplan's standard-cell area with flip-flops at
@@ -46,8 +47,9 @@ write-data nets), r05_signoff_first.rst (first whole sign-off run),
 r06_hold_slew.rst (hold repair against the slew limit),
 r07_signoff_drop.rst (sign-off runs against the static drop limit) and
 r08_signoff_final.rst (the sign-off run of the final layout, SIGNOFF PASS)
-and r09_closing.rst (the closing run from a clean checkout, with the trials
-c1 to c3 that set the repair margins).
+r09_closing.rst (the closing run from a clean checkout, with the trials c1
+to c3 that set the repair margins) and r10_release.rst (the release run with
+the read-back of the hand-off views).
 
 The pictures are place.png (placed design) and layout.png (routed design,
 supply wires hidden), both from the final layout of r09.

@@ -71,8 +71,8 @@ The sign-off command gave SIGNOFF PASS::
     PASS  goals        3 of 3 items passed, 0 s
     SIGNOFF PASS lintel_agg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The lock check was not applicable in this run, because the clean checkout
-stood in a folder without the lead's lock beside it. The limits file of the
+The lock check was not applicable in this run, because the sign-off
+command found no locked limits to compare beside the clean checkout. The limits file of the
 commit is the locked one unchanged (copied at commit 7d58cca). The goals now
 include die_area_um2, which read 36,281 um2 against 36,200 to 36,400.
 

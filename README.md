@@ -101,16 +101,20 @@ report, a review or a failing test, given in its commit message and in
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`. It holds the frozen RTL, the flow
+Release 1.0 is commit d267bdd, tagged `v1.0`. It holds the frozen RTL, the flow
 with its ECO stage, the constraints, the bench and every check, and the
 scripts of the hand-off views. From a clean checkout, `make signoff`
 followed by `make handoff handoff-readback` rebuilds every result of this
-README and every hand-off view from committed files.
+README and every hand-off view from committed files. Run r10
+(`runs/r10_release.rst`) did so from a clean checkout of d267bdd, the lock
+comparison included: SIGNOFF PASS with 28 checks, every project check
+passing, every view read back without a miss, and a final layout byte for
+byte that of r09.
 
 Signed off: the slice at full size in func and shift mode at SS, TT and FF,
 with SIGNOFF PASS and every project check passing (run r09), and its
 hand-off views built from the same final database and read back without a
-miss (`runs/r09_closing.rst`, `doc/integration.rst`).
+miss (`runs/r09_closing.rst`, `runs/r10_release.rst`, `doc/integration.rst`).
 
 Open in the release, each with its best figure and cause:
 
