@@ -428,8 +428,9 @@ pin-table: $(BUILD)/handoff/$(TOP).def $(BUILD)/handoff/$(TOP)_func_ss.sdc scrip
 # Continuous integration
 # ---------------------------------------------------------------------------
 # The steps run in order in a build folder of their own, emptied first, and
-# the run stops at the first step that fails. The closing count line is the
-# one that the CI harness reads.
+# the run stops at the first step that fails. The read-back self-test runs
+# its independent timing sessions three at a time. The closing count line is
+# the one that the CI harness reads.
 CI_BUILD := build/ci
 CI_VARS  := BUILD=$(CI_BUILD)/$(TOP) FLOW_BUILD=$(CI_BUILD) CHECKS=$(CI_BUILD)/checks
 CI_STEPS := ci-signoff synth floorplan place equiv early check-floorplan check-flow-gates-selftest \
@@ -444,7 +445,8 @@ ci:
 	for step in $(CI_STEPS); do \
 	  left=$${left#* }; [ "$$left" = "$$step" ] && left=""; \
 	  echo "--- $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step $(CI_VARS); then result=pass; passed=$$((passed + 1)); \
+	  jobs=; [ $$step = handoff-readback-selftest ] && jobs=-j3; \
+	  if $(MAKE) --no-print-directory $$jobs $$step $(CI_VARS); then result=pass; passed=$$((passed + 1)); \
 	  else result=FAIL; failed=$$((failed + 1)); fi; \
 	  printf "%-28s %-4s %5d s\n" $$step $$result $$(( $$(date +%s) - start )) >> $(CI_BUILD)/summary.txt; \
 	  [ $$result = pass ] || break; \
