@@ -78,8 +78,9 @@ is the project's sign-off. The ASAP7 platform is read from `$FLOW_HOME`
 | `make check-scan`, `check-xprop`, `check-idle-power`, `check-celllist`, `check-floorplan`, `check-ir`, `check-bound` | The project's own checks, each with a `-selftest` target that runs it on a bad input |
 | `make pin-table` | Writes the pin table of the integration notes from the hand-off views |
 
-`.ci/run` installs what it needs and calls `make ci`. Build results go to
-`build/`, which is never committed.
+`.ci/run` installs what it needs and calls `make ci`. A fresh clone of
+commit b7c2d6a with an empty HOME passed all 20 steps in 17 minutes. Build
+results go to `build/`, which is never committed.
 
 ## Hand-off views
 
@@ -109,7 +110,8 @@ README and every hand-off view from committed files. Run r10
 (`runs/r10_release.rst`) did so from a clean checkout of d267bdd, the lock
 comparison included: SIGNOFF PASS with 28 checks, every project check
 passing, every view read back without a miss, and a final layout byte for
-byte that of r09.
+byte that of r09. Later commits add run records and shorten CI, and change
+no design, flow or check.
 
 Signed off: the slice at full size in func and shift mode at SS, TT and FF,
 with SIGNOFF PASS and every project check passing (run r09), and its
