@@ -2,10 +2,23 @@
 # Makefile  Build targets of the slice
 # ---------------------------------------------------------------------------
 TOP           := lintel_agg
-DESIGN_JSON   ?= design.json
-BUILD         ?= build/$(TOP)
-FLOW_BUILD    ?= build/flow
 PYTHON        ?= python3
+
+# Speed grade: 1100 (core_clk 1.1 GHz, release 1.0) or 1200 (1.2 GHz). The
+# grade selects the sign-off configuration, its design file (and so the core
+# period of the checks), the constraints' and the flow's grade settings and
+# build folders of its own. Without GRADE every target builds the 1.1 GHz grade.
+GRADES        := 1100 1200
+GRADE         ?= 1100
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES), not '$(GRADE)')
+endif
+export GRADE
+CONFIG        := $(if $(filter 1100,$(GRADE)),$(TOP),$(TOP)_$(GRADE))
+GRADE_TAG     := $(if $(filter 1100,$(GRADE)),,_$(GRADE))
+DESIGN_JSON   ?= design$(GRADE_TAG).json
+BUILD         ?= build/$(CONFIG)
+FLOW_BUILD    ?= build/flow$(GRADE_TAG)
 THREADS       ?= 4
 PLACE_THREADS ?= 8
 FLOW_HOME     ?= /opt/orfs/flow
@@ -24,12 +37,14 @@ APPROVED    := $(CELL_LIST)/approved.txt
 DONT_USE    := $(CELL_LIST)/dont_use.txt
 NETLIST     := $(BUILD)/synth.v
 FUNC_SDC    := constraints/lintel_agg_func.sdc
-CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/scan.tcl flow/pins.tcl flow/reports.tcl flow/checks.tcl
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+FLOW_COMMON := flow/settings.tcl flow/grade_$(GRADE).tcl flow/libraries.tcl flow/scan.tcl flow/pins.tcl flow/reports.tcl \
+               flow/checks.tcl
 MAX_SLVT    := 28
 
 LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) DONT_USE=$(DONT_USE)
 VIEWER     = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+EXTRACTOR  = openroad -no_init -exit -threads $(THREADS)
 
 # A partial sign-off run passes on exit 0, a closing SIGNOFF PARTIAL and no
 # failed check. Open rows of the pending lists may stand.
@@ -38,7 +53,7 @@ SIGNOFF_PARTIAL = status=$$?; cat $(1); \
   if [ $$status -ne 0 ] || ! tail -n 1 $(1) | grep -q "^SIGNOFF PARTIAL" || grep -q "^\(FAIL\|ERROR\) " $(1); then \
     echo "FAIL: sign-off run did not close with SIGNOFF PARTIAL and no failed check, see $(1)"; exit 1; fi
 
-.PHONY: cell-list check-celllist check-celllist-selftest synth floorplan place cts global-route route eco gds \
+.PHONY: cell-list check-celllist check-celllist-selftest synth floorplan place cts global-route route eco extract report gds \
         early pictures check-floorplan check-floorplan-selftest check-flow-gates-selftest clean-layout \
         check-scan check-scan-selftest check-xprop check-xprop-selftest check-idle-power check-idle-power-selftest \
         check-bound check-bound-selftest ci ci-signoff FORCE
@@ -135,6 +150,22 @@ $(BUILD)/6_final.odb: $(BUILD)/6_route.odb $(FLOW_COMMON) flow/eco.tcl
 	@grep "^eco:" $(BUILD)/6_eco.log
 	$(PYTHON) scripts/cell_list.py audit --approved $(APPROVED) --max-slvt $(MAX_SLVT) $(BUILD)/6_final.def $(BUILD)/6_final.v
 
+# Parasitics of the final layout, extracted as sign-off extracts them, and
+# the flow's post-route timing on them
+extract: $(BUILD)/6_final.spef
+
+$(BUILD)/6_final.spef: $(BUILD)/6_final.odb flow/extract.tcl flow/settings.tcl
+	$(LAYOUT_ENV) THREADS=$(THREADS) EXTRACT_DEF=$(BUILD)/6_final.def EXTRACT_SPEF=$@ \
+	  $(EXTRACTOR) flow/extract.tcl > $(BUILD)/6_extract.log 2>&1 || { tail -20 $(BUILD)/6_extract.log; exit 1; }
+	@grep "^extract:" $(BUILD)/6_extract.log
+
+report: $(BUILD)/6_report.log
+
+$(BUILD)/6_report.log: $(BUILD)/6_final.spef $(FLOW_COMMON) flow/final_report.tcl $(CONSTRAINTS)
+	$(LAYOUT_ENV) THREADS=$(PLACE_THREADS) $(LAYOUT) flow/final_report.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+	@grep "^final:" $@
+
 gds: $(BUILD)/6_final.gds
 
 KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -159,19 +190,19 @@ clean-layout:
 # ---------------------------------------------------------------------------
 early: $(BUILD)/3_place.odb
 	@mkdir -p $(FLOW_BUILD)
-	@signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --early $(BUILD)/3_place.def --out $(FLOW_BUILD)/early \
+	@signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_CORES) --early $(BUILD)/3_place.def --out $(FLOW_BUILD)/early \
 	  > $(FLOW_BUILD)/early.log 2>&1; $(call SIGNOFF_PARTIAL,$(FLOW_BUILD)/early.log)
 
 FLOORPLAN_CHECK_DEF ?= $(BUILD)/3_place.def
 
 check-floorplan: $(FLOORPLAN_CHECK_DEF)
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM)/lef \
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl flow/grade_$(GRADE).tcl --lef-dir $(PLATFORM)/lef \
 	  --floorplan $(BUILD)/2_floorplan.def $(FLOORPLAN_CHECK_DEF)
 
 # The bad floorplan breaks the outline, a pin side, a macro orientation and the chains.
 check-floorplan-selftest:
 	@mkdir -p $(FLOW_BUILD)
-	@if $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM)/lef \
+	@if $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl flow/grade_$(GRADE).tcl --lef-dir $(PLATFORM)/lef \
 	    tests/cases/floorplan_bad.def > $(FLOW_BUILD)/floorplan_selftest.log; then \
 	  cat $(FLOW_BUILD)/floorplan_selftest.log; echo "selftest: check passed a bad floorplan"; exit 1; fi
 	@grep -q "^FAIL outline" $(FLOW_BUILD)/floorplan_selftest.log
@@ -214,7 +245,7 @@ $(BUILD)/route.png: $(BUILD)/6_final.odb flow/picture.tcl
 # ---------------------------------------------------------------------------
 # The netlist is written from the latest layout database unless CHECK_NETLIST
 # names another.
-CHECKS          ?= build/checks
+CHECKS          ?= build/checks$(GRADE_TAG)
 LAYOUT_STAGES   := 3_place 4_cts 5_1_grt 6_route 6_final
 CHECK_STAGE     ?= $(lastword $(basename $(notdir $(wildcard $(LAYOUT_STAGES:%=$(BUILD)/%.odb)))))
 CHECK_NETLIST   ?= $(CHECKS)/$(CHECK_STAGE).v
@@ -227,7 +258,10 @@ STA             := sta -no_init -exit -threads $(THREADS)
 SCAN_CHAINS     := 16
 SCAN_DOMAINS    := core_clk=0-13 noc_clk=14-15
 SHIFT_PERIOD_NS := 5.0
-CORE_PERIOD_NS  := 0.909
+CORE_PERIOD_NS  := $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
+ifeq ($(CORE_PERIOD_NS),)
+$(error no core_clk period in $(DESIGN_JSON))
+endif
 IDLE_LIMIT_PCT  := 15
 
 $(CHECKS)/.v:
@@ -403,7 +437,8 @@ check-idle-power-selftest: scripts/saif_pins.py scripts/idle_power.tcl tests/cas
 # (bank wait, issue order, vector-buffer enables after a halt) run in a build
 # of their own, with every run of the bench.
 BOUND_DIR := $(CHECKS)/bound
-BOUND_RUN  = VERILATE="$(SIM_VERILATE)" THREADS=$(THREADS) bash scripts/run_bound_checks.sh
+BOUND_RUN  = VERILATE="$(SIM_VERILATE)" THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON) PERIOD_NS=$(CORE_PERIOD_NS) \
+             bash scripts/run_bound_checks.sh
 
 check-bound: scripts/run_bound_checks.sh tb/bound_checks.sv
 	@$(BOUND_RUN) $(BOUND_DIR)
@@ -413,6 +448,38 @@ check-bound: scripts/run_bound_checks.sh tb/bound_checks.sv
 check-bound-selftest: scripts/run_bound_checks.sh tb/bound_checks.sv
 	@$(BOUND_RUN) $(BOUND_DIR)/selftest selftest
 	@echo "selftest: every bound check and the drain bound failed on their faults, as they must"
+
+# ---------------------------------------------------------------------------
+# Correlation of the flow, the hand-off SPEF and sign-off
+# ---------------------------------------------------------------------------
+# The 50 worst core_clk endpoints of sign-off at SS (its netlist timed on its
+# own extraction) are timed again by the flow's post-route session and by the
+# timer on the hand-off netlist and SPEF. Each slack must lie within
+# CORRELATE_LIMIT ps of sign-off's; the differences are split into clock,
+# cell and wire delays.
+CORRELATE       := $(BUILD)/correlate
+CORRELATE_LIMIT := 5
+CORRELATE_ENV    = FLOW_HOME=$(FLOW_HOME) PATHS_SDC=$(FUNC_SDC) PATHS_CORNER=SS PATHS_CLOCK=core_clk PATHS_COUNT=50
+
+.PHONY: correlate
+correlate: $(BUILD)/6_final.v $(BUILD)/6_final.spef $(HANDOFF_VIEW).v $(HANDOFF_VIEW).spef scripts/timing_paths.tcl \
+           scripts/correlate_paths.py
+	@test -f $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "FAIL correlate: no sign-off extraction in $(SIGNOFF_OUT)"; exit 1; }
+	@mkdir -p $(CORRELATE)
+	$(CORRELATE_ENV) PATHS_DESIGN=netlist:$(BUILD)/6_final.v PATHS_PARASITICS=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	  PATHS_OUT=$(CORRELATE)/signoff.json $(STA) scripts/timing_paths.tcl > $(CORRELATE)/signoff.log 2>&1 || \
+	  { tail -5 $(CORRELATE)/signoff.log; exit 1; }
+	$(PYTHON) -c 'import json, sys; print("\n".join(c["endpoint"] for c in json.load(open(sys.argv[1]))["checks"]))' \
+	  $(CORRELATE)/signoff.json > $(CORRELATE)/endpoints.txt
+	$(CORRELATE_ENV) PATHS_TO=$(CORRELATE)/endpoints.txt PATHS_DESIGN=db:$(BUILD)/6_final.odb \
+	  PATHS_PARASITICS=$(BUILD)/6_final.spef PATHS_OUT=$(CORRELATE)/flow.json $(LAYOUT) scripts/timing_paths.tcl \
+	  > $(CORRELATE)/flow.log 2>&1 || { tail -5 $(CORRELATE)/flow.log; exit 1; }
+	$(CORRELATE_ENV) PATHS_TO=$(CORRELATE)/endpoints.txt PATHS_DESIGN=netlist:$(HANDOFF_VIEW).v \
+	  PATHS_PARASITICS=$(HANDOFF_VIEW).spef PATHS_OUT=$(CORRELATE)/handoff.json $(STA) scripts/timing_paths.tcl \
+	  > $(CORRELATE)/handoff.log 2>&1 || { tail -5 $(CORRELATE)/handoff.log; exit 1; }
+	$(PYTHON) scripts/correlate_paths.py --limit $(CORRELATE_LIMIT) signoff=$(CORRELATE)/signoff.json \
+	  flow=$(CORRELATE)/flow.json handoff=$(CORRELATE)/handoff.json > $(CORRELATE)/report.txt; \
+	  status=$$?; cat $(CORRELATE)/report.txt; exit $$status
 
 # ---------------------------------------------------------------------------
 # Pin table of the integration notes
@@ -459,20 +526,22 @@ ci:
 # Function checks of the RTL and bench, before any layout
 ci-signoff:
 	@mkdir -p $(FLOW_BUILD)
-	@signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(FLOW_BUILD)/signoff \
+	@signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(FLOW_BUILD)/signoff \
 	  > $(FLOW_BUILD)/signoff.log 2>&1; $(call SIGNOFF_PARTIAL,$(FLOW_BUILD)/signoff.log)
 
 # ---------------------------------------------------------------------------
 # Full sign-off: every stage to GDS, the ECO included, then the sign-off
 # command and the project's own checks on the final layout
 # ---------------------------------------------------------------------------
-SIGNOFF_OUT  := build/signoff/$(TOP)
+SIGNOFF_OUT  := build/signoff/$(CONFIG)
+SIGNOFF_LOG  := build/signoff/$(CONFIG).log
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-checks check-ir check-ir-selftest
-signoff: gds pictures
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff.log 2>&1; \
-	  status=$$?; tail -3 build/signoff.log; \
+signoff: gds pictures report
+	@mkdir -p build/signoff
+	signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG) 2>&1; \
+	  status=$$?; tail -3 $(SIGNOFF_LOG); \
 	  $(MAKE) --no-print-directory signoff-checks; checks=$$?; \
 	  exit $$((status | checks))
 

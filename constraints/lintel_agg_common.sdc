@@ -24,8 +24,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 # ---------------------------------------------------------------------------
 # Clock-domain crossings
 # ---------------------------------------------------------------------------
-set crossing_bound 909
-
+# The bound, crossing_bound, is the speed grade's core_clk period
+# (lintel_agg_grade.tcl, sourced by each mode's constraints).
 # core_clk and noc_clk are asynchronous. Every crossing is a Gray pointer or a
 # flag into a two-stage synchronizer, so its data path is bounded by the
 # shorter period instead of being cut, to keep pointer bits skewed by less

@@ -5,7 +5,8 @@
 # ---------------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------------
-set core_period 909
+# The speed grade sets the core_clk period; noc_clk is the same in every grade.
+source [file join [file dirname [info script]] lintel_agg_grade.tcl]
 set noc_period  1000
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]

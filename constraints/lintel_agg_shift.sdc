@@ -5,6 +5,9 @@
 # ---------------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------------
+# Both clocks shift at 200 MHz in every speed grade, whose settings give the
+# crossing bound of the common constraints.
+source [file join [file dirname [info script]] lintel_agg_grade.tcl]
 set shift_period 5000
 
 create_clock -name core_clk -period $shift_period [get_ports core_clk]

@@ -98,10 +98,5 @@ write_db  $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 
-# ---------------------------------------------------------------------------
-# Parasitics of the final database
-# ---------------------------------------------------------------------------
-# The netlist above and these parasitics come from one database, so that
-# every net name matches.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+# The parasitics of the final database come from the DEF above, in the
+# extraction stage that follows (extract.tcl), so that every net name matches.

@@ -8,7 +8,7 @@ HANDOFF_VIEW    := $(HANDOFF)/$(TOP)
 HANDOFF_DB      := $(BUILD)/6_final.odb
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
-HANDOFF_FLOW    := flow/settings.tcl flow/libraries.tcl
+HANDOFF_FLOW    := flow/settings.tcl flow/grade_$(GRADE).tcl flow/libraries.tcl
 HANDOFF_ENV      = $(LAYOUT_ENV) THREADS=$(THREADS) HANDOFF_DIR=$(HANDOFF)
 
 HANDOFF_LAYOUT_VIEWS := $(addprefix $(HANDOFF_VIEW),.v .pg.v .def .spef .lef)
@@ -36,7 +36,8 @@ $(HANDOFF)/database.stamp: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Netlists, DEF, parasitics and abstract, all of one session
-$(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF)/database.stamp flow/handoff_views.tcl flow/abstract_lef.tcl $(HANDOFF_FLOW)
+$(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF)/database.stamp $(BUILD)/6_final.spef flow/handoff_views.tcl flow/abstract_lef.tcl \
+                           $(HANDOFF_FLOW)
 	@test -f $(DONT_USE) || { echo "FAIL handoff: no $(DONT_USE)"; exit 1; }
 	$(HANDOFF_ENV) $(LAYOUT) flow/handoff_views.tcl $(call HANDOFF_RUN,$(HANDOFF)/views.log,^handoff:\|^abstract:)
 
@@ -117,6 +118,11 @@ $(READBACK)/model_%.txt: $(HANDOFF_VIEW).lef $(HANDOFF_VIEW)_%.lib $(HANDOFF_VIE
 	  READBACK_NETLIST=tests/cases/handoff_top.v READBACK_TOP=$(TOP)_top READBACK_FIGURES=$@ \
 	  $(HANDOFF_LAYOUT) scripts/handoff_timing.tcl $(call HANDOFF_RUN,$(READBACK)/model_$*.log,^readback:)
 
+# Flat timing with the hand-off SPEF, as chip integration times the block,
+# must show no negative slack: setup and hold at SS and hold at FF in func
+# mode, and the shift mode at SS.
+READBACK_SLACK_FIGURES := $(READBACK)/alone_func_ss.txt $(READBACK)/alone_func_ff.txt $(READBACK)/alone_shift_ss.txt
+
 # Every step runs and writes its lines, and the target fails at the end if
 # any step failed or missed.
 READBACK_COMPARE = $(PYTHON) scripts/handoff_readback.py --out $(READBACK_REPORT)
@@ -139,6 +145,8 @@ handoff-readback: handoff $(READBACK_FIGURES) scripts/handoff_gds.py scripts/han
 	  $(call READBACK_STEP,liberty $$corner); done; \
 	$(READBACK_COMPARE) --label "spef" spef --flat $(READBACK)/alone_func_$(READBACK_CORNER).txt > /dev/null; \
 	  $(call READBACK_STEP,spef); \
+	$(READBACK_COMPARE) --label "flat slack" slack --flat $(READBACK_SLACK_FIGURES) > /dev/null; \
+	  $(call READBACK_STEP,flat slack); \
 	for mode in $(HANDOFF_MODES); do \
 	  $(READBACK_COMPARE) --label "sdc $$mode $(READBACK_CORNER)" \
 	    --clock-limit $(READBACK_SDC_LIMIT) --port-limit $(READBACK_SDC_LIMIT) sdc \
@@ -154,8 +162,8 @@ handoff-readback: handoff $(READBACK_FIGURES) scripts/handoff_gds.py scripts/han
 
 # The bad views are copies of the built ones: an abstract 8 um narrower
 # with M3 left open, stand-alone figures with a warning, a slack 67 ps off
-# and three unannotated nets, a model path 20 ps off, and a model without
-# its latest insertion delays.
+# and three unannotated nets, flat figures with a negative setup slack, a
+# model path 20 ps off, and a model without its latest insertion delays.
 READBACK_SELFTEST := $(READBACK)/selftest
 
 handoff-readback-selftest: $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).gds $(HANDOFF_VIEW)_$(READBACK_CORNER).lib \
@@ -187,6 +195,12 @@ handoff-readback-selftest: $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).gds $(HANDOFF_VIE
 	  echo "selftest: the constraints comparison passed bad figures"; exit 1; fi
 	@grep -q "^sdc: noc_clk setup WNS .*DIFFERENT" $(READBACK_SELFTEST)/report.txt
 	@grep -q "^MISS sdc: the stand-alone constraints gave warnings" $(READBACK_SELFTEST)/report.txt
+	@sed 's/^clock core_clk max .*/clock core_clk max -3.250/' $(READBACK)/alone_func_$(READBACK_CORNER).txt \
+	  > $(READBACK_SELFTEST)/alone_negative.txt
+	@if $(PYTHON) scripts/handoff_readback.py --out $(READBACK_SELFTEST)/report.txt --label "flat slack" slack \
+	    --flat $(READBACK_SELFTEST)/alone_negative.txt > /dev/null; then \
+	  echo "selftest: the flat slack check passed a negative setup slack"; exit 1; fi
+	@grep -q "^MISS flat slack: 1 negative slacks .*worst -3.250 ps (clock core_clk setup)" $(READBACK_SELFTEST)/report.txt
 	@if $(PYTHON) scripts/handoff_readback.py --out $(READBACK_SELFTEST)/report.txt --label spef spef \
 	    --flat $(READBACK_SELFTEST)/alone_func.txt > /dev/null; then \
 	  echo "selftest: the annotation check passed unannotated nets"; exit 1; fi

@@ -26,9 +26,11 @@ puts "handoff: netlists and DEF of [llength [$block getInsts]] instances"
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 routed
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view.spef
+# The extraction stage wrote them from the final DEF, as sign-off extracts.
+if {![file exists $build_dir/6_final.spef]} {
+  error "handoff: no parasitics $build_dir/6_final.spef of the final layout"
+}
+file copy -force $build_dir/6_final.spef $view.spef
 read_spef $view.spef
 
 # A driver whose net has no load has no wire, so it has nothing to annotate.

@@ -128,3 +128,18 @@ set scan_in_port      scan_in
 set scan_out_port     scan_out
 set scan_chains       {core_clk {0 13} noc_clk {14 15}}
 set async_ports       {core_rst_n noc_rst_n}
+
+# ---------------------------------------------------------------------------
+# Speed grade
+# ---------------------------------------------------------------------------
+# GRADE selects the grade's settings, which may change the values above; the
+# constraints read the same variable for the core period.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade $::env(GRADE)
+} else {
+  set grade 1100
+}
+if {![file exists $flow_dir/grade_$grade.tcl]} {
+  error "settings: no settings of speed grade $grade"
+}
+source $flow_dir/grade_$grade.tcl

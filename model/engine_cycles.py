@@ -31,9 +31,11 @@ MULTIPLY_CYCLES = 2
 CANDIDATES      = 2
 ROW_STARTS      = 1
 
-# clock periods in units of 1/11 ns
+# clock periods in a common time unit: core_clk is 10 units, noc_clk 1.0 ns;
+# the default is the 1.1 GHz grade (units of 1/11 ns), --core-ghz sets another
 CORE_PERIOD     = 10
 NOC_PERIOD      = 11
+NOC_GHZ         = 1.0
 
 TILE_NODES      = 1024
 TILE_DEGREE     = 16.0
@@ -271,11 +273,21 @@ def bench_tile(seed):
     return model.Tile(TILE_NODES, 1, rows, [0] * (model.LAYERS + 1), 0, [[0] * TILE_NODES])
 
 
+def set_clocks(core_ghz):
+    """Sets noc_clk's period in units of a tenth of core_clk's period."""
+    global NOC_PERIOD
+    units = CORE_PERIOD * core_ghz / NOC_GHZ
+    if abs(units - round(units)) > 1e-9:
+        raise SystemExit("engine_cycles.py: core_clk of %g GHz is no whole number of tenths of noc_clk" % core_ghz)
+    NOC_PERIOD = int(round(units))
+
+
 def measure(job):
-    scheme, lanes, buffer_size, row_slots, seed = job
+    scheme, lanes, buffer_size, row_slots, seed, core_ghz = job
+    set_clocks(core_ghz)
     tile = bench_tile(seed)
     cycles = Engine(lanes, buffer_size, row_slots, scheme).run(model.adjacency_pass(tile), tile.nodes)
-    return job, tile.nonzeros() / cycles
+    return job[:5], tile.nonzeros() / cycles
 
 
 def column_head(scheme, buffer_size, row_slots, schemes):
@@ -302,10 +314,12 @@ def main(argv):
     parser.add_argument("--grant", nargs="+", choices=SCHEMES, default=["staged"])
     parser.add_argument("--seeds", type=int, nargs="+", default=list(range(1, 9)))
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--core-ghz", type=float, default=1.1, help="core_clk frequency; noc_clk is 1.0 GHz")
     args = parser.parse_args(argv)
+    set_clocks(args.core_ghz)
 
     columns = [(scheme, size, slots) for scheme in args.grant for size in args.buffers for slots in args.slots]
-    jobs = [(scheme, lanes, size, slots, seed)
+    jobs = [(scheme, lanes, size, slots, seed, args.core_ghz)
             for scheme, size, slots in columns for lanes in args.lanes for seed in args.seeds]
     with multiprocessing.Pool(args.jobs) as pool:
         results = dict(pool.map(measure, jobs))
@@ -325,8 +339,9 @@ def main(argv):
     lines.append(["floor"] + [str(floor) if floor is not None else "none" for floor in floors])
 
     print_table(heads, lines)
-    print("mean (lowest) nonzeros per core cycle, %d-node tiles of mean degree %g, seeds %s"
-          % (TILE_NODES, TILE_DEGREE, " ".join(str(seed) for seed in args.seeds)))
+    print("mean (lowest) nonzeros per core cycle, %d-node tiles of mean degree %g, seeds %s, "
+          "core_clk %g GHz, noc_clk %g GHz"
+          % (TILE_NODES, TILE_DEGREE, " ".join(str(seed) for seed in args.seeds), args.core_ghz, NOC_GHZ))
     print("floor: smallest LANES whose lowest figure is at least %.1f" % FLOOR_TARGET)
     return 0
 

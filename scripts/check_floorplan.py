@@ -465,13 +465,16 @@ def check_layers(design, settings, report):
 
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan rules of a placed DEF")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="flow settings, then the speed grade's, whose values win")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--floorplan", help="DEF of the floorplan, for the starting utilization")
     parser.add_argument("placed")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     sizes, pins_of = read_lefs(args.lef_dir)
     report = Report()
     try:

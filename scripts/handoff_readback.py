@@ -213,6 +213,31 @@ def check_spef(args, label, out):
     return 0
 
 
+def check_slack(args, label, out):
+    """No negative clock or port slack in flat timing with the hand-off SPEF."""
+    misses = 0
+    for path in args.flat:
+        flat = read_figures(path)
+        if flat["kind"] != "flat":
+            sys.exit(f"FAIL readback: {path} is no flat timing session")
+        slacks = [(value, f"clock {clock} {CHECK[side]}") for (clock, side), value in flat["clock"].items()
+                  if value is not None]
+        slacks += [(value, f"port {port} {CHECK[side]}") for (port, side), value in flat["port"].items()
+                   if value is not None]
+        if not slacks:
+            sys.exit(f"FAIL readback: {path} has no slack")
+        for side in ("max", "min"):
+            worst = min((value, name) for value, name in slacks if name.endswith(CHECK[side]))
+            print(f"{label}: {flat['corner']} {path.rsplit('/', 1)[-1]}: worst {CHECK[side]} slack "
+                  f"{worst[0]:.3f} ps ({worst[1].rsplit(' ', 1)[0]})", file=out)
+        negative = sorted((value, name) for value, name in slacks if value < 0)
+        if negative:
+            print(f"MISS {label}: {len(negative)} negative slacks in {path}, worst {negative[0][0]:.3f} ps "
+                  f"({negative[0][1]})", file=out)
+            misses += 1
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hand-off read-back comparisons")
     parser.add_argument("--label", required=True)
@@ -231,10 +256,13 @@ def main():
     spef.add_argument("--flat", required=True)
     liberty = commands.add_parser("liberty")
     liberty.add_argument("--lib", required=True)
+    flat = commands.add_parser("slack")
+    flat.add_argument("--flat", required=True, nargs="+", help="flat timing figures with the hand-off SPEF")
     args = parser.parse_args()
 
     with open(args.out, "a") as out:
-        check = {"sdc": compare_sdc, "model": compare_model, "liberty": summarize_liberty, "spef": check_spef}
+        check = {"sdc": compare_sdc, "model": compare_model, "liberty": summarize_liberty, "spef": check_spef,
+                 "slack": check_slack}
         misses = check[args.command](args, args.label, out)
         if misses:
             print(f"MISS {args.label}: {misses} of its checks failed", file=out)

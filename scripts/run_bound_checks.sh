@@ -2,10 +2,10 @@
 # ---------------------------------------------------------------------------
 # run_bound_checks.sh  Bound assertions and selftests of the bench checks
 # ---------------------------------------------------------------------------
-# Usage: VERILATE=COMMAND scripts/run_bound_checks.sh BUILD_DIR [selftest]
+# Usage: VERILATE=COMMAND DESIGN_JSON=FILE PERIOD_NS=NS scripts/run_bound_checks.sh BUILD_DIR [selftest]
 #
 # The sign-off bench may not bind into the design, so tb/bound_checks.sv is
-# built here beside the bench files of design.json and every run is repeated.
+# built here beside the bench files of the design file and every run is repeated.
 # With selftest, a fault for each assertion is patched into a copy of one RTL
 # file, and the assertion must fire. The drain bound after an error is then
 # tightened by one beat, and the errors run must fail on it.
@@ -15,6 +15,8 @@ out=${1:?usage: scripts/run_bound_checks.sh BUILD_DIR [selftest]}
 mode=${2:-runs}
 threads=${THREADS:-4}
 verilate=${VERILATE:?VERILATE must name the bench compile command}
+design=${DESIGN_JSON:?DESIGN_JSON must name the design file}
+period=${PERIOD_NS:?PERIOD_NS must give the core_clk period of the grade}
 mkdir -p "$out"
 
 # Clock gate cells as a latch and an AND
@@ -32,8 +34,8 @@ module ICGx5_ASAP7_75t_R (output wire GCLK, input wire CLK, input wire ENA, inpu
 endmodule
 EOF
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' |
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design"'"))["files"]))')
+bench=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design"'"))["bench"]["files"]))' |
         sed 's| tb/lintel_agg_tb.sv| tb/bound_checks.sv tb/lintel_agg_tb.sv|')
 
 # build_bench DIR RTL_FILES
@@ -59,7 +61,7 @@ fault() {
     exit 1
   fi
   build_bench "$dir" "$(echo " $rtl " | sed "s| rtl/$2 | $dir/$2 |")"
-  "$dir/obj/bench" +verilator+seed+1 "+test=$3" +seed=1 +period_ns=0.909 > "$dir/$3.log" 2>&1 || true
+  "$dir/obj/bench" +verilator+seed+1 "+test=$3" +seed=1 +period_ns=$period > "$dir/$3.log" 2>&1 || true
   if grep -q "^BENCH FAIL.*$1" "$dir/$3.log"; then
     echo "selftest: $1 fired in the $3 run on its fault, as it must"
   else
@@ -82,7 +84,7 @@ if [ "$mode" = selftest ]; then
   # The errors run fills the write path before its last error, so 68 beats leave
   mkdir -p "$out/drain"
   build_bench "$out/drain" "$rtl"
-  "$out/drain/obj/bench" +verilator+seed+1 +test=errors +seed=1 +error_drain_beats=67 +period_ns=0.909 \
+  "$out/drain/obj/bench" +verilator+seed+1 +test=errors +seed=1 +error_drain_beats=67 +period_ns=$period \
     > "$out/drain/errors.log" 2>&1 || true
   if grep -q "^BENCH FAIL.*at most 67 may leave" "$out/drain/errors.log"; then
     echo "selftest: the drain bound of 67 beats failed the errors run, as it must"
@@ -99,11 +101,11 @@ fi
 build_bench "$out" "$rtl"
 rm -f "$out/failed"
 
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' |
+python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["bench"]["plusargs"]))' |
 while read -r plusargs; do
   name=$(echo "$plusargs" | sed 's/+//g; s/ /,/g')
   log="$out/$name.log"
-  "$out/obj/bench" +verilator+seed+1 $plusargs +period_ns=0.909 > "$log" 2>&1 || true
+  "$out/obj/bench" +verilator+seed+1 $plusargs +period_ns=$period > "$log" 2>&1 || true
   if grep -q "^BENCH FAIL" "$log" || [ "$(grep -c '^BENCH PASS' "$log")" -ne 1 ]; then
     echo "FAIL bound checks: $name, see $log"
     grep -m 3 "^BENCH FAIL" "$log" || true

@@ -1,0 +1,29 @@
+# ---------------------------------------------------------------------------
+# final_report.tcl  The flow's timing of the final layout
+# ---------------------------------------------------------------------------
+# Times the final database on the parasitics of the extraction stage, one
+# SPEF read for each corner, in functional mode with scan_en held at 0 as
+# sign-off holds it. These are the flow's post-route figures.
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/libraries.tcl
+source $flow_dir/reports.tcl
+
+read_db $build_dir/6_final.odb
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+foreach corner [dict keys $corners] {
+  foreach clock {core_clk noc_clk} {
+    report_clock_slack final $clock $corner max
+    report_clock_slack final $clock $corner min
+  }
+}
+
+set report $build_dir/6_report.rpt
+report_checks -path_delay max -corner ss -group_path_count 3 -fields {slew cap fanout} > $report
+report_checks -path_delay min -corner ff -group_path_count 3 -fields {slew cap fanout} >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts "final: worst paths in $report"
