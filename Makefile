@@ -481,6 +481,25 @@ correlate: $(BUILD)/6_final.v $(BUILD)/6_final.spef $(HANDOFF_VIEW).v $(HANDOFF_
 	  flow=$(CORRELATE)/flow.json handoff=$(CORRELATE)/handoff.json > $(CORRELATE)/report.txt; \
 	  status=$$?; cat $(CORRELATE)/report.txt; exit $$status
 
+# The bad session has one endpoint 12 ps off and one within the limit; a
+# session without the reference's endpoints fails too.
+.PHONY: check-correlate-selftest
+check-correlate-selftest: scripts/correlate_paths.py tests/cases/correlate_ref.json tests/cases/correlate_bad.json
+	@mkdir -p $(FLOW_BUILD)
+	@$(PYTHON) scripts/correlate_paths.py --limit 5 ref=tests/cases/correlate_ref.json same=tests/cases/correlate_ref.json \
+	  > $(FLOW_BUILD)/correlate_selftest.log || { cat $(FLOW_BUILD)/correlate_selftest.log; \
+	  echo "selftest: the correlation failed a session against itself"; exit 1; }
+	@if $(PYTHON) scripts/correlate_paths.py --limit 5 ref=tests/cases/correlate_ref.json bad=tests/cases/correlate_bad.json \
+	    > $(FLOW_BUILD)/correlate_selftest.log; then cat $(FLOW_BUILD)/correlate_selftest.log; \
+	  echo "selftest: the correlation passed an endpoint 12 ps off"; exit 1; fi
+	@grep -q "^FAIL correlate: bad: 1 endpoints differ by more than 5.0 ps, first r1/D" $(FLOW_BUILD)/correlate_selftest.log
+	@grep -q "^  cells       6.5      1.0     12.0" $(FLOW_BUILD)/correlate_selftest.log
+	@if $(PYTHON) scripts/correlate_paths.py --limit 5 ref=tests/cases/correlate_bad.json \
+	    none=$(FLOW_BUILD)/correlate_missing.json > $(FLOW_BUILD)/correlate_missing.log 2>&1; then \
+	  echo "selftest: the correlation passed a missing session"; exit 1; fi
+	@grep -q "^FAIL correlate: .*correlate_missing.json" $(FLOW_BUILD)/correlate_missing.log
+	@echo "selftest: the correlation failed on the bad and the missing session, as it must"
+
 # ---------------------------------------------------------------------------
 # Pin table of the integration notes
 # ---------------------------------------------------------------------------
@@ -503,7 +522,7 @@ CI_VARS  := BUILD=$(CI_BUILD)/$(TOP) FLOW_BUILD=$(CI_BUILD) CHECKS=$(CI_BUILD)/c
 CI_STEPS := ci-signoff synth floorplan place equiv early check-floorplan check-flow-gates-selftest \
             check-celllist-selftest check-floorplan-selftest check-xprop-selftest check-scan-selftest \
             check-idle-power-selftest check-ir-selftest check-bound check-bound-selftest \
-            equiv-mutant25 equiv-mutant25-selftest eco handoff-readback-selftest
+            check-correlate-selftest equiv-mutant25 equiv-mutant25-selftest eco handoff-readback-selftest
 
 ci:
 	@rm -rf $(CI_BUILD)

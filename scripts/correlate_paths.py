@@ -49,8 +49,11 @@ def load(spec):
     label, _, name = spec.partition("=")
     if not name:
         raise SystemExit(f"correlate: {spec}: give LABEL=FILE")
-    with open(name) as handle:
-        checks = json.load(handle)["checks"]
+    try:
+        with open(name) as handle:
+            checks = json.load(handle)["checks"]
+    except (OSError, ValueError, KeyError) as error:
+        raise SystemExit(f"FAIL correlate: {name}: {error}")
     if not checks:
         raise SystemExit(f"correlate: {name}: no paths")
     return label, {check["endpoint"]: split(check) for check in checks}
