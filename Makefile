@@ -519,7 +519,7 @@ pin-table: $(BUILD)/handoff/$(TOP).def $(BUILD)/handoff/$(TOP)_func_ss.sdc scrip
 # the one that the CI harness reads.
 CI_BUILD := build/ci
 CI_VARS  := BUILD=$(CI_BUILD)/$(TOP) FLOW_BUILD=$(CI_BUILD) CHECKS=$(CI_BUILD)/checks
-CI_STEPS := ci-signoff synth floorplan place equiv early check-floorplan check-flow-gates-selftest \
+CI_STEPS := ci-signoff ci-signoff-1200 synth floorplan place equiv early check-floorplan check-flow-gates-selftest \
             check-celllist-selftest check-floorplan-selftest check-xprop-selftest check-scan-selftest \
             check-idle-power-selftest check-ir-selftest check-bound check-bound-selftest \
             check-correlate-selftest equiv-mutant25 equiv-mutant25-selftest eco handoff-readback-selftest
@@ -542,11 +542,18 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Function checks of the RTL and bench, before any layout
+# Function checks of the RTL and bench, before any layout. The 1.2 GHz grade
+# shares the RTL and the bench, whose coverage and mutants run once, at
+# 1.1 GHz; its own lock, design and bench checks run at its period.
+CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
+
 ci-signoff:
 	@mkdir -p $(FLOW_BUILD)
-	@signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(FLOW_BUILD)/signoff \
-	  > $(FLOW_BUILD)/signoff.log 2>&1; $(call SIGNOFF_PARTIAL,$(FLOW_BUILD)/signoff.log)
+	@signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_CORES) --only $(CI_SIGNOFF_ONLY) --out $(FLOW_BUILD)/signoff$(GRADE_TAG) \
+	  > $(FLOW_BUILD)/signoff$(GRADE_TAG).log 2>&1; $(call SIGNOFF_PARTIAL,$(FLOW_BUILD)/signoff$(GRADE_TAG).log)
+
+ci-signoff-1200:
+	@$(MAKE) --no-print-directory ci-signoff GRADE=1200 CI_SIGNOFF_ONLY=lock,design,bench
 
 # ---------------------------------------------------------------------------
 # Full sign-off: every stage to GDS, the ECO included, then the sign-off

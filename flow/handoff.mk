@@ -123,6 +123,10 @@ $(READBACK)/model_%.txt: $(HANDOFF_VIEW).lef $(HANDOFF_VIEW)_%.lib $(HANDOFF_VIE
 # mode, and the shift mode at SS.
 READBACK_SLACK_FIGURES := $(READBACK)/alone_func_ss.txt $(READBACK)/alone_func_ff.txt $(READBACK)/alone_shift_ss.txt
 
+# Every speed grade other than the 1.1 GHz one must have the 1.1 GHz grade's
+# outline, pins and supply straps, so that a chip floorplan takes either.
+GRADE_REFERENCE_LEF ?= build/$(TOP)/handoff/$(TOP).lef
+
 # Every step runs and writes its lines, and the target fails at the end if
 # any step failed or missed.
 READBACK_COMPARE = $(PYTHON) scripts/handoff_readback.py --out $(READBACK_REPORT)
@@ -147,6 +151,9 @@ handoff-readback: handoff $(READBACK_FIGURES) scripts/handoff_gds.py scripts/han
 	  $(call READBACK_STEP,spef); \
 	$(READBACK_COMPARE) --label "flat slack" slack --flat $(READBACK_SLACK_FIGURES) > /dev/null; \
 	  $(call READBACK_STEP,flat slack); \
+	$(if $(filter 1100,$(GRADE)),,$(PYTHON) scripts/compare_lef.py $(GRADE_REFERENCE_LEF) $(HANDOFF_VIEW).lef \
+	  > $(READBACK)/lef_grades.log 2>&1; $(call READBACK_STEP,lef grades); \
+	  grep "lef grades" $(READBACK)/lef_grades.log >> $(READBACK_REPORT);) \
 	for mode in $(HANDOFF_MODES); do \
 	  $(READBACK_COMPARE) --label "sdc $$mode $(READBACK_CORNER)" \
 	    --clock-limit $(READBACK_SDC_LIMIT) --port-limit $(READBACK_SDC_LIMIT) sdc \
@@ -190,6 +197,10 @@ handoff-readback-selftest: $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).gds $(HANDOFF_VIE
 	    $(HANDOFF_LAYOUT) scripts/handoff_abstract.tcl > $(READBACK_SELFTEST)/lef.log 2>&1; then \
 	  echo "selftest: the abstract read-back passed an open M3"; exit 1; fi
 	@grep -q "^FAIL readback lef: M3 is not blocked up to its pins" $(READBACK_SELFTEST)/lef.log
+	@if $(PYTHON) scripts/compare_lef.py $(HANDOFF_VIEW).lef $(READBACK_SELFTEST)/bad.lef \
+	    > $(READBACK_SELFTEST)/lef_grades.log 2>&1; then \
+	  echo "selftest: the comparison of the grades' abstracts passed another size"; exit 1; fi
+	@grep -q "^lef grades: size 208.656 x 173.88 against 200.656 x 173.88" $(READBACK_SELFTEST)/lef_grades.log
 	@if $(PYTHON) scripts/handoff_readback.py --out $(READBACK_SELFTEST)/report.txt --label sdc --port-limit 1 sdc \
 	    --flow $(READBACK)/flow_func.txt --standalone $(READBACK_SELFTEST)/alone_func.txt > /dev/null; then \
 	  echo "selftest: the constraints comparison passed bad figures"; exit 1; fi
