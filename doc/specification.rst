@@ -359,15 +359,44 @@ their periods and uncertainties in both modes.
 +------------+------------------------+------------------------+--------------------+--------------------+
 | Clock      | Period in func mode    | Period in shift mode   | Setup uncertainty  | Hold uncertainty   |
 +============+========================+========================+====================+====================+
-| core_clk   | 0.909 ns (1.1 GHz)     | 5.0 ns (200 MHz)       | 27 ps              | 8 ps               |
+| core_clk   | 0.909 or 0.833 ns (a)  | 5.0 ns (200 MHz)       | 27 ps              | 8 ps               |
 +------------+------------------------+------------------------+--------------------+--------------------+
 | noc_clk    | 1.000 ns (1.0 GHz)     | 5.0 ns (200 MHz)       | 30 ps              | 8 ps               |
 +------------+------------------------+------------------------+--------------------+--------------------+
 
+(a) 0.909 ns (1.1 GHz) in the 1.1 GHz grade and 0.833 ns (1.2 GHz) in the
+1.2 GHz grade; see the table of speed grades below.
+
 In func mode both clocks run at speed and ``scan_en`` is 0. In shift mode both
 clocks run at 5.0 ns and ``scan_en`` is 1. Every crossing uses Gray
 pointers or ``sync_2ff``, and its path is bounded by ``set_max_delay`` of at
-most 0.909 ns.
+most one core_clk period of the speed grade.
+
+The slice comes in two speed grades, built from one commit. They differ only
+in the core_clk period of func mode and in what follows from it, as the
+following table gives. Everything else, noc_clk, the shift mode, the port
+budgets in ns, the uncertainties, the cell list and the other targets, and
+the outline, pins, macro sites and M8 and M9 grid, is the same, so a chip
+floorplan takes either grade without a change to its geometry.
+
++------------------------------+------------------------------------+------------------------------------+
+| Item                         | 1.1 GHz grade (release 1.0)        | 1.2 GHz grade                      |
++==============================+====================================+====================================+
+| core_clk in func mode        | 0.909 ns                           | 0.833 ns                           |
++------------------------------+------------------------------------+------------------------------------+
+| Crossing bound               | 0.909 ns                           | 0.833 ns                           |
++------------------------------+------------------------------------+------------------------------------+
+| Build selection              | ``GRADE=1100`` (the default)       | ``GRADE=1200``                     |
++------------------------------+------------------------------------+------------------------------------+
+| Sign-off configuration       | lintel_agg                         | lintel_agg_1200                    |
++------------------------------+------------------------------------+------------------------------------+
+| Design file (bench period)   | design.json                        | design_1200.json                   |
++------------------------------+------------------------------------+------------------------------------+
+
+The grade's settings are the only place that holds its period:
+constraints/lintel_agg_grade_GRADE.tcl (core period and crossing bound, in
+ps), the design file (in ns, read by the bench, gate simulation, power and
+the project's checks) and flow/grade_GRADE.tcl (layout settings of the grade).
 
 Timing is checked at the three corners of the kit in the following table,
 with 5% OCV derates, early and late.
@@ -600,6 +629,15 @@ figure).
 | 8       | 3.52                      | 3.53 (3.48)                   |
 +---------+---------------------------+-------------------------------+
 
+The figures above are taken at the 1.1 GHz grade's clock ratio. At the
+1.2 GHz grade a pass of the same core cycles takes fewer noc_clk cycles, so
+both were taken again at that ratio before its layout (runs/, record r11):
+the workload run at ``+period_ns=0.833`` gives 3.375 at 6 lanes (seed 1; 3.385,
+3.383, 3.363 and 3.348 at seeds 2 to 5), the same as at 0.909 ns, and the
+cycle model with ``--core-ghz 1.2`` gives 3.36 (3.32), unchanged. The floor
+rule holds for each grade, so the 1.2 GHz grade keeps ``LANES`` = 6. The
+model first loses throughput at 1.5 GHz (3.13).
+
 The model has the staged bank grant of Section 8.2. With first indices alone
 its floor rises to 10, and with a grant that requests both banks at once to 9.
 It differs from the engine as built in the following points:
@@ -636,6 +674,10 @@ sustains 3.3 nonzeros per cycle on the random tile above. A pass then takes
 | Column port          | 129 layer-0 beats and 513 combination beats,   | 4,513 beats      | 14%      |
 |                      | 642 beats                                      |                  |          |
 +----------------------+------------------------------------------------+------------------+----------+
+
+At the 1.2 GHz grade the same pass of 4,965 core cycles is 4,138 noc_clk
+cycles, so the adjacency port carries 85%, the write port 80% and the column
+port 16% of its capacity; the queue writes, in core cycles, stay at 82%.
 
 The front end must write a row message in the same cycle as a queue word. With
 a cycle of its own for each row message, a pass would need 5,120 write cycles,
@@ -843,8 +885,9 @@ each one. Each result is recorded in runs/ with the run that made it.
 +----------------------------+--------------------------------------------+--------------------------------+
 | Target                     | Limit                                      | Measured by                    |
 +============================+============================================+================================+
-| Setup, func mode           | No violation at SS (0.63 V, 100 C) with 5% | Sign-off timing.               |
-|                            | OCV, core_clk 0.909 ns and noc_clk         |                                |
+| Setup, func mode           | No violation at SS (0.63 V, 100 C) with 5% | Sign-off timing, and flat      |
+|                            | OCV, core_clk 0.909 ns (1.1 GHz grade) or  | timing with the hand-off SPEF  |
+|                            | 0.833 ns (1.2 GHz grade) and noc_clk       | in the read-back.              |
 |                            | 1.000 ns.                                  |                                |
 +----------------------------+--------------------------------------------+--------------------------------+
 | Hold, func mode            | No violation at SS and FF.                 | Sign-off timing.               |
@@ -852,8 +895,8 @@ each one. Each result is recorded in runs/ with the run that made it.
 | Shift mode                 | No setup or hold violation at 5.0 ns on    | Sign-off timing.               |
 |                            | both clocks.                               |                                |
 +----------------------------+--------------------------------------------+--------------------------------+
-| Clock crossings            | set_max_delay of at most 0.909 ns on every | Sign-off timing.               |
-|                            | crossing path.                             |                                |
+| Clock crossings            | set_max_delay of at most the grade's       | Sign-off timing.               |
+|                            | core_clk period on every crossing path.    |                                |
 +----------------------------+--------------------------------------------+--------------------------------+
 | Adjacency ports            | 400 ps input and output delay.             | Sign-off timing.               |
 +----------------------------+--------------------------------------------+--------------------------------+
