@@ -349,13 +349,15 @@ check-xprop: $(CHECK_NETLIST) $(CELL_MODELS) $(CHECKS)/rtl_files.f tests/reset_x
 check-xprop-selftest: $(CELL_MODELS)
 	@mkdir -p $(XPROP_DIR)/selftest
 	@printf '%s\n' $(CELL_MODELS) tests/cases/xprop_bad.v tests/reset_xcheck_tb.sv > $(XPROP_DIR)/selftest/bad.f
-	@if $(call SIM_NETLIST,$(XPROP_DIR)/selftest/bad.f,reset_xcheck_tb) > $(XPROP_DIR)/selftest/bad.log 2>&1; \
+	@if $(call SIM_NETLIST,$(XPROP_DIR)/selftest/bad.f,reset_xcheck_tb) +period_ns=$(CORE_PERIOD_NS) \
+	    > $(XPROP_DIR)/selftest/bad.log 2>&1; \
 	    $(VERDICT) --name xprop --log $(XPROP_DIR)/selftest/bad.log --status $$?; then \
 	  echo "selftest: xprop passed a bad netlist"; exit 1; fi
 	@grep -q "^xcheck: sb_error unknown" $(XPROP_DIR)/selftest/bad.log
 	@test "$$(grep -c '^xcheck: .* unknown' $(XPROP_DIR)/selftest/bad.log)" -eq 1
 	@printf '%s\n' $(CELL_MODELS) $(XPROP_DIR)/selftest/missing.v tests/reset_xcheck_tb.sv > $(XPROP_DIR)/selftest/missing.f
-	@if $(call SIM_NETLIST,$(XPROP_DIR)/selftest/missing.f,reset_xcheck_tb) > $(XPROP_DIR)/selftest/missing.log 2>&1; \
+	@if $(call SIM_NETLIST,$(XPROP_DIR)/selftest/missing.f,reset_xcheck_tb) +period_ns=$(CORE_PERIOD_NS) \
+	    > $(XPROP_DIR)/selftest/missing.log 2>&1; \
 	    $(VERDICT) --name xprop --log $(XPROP_DIR)/selftest/missing.log --status $$?; then \
 	  echo "selftest: xprop passed a missing netlist"; exit 1; fi
 	@echo "selftest: xprop check failed on the bad netlist and on a missing one, as it must"

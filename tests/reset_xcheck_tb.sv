@@ -8,7 +8,7 @@ module reset_xcheck_tb;
   // ---------------------------------------------------------------------------
   // Clocks, as the testbench makes them
   // ---------------------------------------------------------------------------
-  real  core_period_ns = 0.909;
+  real  core_period_ns = 0.0;     // the speed grade's, from +period_ns
   real  noc_period_ns  = 1.0;
   real  noc_phase_ns   = 0.137;
   real  run_ns         = 2000.0;
@@ -17,7 +17,8 @@ module reset_xcheck_tb;
 
   initial begin
     real high_ns;
-    void'($value$plusargs("period_ns=%f", core_period_ns));
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || core_period_ns <= 0.0)
+      $fatal(1, "xcheck: no +period_ns of the speed grade");
     high_ns = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
     forever begin
       #(core_period_ns - high_ns);
