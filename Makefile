@@ -39,7 +39,7 @@ NETLIST     := $(BUILD)/synth.v
 FUNC_SDC    := constraints/lintel_agg_func.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 FLOW_COMMON := flow/settings.tcl flow/grade_$(GRADE).tcl flow/libraries.tcl flow/scan.tcl flow/pins.tcl flow/reports.tcl \
-               flow/checks.tcl
+               flow/checks.tcl $(if $(filter 1100,$(GRADE)),,flow/pin_positions.tcl)
 MAX_SLVT    := 28
 
 LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) DONT_USE=$(DONT_USE)
@@ -511,6 +511,22 @@ check-correlate-selftest: scripts/correlate_paths.py tests/cases/correlate_ref.j
 pin-table: $(BUILD)/handoff/$(TOP).def $(BUILD)/handoff/$(TOP)_func_ss.sdc scripts/pin_table.py
 	$(PYTHON) scripts/pin_table.py --def $(BUILD)/handoff/$(TOP).def --sdc $(BUILD)/handoff/$(TOP)_func_ss.sdc \
 	  --out doc/integration_pins.rst
+
+# Fixed pin positions of the grades other than 1.1 GHz, committed, written on
+# request from the 1.1 GHz grade's final DEF (release 1.0's pins).
+.PHONY: pin-positions
+pin-positions: scripts/pin_positions.py
+	$(PYTHON) scripts/pin_positions.py --def build/$(TOP)/6_final.def --out flow/pin_positions.tcl
+
+# The grades' datasheet tables of the integration notes, committed, written
+# on request from both grades' sign-off and read-back reports. RUN names the
+# run that made them.
+.PHONY: grade-table
+grade-table: scripts/grade_table.py
+	@test -n "$(RUN)" || { echo "FAIL grade-table: give RUN=NAME of the run"; exit 1; }
+	$(PYTHON) scripts/grade_table.py --run $(RUN) --out doc/integration_grades.rst \
+	  --grade "1.1 GHz" build/signoff/$(TOP)/report.json build/$(TOP)/handoff/readback.txt \
+	  --grade "1.2 GHz" build/signoff/$(TOP)_1200/report.json build/$(TOP)_1200/handoff/readback.txt
 
 # ---------------------------------------------------------------------------
 # Continuous integration

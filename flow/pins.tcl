@@ -12,6 +12,25 @@ proc port_names {pattern} {
   lmap port [get_ports $pattern] {get_full_name $port}
 }
 
+# A grade other than the 1.1 GHz one takes every pin where release 1.0 has it
+# (pin_positions, generated from the 1.1 GHz grade's final DEF), so that both
+# grades have one abstract.
+if {$pin_positions ne ""} {
+  source $pin_positions
+  set unplaced {}
+  foreach port [get_ports *] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm ne "NULL" && [$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      lappend unplaced [get_full_name $port]
+    }
+  }
+  if {[llength $unplaced]} {
+    error "pins: [llength $unplaced] ports without a fixed position, first [lindex $unplaced 0]"
+  }
+  puts "pins: [llength [get_ports *]] ports at the positions of $pin_positions"
+  return
+}
+
 # North edge, by stream and thirds of the core, with the noc clock and
 # reset in the middle of the centre third. West edge beside the north band.
 set third     [expr {($core_right - $core_left) / 3.0}]

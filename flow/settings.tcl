@@ -61,6 +61,9 @@ set pin_cut_inside    0.100
 # ---------------------------------------------------------------------------
 set pin_hor_layer     M4
 set pin_ver_layer     M5
+# Empty: pins placed by interface and edge (pins.tcl); else a file of fixed
+# positions that a speed grade takes.
+set pin_positions     ""
 
 # ---------------------------------------------------------------------------
 # Taps and power grid
