@@ -10,8 +10,11 @@ The specification was reviewed before design work began, and again after its
 stream, reset and done rules were revised. The findings R1 to R11 and S1 to S5
 come from these reviews, and D1 to D7 are faults that the project's own runs
 found in the design. D8 to D12 are gaps in the testbench that the mutant check
-and a review of the error rules showed, and D13 to D16 are gaps in the
-project's own checks and hand-off found by reading the landed design. Each row of the following table is a fault shown with a
+and a review of the error rules showed, D13 to D16 are gaps in the
+project's own checks and hand-off found by reading the landed design, and
+D17 is a fault of the 1.2 GHz grade's first layout that the read-back found. G1 to
+G6 come from the review of the plan for the 1.2 GHz speed grade (LINTEL-AGG
+Specification, Section 6). Each row of the following table is a fault shown with a
 concrete failing case, with its severity, the fix now in the design and the
 LINTEL-AGG Specification or the reason for none, and the test or run that
 covers it. Testbench runs are named by their ``+test`` argument, and results
@@ -207,4 +210,51 @@ are recorded in runs/.
 |      | installation's port-budget helper, so    |          | modes from the final database, with the port | views (runs/)              |
 |      | they cannot be handed to chip            |          | delays as figures. The files in constraints/ |                            |
 |      | integration as they stand.               |          | stay the flow's source.                      |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| G1   | The faster grade's bench, power and drop | high     | The 1.2 GHz grade has its own design file    | Sign-off of                |
+|      | run at 0.909 ns: the sign-off bench takes|          | (design_1200.json, 0.833 ns) and sign-off    | lintel_agg_1200 (runs/,    |
+|      | +period_ns from the design file's first  |          | configuration; GRADE selects design file,    | r12 and r13: bench at      |
+|      | clock, and 0.909 stood in the            |          | constraints' grade settings, flow settings,  | 0.833 ns); a search for    |
+|      | constraints, the crossing bound, the     |          | the checks' period (read from the design     | 0.909 outside the 1.1 GHz  |
+|      | Makefile's idle-power and four-state     |          | file) and build folders. The four-state      | grade's settings (r13)     |
+|      | checks and the bound-check script.       |          | check stops without a period.                |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| G2   | One RTL and one flow for both grades     | high     | Each grade builds in build/CONFIG, with its  | Release run (runs/, r13):  |
+|      | move release 1.0's layout, and both      |          | own sign-off output and checks folder. The   | both grades from one clean |
+|      | grades share a build folder.             |          | flow change of r11 (final parasitics from    | checkout, the 1.1 GHz DEF  |
+|      |                                          |          | sign-off's extraction) leaves the 1.1 GHz    | compared with release      |
+|      |                                          |          | DEF byte for byte release 1.0's; its SPEF,   | 1.0's                      |
+|      |                                          |          | models and stand-alone SDC change, are       |                            |
+|      |                                          |          | rebuilt and read back, and the integration   |                            |
+|      |                                          |          | notes say so.                                |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| G3   | The locked bound checks bind to the lane | medium   | No RTL change: the 1.2 GHz grade closed by   | make check-bound on the    |
+|      | issue logic that a speed fix would       |          | synthesis at its period and the same repair  | grade's RTL (the same RTL, |
+|      | change; a registered request breaks the  |          | margins, so every bound module, signal and   | at 0.833 ns)               |
+|      | bind.                                    |          | rule stands.                                 |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| G4   | The throughput figure and the LANES      | medium   | Both taken again at the 1.2 GHz ratio before | Workload run at            |
+|      | floor rest on the 1.1 GHz clock ratio;   |          | layout: 3.375 in the workload run and 3.36   | +period_ns=0.833 and cycle |
+|      | at 0.833 ns the streams carry 85% and    |          | (3.32) in the cycle model, above the floor   | model --core-ghz 1.2       |
+|      | 80%.                                     |          | of 3.3, so LANES stays 6 (Specification,     | (runs/, r11); sign-off's   |
+|      |                                          |          | Section 8.3).                                | bench figure (r12)         |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| G5   | Closing to sign-off's slack left the     | medium   | Traced in r11 to the layout tool's           | make correlate (r11, r12); |
+|      | chip's flat timing with the hand-off     |          | extraction (17% more wire capacitance) and   | the read-back's flat-slack |
+|      | parasitics 14 ps short, and the          |          | to scan_en paths timed at speed. The final   | step, whose self-test      |
+|      | read-back compared only constraints.     |          | SPEF and the hand-off come from sign-off's   | fails it on a setup slack  |
+|      |                                          |          | extraction; the read-back fails on a         | of -3.25 ps                |
+|      |                                          |          | negative flat slack.                         |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| G6   | Rebuilt clock trees move the insertion   | low      | The integration notes publish each grade's   | Integration notes, Section |
+|      | delays that the chip balances against    |          | clock arrivals, insertion delays and skew    | 3, from the sign-off       |
+|      | (335 ps core_clk, 190 ps noc_clk at SS   |          | per corner.                                  | figures and the Liberty    |
+|      | in release 1.0).                         |          |                                              | models (r12, r13)          |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| D17  | The placer sets the pins after the first | high     | Every grade but 1.1 GHz places each signal   | Read-back of the 1.2 GHz   |
+|      | global placement, so they move with the  |          | pin at the 1.1 GHz grade's position          | grade (lef grades step,    |
+|      | netlist: the 1.2 GHz grade's first       |          | (flow/pin_positions.tcl, generated from its  | runs/, r12), and its       |
+|      | layout had 411 of 432 signal pins        |          | final DEF by make pin-positions), from the   | self-test on an abstract   |
+|      | elsewhere than release 1.0, and a chip   |          | floorplan on, and the read-back compares the | 8 um narrower              |
+|      | floorplan could not take both grades.    |          | abstracts.                                   |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+

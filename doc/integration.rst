@@ -7,11 +7,16 @@ LINTEL-AGG Integration Notes
 ============================
 
 LINTEL-AGG is delivered as a hardened block of ASAP7 standard cells and 21
-register-file macros, with its own clock trees, power grid and scan chains.
-The figures below come from the closing sign-off run r09 (runs/) and from the
-hand-off views built from its final database, unless a section names another
-run. Figures that rest on the register files' typical-only timing view or on
-their specified power are estimates.
+register-file macros, with its own clock trees, power grid and scan chains,
+in two speed grades: core_clk at 1.1 GHz (release 1.0) and at 1.2 GHz. Both
+grades have the same outline, pins, macro sites and supply straps, so a chip
+floorplan takes either without a change to its geometry; Section 11 gives
+each grade's timing, clocks, power and drop side by side. The 1.1 GHz
+grade's layout is release 1.0's (sign-off run r09, rebuilt byte for byte).
+Figures without a named run come from the 1.1 GHz grade's run r09 and from
+the hand-off views built from its final database. Figures that rest on the
+register files' typical-only timing view or on their specified power are
+estimates.
 
 1. Outline and layers
 =====================
@@ -80,16 +85,18 @@ and the stand-alone func constraints.
 3. Clocks
 =========
 
-``core_clk`` (0.909 ns) enters on the west edge and ``noc_clk`` (1.000 ns) on
-the north edge. The two clocks are asynchronous to each other, and every path
-between them inside the slice goes through a crossing FIFO or a synchronizer
-under a set_max_delay of 0.909 ns. Each clock has its own tree inside the
+``core_clk`` (0.909 ns in the 1.1 GHz grade, 0.833 ns in the 1.2 GHz grade)
+enters on the west edge and ``noc_clk`` (1.000 ns) on the north edge. The two
+clocks are asynchronous to each other, and every path between them inside
+the slice goes through a crossing FIFO or a synchronizer under a
+set_max_delay of one core_clk period of the grade. Each clock has its own tree inside the
 slice, built of LVT buffers, so the chip only brings each clock to its pin. In
 shift mode both clocks run at 5.0 ns.
 
 The following table gives the insertion delay of each tree, taken as the mean
 arrival at the registers that face the ports, and the spread of those
-arrivals (port skew), from sign-off run r09. The chip tree must deliver each
+arrivals (port skew), from sign-off run r09 for the 1.1 GHz grade; Section
+11 gives both grades. The chip tree must deliver each
 clock to its pin so that the slice's port registers and the router's
 registers see the same edge, which means the router's registers are balanced
 against the pin arrival plus this insertion delay. The Liberty models carry
@@ -281,10 +288,10 @@ recorded in runs/.
 +-------------------------------+------------------------------------------------------+----------------------------------+
 | lintel_agg.def                | Final layout.                                        | flow/handoff_views.tcl           |
 +-------------------------------+------------------------------------------------------+----------------------------------+
-| lintel_agg.spef               | Parasitics of the final layout, extracted in the     | flow/handoff_views.tcl           |
-|                               | same session as the netlists with the kit's RC       |                                  |
-|                               | rules, every loaded net annotated. One extraction    |                                  |
-|                               | serves all corners.                                  |                                  |
+| lintel_agg.spef               | Parasitics of the final layout, extracted from the   | flow/extract.tcl (OpenROAD),     |
+|                               | final DEF as sign-off extracts it (the kit's RC      | flow/handoff_views.tcl           |
+|                               | rules and via resistances), every loaded net         |                                  |
+|                               | annotated. One extraction serves all corners.        |                                  |
 +-------------------------------+------------------------------------------------------+----------------------------------+
 | lintel_agg.lef                | Abstract: outline, signal pins as placed, VDD and    | flow/handoff_views.tcl,          |
 |                               | VSS pins on every M8 and M9 strap, and obstructions  | flow/abstract_lef.tcl            |
@@ -302,7 +309,9 @@ recorded in runs/.
 |                               | the SLVT share.                                      |                                  |
 +-------------------------------+------------------------------------------------------+----------------------------------+
 
-The read-back of run r09 saw the following figures.
+The read-back of the 1.1 GHz grade's views saw the following figures (views
+rebuilt from r09's final database with the parasitics of the extraction
+stage, runs/ record r12).
 
 +-------------------+-----------------------------------------------------------------------+
 | View              | Seen on read-back                                                     |
@@ -320,9 +329,8 @@ The read-back of run r09 saw the following figures.
 |                   | read bits).                                                           |
 +-------------------+-----------------------------------------------------------------------+
 | Stand-alone SDC   | Read with no warning. At SS its worst slack per clock equals the      |
-|                   | flow's constraints' in both modes (func: core_clk setup +24.1 ps,     |
-|                   | hold +35.5 ps, noc_clk setup +167.1 ps, hold +49.4 ps), and every     |
-|                   | port slack agrees within 0.001 ps.                                    |
+|                   | flow's constraints' in both modes (func: core_clk setup +38.3 ps,     |
+|                   | hold +35.2 ps), and every port slack agrees within 0.001 ps.          |
 +-------------------+-----------------------------------------------------------------------+
 | Liberty and LEF   | A top that holds the block once, timed through the model with the     |
 | in a top          | stand-alone SDC, against the flat block: col_tvalid setup +167.1 ps   |
@@ -337,9 +345,12 @@ The read-back of run r09 saw the following figures.
 |                   | ps at TT and 92 to 137 ps at FF.                                      |
 +-------------------+-----------------------------------------------------------------------+
 
-The flat block with the hand-off SPEF reads +24.1 ps of setup at SS, against
-+38.3 ps in sign-off, which extracts the layout with its own rules. The
-chip-level figure follows the SPEF that the chip team reads.
+The flat block with the hand-off SPEF reads +38.3 ps of setup at SS and
++12.0 ps of hold at FF, equal to sign-off: the SPEF is now sign-off's own
+extraction. Release 1.0's SPEF came from the layout tool's extraction, which
+gives 17% more wire capacitance, and read +24.1 ps (runs/ record r11). The
+read-back fails on any negative flat slack at SS (setup and hold), at FF
+(hold) and in shift mode.
 
 9. Cell-list audit
 ==================
@@ -374,3 +385,32 @@ The views have the following known limits.
   are asynchronous, so the chip should time them as the flat netlist does.
 - The LEF abstract carries no antenna data, and ASAP7 has no antenna rules.
 - The SPEF comes from one set of RC rules for all corners.
+- Which of the two extractions that were compared (runs/ record r11) is
+  physically closer was not decided by a field solver or a measurement. The
+  views follow sign-off's.
+
+11. Speed grades
+================
+
+Both grades are built from one commit: ``make signoff``, ``make handoff`` and
+``make handoff-readback`` build the 1.1 GHz grade into build/lintel_agg/, and
+the same targets with ``GRADE=1200`` build the 1.2 GHz grade into
+build/lintel_agg_1200/. Each grade's hand-off folder (handoff/ in its build
+folder) holds the files of Section 8 under the same names. The 1.2 GHz
+grade's read-back also compares its LEF abstract with the 1.1 GHz grade's and
+fails on any difference in size, pins (direction, use, layer and rectangle)
+or supply straps; the abstracts were found equal. Only the Liberty models,
+netlists, DEF, GDS, SPEF and stand-alone SDC differ between the grades.
+
+The chip must balance its router registers against the clock arrivals of
+the grade it takes. The 1.2 GHz grade's trees are built on its own netlist,
+so its arrivals differ from the 1.1 GHz grade's, and its own figures stand
+for it. The tables of both grades' timing, clocks, power and drop are
+generated by ``make grade-table`` from the release run's sign-off and
+read-back reports (runs/).
+
+The 1.1 GHz grade's views changed after release 1.0 in one way: the SPEF now
+comes from sign-off's extraction instead of the layout tool's, so the SPEF,
+the Liberty models and the stand-alone SDC, which are timed on it, changed,
+and the flat setup slack at SS rose from +24.1 ps to +38.3 ps. The final
+DEF, GDS, netlists, LEF abstract and cell list are release 1.0's.

@@ -392,6 +392,9 @@ floorplan takes either grade without a change to its geometry.
 +------------------------------+------------------------------------+------------------------------------+
 | Design file (bench period)   | design.json                        | design_1200.json                   |
 +------------------------------+------------------------------------+------------------------------------+
+| Signal pins                  | Placed by the flow by interface    | Fixed at the 1.1 GHz grade's       |
+|                              | and edge (Section 9.2)             | positions (flow/pin_positions.tcl) |
++------------------------------+------------------------------------+------------------------------------+
 
 The grade's settings are the only place that holds its period:
 constraints/lintel_agg_grade_GRADE.tcl (core period and crossing bound, in

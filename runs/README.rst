@@ -28,6 +28,7 @@ c1     7be145f   sign-off (part)  +17.4      0        +7.5      n/a             
 c2     (trial)   sign-off (part)  +38.4      0        +4.1      n/a               0      n/a
 c3     90653c7   sign-off (part)  +38.3      0        +12.0     n/a               0      13,803
 r09    e0187f8   sign-off         +38.3      0        +12.0     n/a               0      13,803
+r12    de8dcec   sign-off, 1.2G   +42.8      0        +11.9     n/a               0      13,827
 r10    d267bdd   sign-off, views  +38.3      0        +12.0     n/a               0      13,803
 =====  ========  ===============  =========  =======  ========  ================  =====  =============
 
@@ -48,8 +49,12 @@ r06_hold_slew.rst (hold repair against the slew limit),
 r07_signoff_drop.rst (sign-off runs against the static drop limit) and
 r08_signoff_final.rst (the sign-off run of the final layout, SIGNOFF PASS)
 r09_closing.rst (the closing run from a clean checkout, with the trials c1
-to c3 that set the repair margins) and r10_release.rst (the release run with
-the read-back of the hand-off views).
+to c3 that set the repair margins), r10_release.rst (the release run with
+the read-back of the hand-off views), r11_correlation.rst (the flow, the
+hand-off SPEF and sign-off compared endpoint by endpoint, and the throughput
+at the 1.2 GHz clock ratio; no layout of its own) and r12_grade_1200.rst (the
+first layout and sign-off of the 1.2 GHz grade, row "1.2G", at 0.833 ns;
+the 1.1 GHz grade rebuilt beside it with release 1.0's final DEF).
 
 The pictures are place.png (placed design) and layout.png (routed design,
 supply wires hidden), both from the final layout of r09.

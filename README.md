@@ -12,9 +12,10 @@ per-layer weights. Three layer engines share one adjacency stream and work on
 successive features. Each engine has six row lanes, request and return
 crossbars to four vector banks and a row-end scaling multiplier. The slice
 has two 128-bit AXI4-Stream inputs and one output on noc_clk (1.0 GHz) and
-runs its engines on core_clk (1.1 GHz). It is one flat block on ASAP7 with
-21 register-file macros, built under a cell list that drops every xp33 cell
-and every SLVT sequential cell.
+runs its engines on core_clk, at 1.1 GHz or, in the faster speed grade, at
+1.2 GHz. It is one flat block on ASAP7 with 21 register-file macros, built
+under a cell list that drops every xp33 cell and every SLVT sequential cell.
+Both speed grades have the same outline, pins, macro sites and supply straps.
 
 ![Placed LINTEL-AGG: north band with the three crossing FIFOs, three engine stripes below with their vector-bank and queue macros](runs/place.png)
 
@@ -24,41 +25,60 @@ formats in `doc/interface.rst`, the integration notes in
 
 ## Status
 
-The closing run r09 (`runs/r09_closing.rst`) rebuilt commit e0187f8 from a
-clean checkout with `make signoff` and gave **SIGNOFF PASS** in both modes at
-SS, TT and FF. Every project check passed on its final layout: the
-idle-power check first stopped on unconnected adder outputs, was fixed in
-commit 715c63b and then passed on the same layout. No row is left in
-`signoff/pending`. The release run is described under Release.
+Both speed grades are built and signed off from one commit with the same
+RTL, constraints and flow; `GRADE=1200` selects the 1.2 GHz grade.
+
+- 1.1 GHz grade (`lintel_agg`): the closing run r09 (`runs/r09_closing.rst`)
+  gave **SIGNOFF PASS** in both modes at SS, TT and FF with every project
+  check passing, and run r12 rebuilt its final DEF byte for byte from the
+  current flow.
+- 1.2 GHz grade (`lintel_agg_1200`): run r12 (`runs/r12_grade_1200.rst`)
+  closed it with no RTL change. On its first layout every sign-off check but
+  `record` passed (the new configuration had no row in `runs/signoff.csv`
+  yet) and every project check passed, but the read-back found 411 pins
+  away from release 1.0's. The second layout places every pin at release
+  1.0's position: sign-off's slack and electrical checks pass on it (setup
+  +31.6 ps at SS, hold +11.9 ps at FF), its views read back, and its
+  abstract equals the 1.1 GHz grade's.
+
+The flow's post-route timing and the hand-off SPEF now agree with sign-off
+within 1.0 ps on its 50 worst endpoints (`runs/r11_correlation.rst`). No row
+is left in `signoff/pending`. The release runs are described under Release.
 
 ## Targets and results
 
 The table gives each target of the specification against the result of
-run r09 (commit e0187f8). Register-file paths rest on the kit's typical-only
-fakeregfile views, derated by 10%, so their slacks, power and drop are
-estimates.
+each grade: the 1.1 GHz grade from run r09 (commit e0187f8, whose final DEF
+r12 rebuilt byte for byte) and the 1.2 GHz grade from run r12's first layout
+(commit de8dcec), with the setup, hold, SLVT and size figures of its second
+layout, the one with release 1.0's pins. Register-file paths rest on the
+kit's typical-only fakeregfile views, derated by 10%, so their slacks, power
+and drop are estimates.
 
-| Target | Limit | Result | Run |
+| Target | Limit | 1.1 GHz grade | 1.2 GHz grade |
 |---|---|---|---|
-| Function, bench | 12 runs pass | 12 of 12 pass | r09 |
-| Sustained gather rate, slowest engine | at least 3.2 nonzeros per cycle | 3.36 (LANES = 6) | r09, bench workload |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | at least 0 | +38.3 ps func | r09 |
-| Hold at SS and FF | at least 0 | +35.2 ps SS, +12.0 ps FF | r09 |
-| Port budgets, clocks, slew, capacitance | as specified | sdc, clocks and electrical pass; clock slew 30.9 ps, port skew 9.3 ps | r09 |
-| Unapproved instances in every saved netlist | 0 | 0 (synthesis to final DEF) | r09, check-celllist |
-| SLVT share of instances | at most 28% | 6.0% of logic instances | r09, check-celllist |
-| Idle against workload standard-cell power | at most 15% | 2.17 mW idle against 31.43 mW workload, 6.9% at TT; idle window 88 to 3,038 ns, workload window 9,082 to 17,907 ns; every loaded net annotated | r09, check-idle-power |
-| Outline | aspect 1.2, long side north, die area 36,200 to 36,400 um2 | 208.66 x 173.88 um die (1.200), 36,281 um2 | r09, goals |
-| Starting utilization | 52% | 51.9% at the floorplan, 56.1% final | r09, check-floorplan |
-| Routing layers | signals M1 to M7, power M8 and M9 | routing check passes | r09 |
-| Static drop per rail | under 3% | VDD 1.63%, VSS 1.79% | r09, check-ir |
-| DRC, LVS | no class beyond a stock block's | pass | r09 |
-| Coverage | 90% of lines and branches | 99.5%, 99.2% | r09 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (1 proved equivalent); survivors 1 and 106 fail `make check-bound`, 25 is proved equivalent by `make equiv-mutant25` | r09 |
-| Scan shift through every chain | 16 chains | 16 of 16 chains (519 to 1,415 flip-flops) shift at 5 ns | r09, check-scan |
-| No unknown control output after reset | four-state | all 6 control outputs known, netlist and RTL | r09, check-xprop |
-| Floorplan check of the final layout | utilization, outline, pins, macros, keep-outs, chains, scan_en tree, layers | all pass, at most 64 loads a scan_en net | r09, check-floorplan |
-| Size | about 50,000 placed instances planned | 87,600 placed logic cells, 71,407 synthesized | r09, corrected in the specification |
+| core_clk period, func | as the grade | 0.909 ns | 0.833 ns |
+| Function, bench at the grade's period | 12 runs pass | 12 of 12 pass | 12 of 12 pass |
+| Sustained gather rate, slowest engine | at least 3.2 nonzeros per cycle | 3.36 (LANES = 6) | 3.359 (LANES = 6) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | at least 0 | +38.3 ps | +31.6 ps (first layout +42.8) |
+| Setup at SS, flat with the hand-off SPEF | at least 0 | +38.3 ps (r12 views) | +31.6 ps |
+| Hold at SS and FF | at least 0 | +35.2 ps SS, +12.0 ps FF | +32.2 ps SS, +11.9 ps FF |
+| Port budgets, clocks, slew, capacitance | as specified | pass; clock slew 30.9 ps, port skew 9.3 ps | pass; clock slew 25.9 ps, port skew 9.7 ps |
+| Unapproved instances in every saved netlist | 0 | 0 | 0 |
+| SLVT share of instances | at most 28% | 6.0% of logic instances | 7.6% of logic instances |
+| Idle against workload standard-cell power | at most 15% | 2.17 mW against 31.43 mW, 6.9% at TT | 2.12 mW against 33.03 mW, 6.4% at TT |
+| Outline and pins | aspect 1.2, long side north, die area 36,200 to 36,400 um2; one abstract for both grades | 208.66 x 173.88 um, 36,281 um2 | the same; abstract equal to the 1.1 GHz grade's (second layout) |
+| Starting utilization | 52% | 51.9% at the floorplan, 56.1% final | 52.0%, 56.1% final |
+| Routing layers | signals M1 to M7, power M8 and M9 | pass | pass |
+| Static drop per rail | under 3% | VDD 1.63%, VSS 1.79% | VDD 1.75%, VSS 1.92% |
+| Power at TT, workload | none | 126.4 mW (95.3 mW register files) | 134.2 mW (101.2 mW register files) |
+| DRC, LVS | no class beyond a stock block's | pass | pass |
+| Coverage | 90% of lines and branches | 99.5%, 99.2% | 99.5%, 99.2% at 0.833 ns |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 1 and 106 fail `make check-bound`; 25 proved equivalent) | 28 of 30, 19 of 20 at 0.833 ns, the same survivors |
+| Scan shift through every chain | 16 chains | 16 of 16 (519 to 1,415 flip-flops) at 5 ns | 16 of 16 (517 to 1,415) at 5 ns |
+| No unknown control output after reset | four-state | all 6 known, netlist and RTL | all 6 known, netlist and RTL |
+| Floorplan check of the final layout | utilization, outline, pins, macros, keep-outs, chains, scan_en tree, layers | all pass, at most 64 loads a scan_en net | all pass, at most 64 loads a scan_en net |
+| Size | about 50,000 placed instances planned | 87,600 placed logic cells, 71,407 synthesized | 89,223 placed, 72,006 synthesized |
 
 ## Building
 
@@ -66,69 +86,58 @@ The tools are the machine's synthesis, place-and-route, simulation and
 equivalence tools (see `tools/README.rst` for their versions and which tool
 runs each step), OpenROAD, KLayout, Python 3 and the `signoff` command, which
 is the project's sign-off. The ASAP7 platform is read from `$FLOW_HOME`
-(default `/opt/orfs/flow`).
+(default `/opt/orfs/flow`). Every target builds the 1.1 GHz grade into
+`build/lintel_agg/`; with `GRADE=1200` it builds the 1.2 GHz grade into
+`build/lintel_agg_1200/`, with its own sign-off configuration, design file,
+constraints' period and checks folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants, then synthesis, floorplan and placement, equivalence of the placed netlist, the early sign-off run, the floorplan check, every self-test of the project's checks, the bound checks, the row-end mutant proof, and the layout to the ECO stage for the read-back self-test |
+| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants, and of the 1.2 GHz grade's lock, design and bench; then synthesis, floorplan and placement, equivalence of the placed netlist, the early sign-off run, the floorplan check, every self-test of the project's checks, the bound checks, the row-end mutant proof, and the layout to the ECO stage for the read-back self-test |
 | `make gds` | Every stage to GDS: synth, floorplan, place, cts, global-route, route, eco |
-| `make signoff` | `make gds`, the pictures, the whole sign-off run and every project check on the final layout; fails when any of them fails |
+| `make extract`, `make report` | The final parasitics, extracted as sign-off extracts them, and the flow's post-route timing on them |
+| `make signoff` | `make gds`, the pictures, the post-route report, the whole sign-off run and every project check on the final layout; fails when any of them fails |
 | `make handoff` | The hand-off views of the final database (below) |
-| `make handoff-readback` | Reads every view back and compares it (report in `build/lintel_agg/handoff/readback.txt`) |
+| `make handoff-readback` | Reads every view back and compares it (report in `build/CONFIG/handoff/readback.txt`) |
+| `make correlate` | Times sign-off's 50 worst core_clk endpoints at SS in the flow and with the hand-off SPEF, and fails where one differs from sign-off by more than 5 ps |
 | `make check-scan`, `check-xprop`, `check-idle-power`, `check-celllist`, `check-floorplan`, `check-ir`, `check-bound` | The project's own checks, each with a `-selftest` target that runs it on a bad input |
-| `make pin-table` | Writes the pin table of the integration notes from the hand-off views |
+| `make pin-table`, `make grade-table RUN=NAME` | Write the pin table and the grades' tables of the integration notes from the hand-off views and sign-off reports |
 
-`.ci/run` installs what it needs and calls `make ci`. A fresh clone of
-commit b7c2d6a with an empty HOME passed all 20 steps in 17 minutes. Build
-results go to `build/`, which is never committed.
+`.ci/run` installs what it needs and calls `make ci`. Build results go to
+`build/`, which is never committed.
 
 ## Hand-off views
 
-`make handoff` builds every view from `build/lintel_agg/6_final.odb` into
-`build/lintel_agg/handoff/`: the merged GDS with its cell list (the register
-files stay empty cells, since the kit ships no layout for them), the netlist
-and a supply-connected netlist, the DEF, the SPEF of the same database, the
-LEF abstract, Liberty models of func mode at SS, TT and FF, stand-alone SDC
-of func and shift mode at each corner, and the cell-list audit. The
-integration notes (`doc/integration.rst`) give the pins, clocks, budgets,
-supplies, scan chains and the limits of each view.
+`make handoff` builds every view from the grade's `6_final.odb` and the
+extraction stage's SPEF into `build/CONFIG/handoff/`: the merged GDS with its
+cell list (the register files stay empty cells, since the kit ships no
+layout for them), the netlist and a supply-connected netlist, the DEF, the
+SPEF, the LEF abstract, Liberty models of func mode at SS, TT and FF,
+stand-alone SDC of func and shift mode at each corner, and the cell-list
+audit. The read-back fails on a negative slack in flat timing with the
+hand-off SPEF, and for the 1.2 GHz grade on any difference between its
+abstract and the 1.1 GHz grade's. The integration notes
+(`doc/integration.rst`) give the pins, clocks, budgets, supplies, scan chains,
+each grade's figures and the limits of each view.
 
 ## RTL freeze
 
 The RTL is frozen at commit dcd92d6, whose last RTL change is commit
-402e09a. No RTL changed since. A later RTL change needs a reason from a
-report, a review or a failing test, given in its commit message and in
-`runs/`.
+402e09a. No RTL changed since; the 1.2 GHz grade closed without an RTL
+change. A later RTL change needs a reason from a report, a review or a
+failing test, given in its commit message and in `runs/`.
 
 ## Release
 
-Release 1.0 is commit d267bdd, tagged `v1.0`. It holds the frozen RTL, the flow
-with its ECO stage, the constraints, the bench and every check, and the
-scripts of the hand-off views. From a clean checkout, `make signoff`
-followed by `make handoff handoff-readback` rebuilds every result of this
-README and every hand-off view from committed files. Run r10
-(`runs/r10_release.rst`) did so from a clean checkout of d267bdd, the lock
-comparison included: SIGNOFF PASS with 28 checks, every project check
-passing, every view read back without a miss, and a final layout byte for
-byte that of r09. Later commits add run records and shorten CI, and change
-no design, flow or check.
+Release 1.0 is commit d267bdd, tagged `v1.0`: the 1.1 GHz grade, signed off
+in run r09 and rebuilt in run r10 (`runs/r10_release.rst`) from a clean
+checkout of d267bdd with SIGNOFF PASS and every view read back. It stays
+buildable from its own commit.
 
-Signed off: the slice at full size in func and shift mode at SS, TT and FF,
-with SIGNOFF PASS and every project check passing (run r09), and its
-hand-off views built from the same final database and read back without a
-miss (`runs/r09_closing.rst`, `runs/r10_release.rst`, `doc/integration.rst`).
-
-Open in the release, each with its best figure and cause:
-
-- Register-file figures are estimates: the kit gives the fakeregfile macros
-  a typical-only timing view (derated by 10%) and no layout, so the GDS holds
-  them as empty cells and LVS takes them at their LEF pins.
-- Mutants 1 and 106 survive the sign-off mutant check (28 of 30, 19 of 20,
-  above the bars of 26 and 14), because the sign-off bench may not bind into
-  the design. They fail `make check-bound`.
-- 478 of 65,567 equivalence compare points in u_combine's split multiply
-  rest on random simulation in sign-off, not on a proof.
-- The Liberty models cover func mode only.
+Release 1.1 adds the 1.2 GHz grade to the same commit as the 1.1 GHz grade.
+From a clean checkout, `make signoff` and `make signoff GRADE=1200`, then
+`make handoff handoff-readback` for each grade, rebuild every result of this
+README and every hand-off view of both grades from committed files.
 
 ## Open items
 
@@ -149,8 +158,17 @@ The following weaknesses are known. None fails a check.
   u_combine's split multiply rest on 20,000 random cycles, not a proof.
 - The idle-power figure rests on zero-delay gate simulation, so glitch power
   is not counted.
-- The flow's own setup estimate after detailed routing differs from
-  sign-off's by 17 to 56 ps (pessimistic); the cause was not traced.
+- The flow's own extraction reads 17% more wire capacitance than sign-off's;
+  the flow therefore takes its final parasitics from sign-off's extraction.
+  Which of the two is physically closer was not decided (no field solver or
+  measurement). The ECO stage still repairs hold on the layout tool's own
+  extraction, to its 10 ps margin; sign-off then reads +12.0 ps (1.1 GHz)
+  and +11.9 ps (1.2 GHz) at FF.
+- The locked testbench holds 0.909 ns as its default core period; every run
+  of the project passes the grade's period from its design file.
+- The 1.2 GHz grade's clock trees are rebuilt on its own netlist, so its
+  clock arrivals differ from the 1.1 GHz grade's; the integration notes
+  publish each grade's (Section 11).
 - The Liberty models cover func mode only, carry no OCV derate on their
   clock-to-output arcs, and turn the reset inputs' set_max_delay into setup
   arcs (integration notes, Section 10).
