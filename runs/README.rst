@@ -29,6 +29,8 @@ c2     (trial)   sign-off (part)  +38.4      0        +4.1      n/a             
 c3     90653c7   sign-off (part)  +38.3      0        +12.0     n/a               0      13,803
 r09    e0187f8   sign-off         +38.3      0        +12.0     n/a               0      13,803
 r12    de8dcec   sign-off, 1.2G   +42.8      0        +11.9     n/a               0      13,827
+r13    5e7d1fd   sign-off         +38.3      0        +12.0     n/a               0      13,803
+r13    5e7d1fd   sign-off, 1.2G   +31.6      0        +11.9     n/a               0      13,920
 r10    d267bdd   sign-off, views  +38.3      0        +12.0     n/a               0      13,803
 =====  ========  ===============  =========  =======  ========  ================  =====  =============
 
@@ -54,7 +56,11 @@ the read-back of the hand-off views), r11_correlation.rst (the flow, the
 hand-off SPEF and sign-off compared endpoint by endpoint, and the throughput
 at the 1.2 GHz clock ratio; no layout of its own) and r12_grade_1200.rst (the
 first layout and sign-off of the 1.2 GHz grade, row "1.2G", at 0.833 ns;
-the 1.1 GHz grade rebuilt beside it with release 1.0's final DEF).
+the 1.1 GHz grade rebuilt beside it with release 1.0's final DEF) and
+r13_release_1_1.rst (the release run of both grades from one clean
+checkout, with the read-back of both grades' views).
 
 The pictures are place.png (placed design) and layout.png (routed design,
-supply wires hidden), both from the final layout of r09.
+supply wires hidden), both from the final layout of r09, which is the 1.1 GHz
+grade's in release 1.1 too, and layout_1200.png (the 1.2 GHz grade's routed
+design, r13).

@@ -117,7 +117,7 @@ def main():
                           [f"{grade['clocks'][(clock, corner)][1]:.1f}" for grade in grades])
             clocks.append([f"{clock} {corner}: insertion delay, model (ps)"] +
                           ["{:.1f} to {:.1f}".format(*grade["insertion"][(clock, corner)]) for grade in grades])
-    clocks.append(["Skew over all clock pins, SS (ps)"] + [figure(grade, "clock_skew_ns", 1e3).lstrip("+")
+    clocks.append(["Skew over all clock pins (ps)"] + [figure(grade, "clock_skew_ns", 1e3).lstrip("+")
                                                          for grade in grades])
     clocks.append(["Clock slew at TT, worst (ps)"] + [figure(grade, "clock_slew_ps") for grade in grades])
 

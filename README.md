@@ -25,60 +25,59 @@ formats in `doc/interface.rst`, the integration notes in
 
 ## Status
 
-Both speed grades are built and signed off from one commit with the same
-RTL, constraints and flow; `GRADE=1200` selects the 1.2 GHz grade.
+Release 1.1 (commit 5e7d1fd, tag `v1.1`) holds both speed grades with one
+RTL, one set of constraints and one flow; `GRADE=1200` selects the 1.2 GHz
+grade. The release run r13 (`runs/r13_release_1_1.rst`) rebuilt both from a
+clean checkout of that commit with the locked limits beside it:
 
-- 1.1 GHz grade (`lintel_agg`): the closing run r09 (`runs/r09_closing.rst`)
-  gave **SIGNOFF PASS** in both modes at SS, TT and FF with every project
-  check passing, and run r12 rebuilt its final DEF byte for byte from the
-  current flow.
-- 1.2 GHz grade (`lintel_agg_1200`): run r12 (`runs/r12_grade_1200.rst`)
-  closed it with no RTL change. On its first layout every sign-off check but
-  `record` passed (the new configuration had no row in `runs/signoff.csv`
-  yet) and every project check passed, but the read-back found 411 pins
-  away from release 1.0's. The second layout places every pin at release
-  1.0's position: sign-off's slack and electrical checks pass on it (setup
-  +31.6 ps at SS, hold +11.9 ps at FF), its views read back, and its
-  abstract equals the 1.1 GHz grade's.
+- 1.1 GHz grade (`lintel_agg`): **SIGNOFF PASS**, every project check
+  passing, and a final DEF byte for byte that of release 1.0 (r09, r10).
+- 1.2 GHz grade (`lintel_agg_1200`): **SIGNOFF PASS** at core_clk 0.833 ns,
+  every project check passing, setup +31.6 ps at SS both in sign-off and in
+  flat timing with its hand-off SPEF, and a LEF abstract equal to the 1.1 GHz
+  grade's in outline, pins and supply straps. No RTL changed.
 
-The flow's post-route timing and the hand-off SPEF now agree with sign-off
-within 1.0 ps on its 50 worst endpoints (`runs/r11_correlation.rst`). No row
-is left in `signoff/pending`. The release runs are described under Release.
+The views of both grades were built and read back without a miss. The
+flow's post-route timing and the hand-off SPEF agree with sign-off within
+1.0 ps on its 50 worst endpoints (`runs/r11_correlation.rst`, and again in
+r13). No row is left in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the specification against the result of
-each grade: the 1.1 GHz grade from run r09 (commit e0187f8, whose final DEF
-r12 rebuilt byte for byte) and the 1.2 GHz grade from run r12's first layout
-(commit de8dcec), with the setup, hold, SLVT and size figures of its second
-layout, the one with release 1.0's pins. Register-file paths rest on the
-kit's typical-only fakeregfile views, derated by 10%, so their slacks, power
-and drop are estimates.
+each grade in the release run r13 (commit 5e7d1fd). The 1.1 GHz grade's
+layout is release 1.0's, so its figures equal those of r09 but for the idle
+power, which the project's check now measures on sign-off's extraction. Register-file
+paths rest on the kit's typical-only fakeregfile views, derated by 10%, so
+their slacks, power and drop are estimates.
 
 | Target | Limit | 1.1 GHz grade | 1.2 GHz grade |
 |---|---|---|---|
 | core_clk period, func | as the grade | 0.909 ns | 0.833 ns |
 | Function, bench at the grade's period | 12 runs pass | 12 of 12 pass | 12 of 12 pass |
 | Sustained gather rate, slowest engine | at least 3.2 nonzeros per cycle | 3.36 (LANES = 6) | 3.359 (LANES = 6) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | at least 0 | +38.3 ps | +31.6 ps (first layout +42.8) |
-| Setup at SS, flat with the hand-off SPEF | at least 0 | +38.3 ps (r12 views) | +31.6 ps |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | at least 0 | +38.3 ps | +31.6 ps |
+| Setup at SS, flat with the hand-off SPEF | at least 0 | +38.3 ps | +31.6 ps |
 | Hold at SS and FF | at least 0 | +35.2 ps SS, +12.0 ps FF | +32.2 ps SS, +11.9 ps FF |
-| Port budgets, clocks, slew, capacitance | as specified | pass; clock slew 30.9 ps, port skew 9.3 ps | pass; clock slew 25.9 ps, port skew 9.7 ps |
+| Port budgets, clocks, slew, capacitance | as specified | pass; clock slew 30.9 ps, port skew 9.3 ps | pass; clock slew 25.9 ps, port skew 6.0 ps |
 | Unapproved instances in every saved netlist | 0 | 0 | 0 |
 | SLVT share of instances | at most 28% | 6.0% of logic instances | 7.6% of logic instances |
-| Idle against workload standard-cell power | at most 15% | 2.17 mW against 31.43 mW, 6.9% at TT | 2.12 mW against 33.03 mW, 6.4% at TT |
-| Outline and pins | aspect 1.2, long side north, die area 36,200 to 36,400 um2; one abstract for both grades | 208.66 x 173.88 um, 36,281 um2 | the same; abstract equal to the 1.1 GHz grade's (second layout) |
-| Starting utilization | 52% | 51.9% at the floorplan, 56.1% final | 52.0%, 56.1% final |
+| Idle against workload standard-cell power | at most 15% | 2.16 mW against 31.07 mW, 7.0% at TT (release 1.0: 6.9% on the layout tool's SPEF) | 2.31 mW against 35.08 mW, 6.6% at TT |
+| Outline and pins | aspect 1.2, long side north, die area 36,200 to 36,400 um2; one abstract for both grades | 208.66 x 173.88 um, 36,281 um2 | the same; abstract equal to the 1.1 GHz grade's |
+| Starting utilization | 52% | 51.9% at the floorplan, 56.1% final | 52.0%, 56.4% final |
 | Routing layers | signals M1 to M7, power M8 and M9 | pass | pass |
-| Static drop per rail | under 3% | VDD 1.63%, VSS 1.79% | VDD 1.75%, VSS 1.92% |
-| Power at TT, workload | none | 126.4 mW (95.3 mW register files) | 134.2 mW (101.2 mW register files) |
+| Static drop per rail | under 3% | VDD 1.63%, VSS 1.79% | VDD 1.76%, VSS 1.93% |
+| Power at TT, workload | none | 126.4 mW (95.3 mW register files) | 136.2 mW (101.2 mW register files) |
 | DRC, LVS | no class beyond a stock block's | pass | pass |
-| Coverage | 90% of lines and branches | 99.5%, 99.2% | 99.5%, 99.2% at 0.833 ns |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 1 and 106 fail `make check-bound`; 25 proved equivalent) | 28 of 30, 19 of 20 at 0.833 ns, the same survivors |
-| Scan shift through every chain | 16 chains | 16 of 16 (519 to 1,415 flip-flops) at 5 ns | 16 of 16 (517 to 1,415) at 5 ns |
+| Coverage | 90% of lines and branches | 99.5%, 99.2% | 99.5%, 99.2% |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| Scan shift through every chain | 16 chains | 16 of 16 (519 to 1,415 flip-flops) at 5 ns | 16 of 16 (517 to 1,422) at 5 ns |
 | No unknown control output after reset | four-state | all 6 known, netlist and RTL | all 6 known, netlist and RTL |
 | Floorplan check of the final layout | utilization, outline, pins, macros, keep-outs, chains, scan_en tree, layers | all pass, at most 64 loads a scan_en net | all pass, at most 64 loads a scan_en net |
 | Size | about 50,000 placed instances planned | 87,600 placed logic cells, 71,407 synthesized | 89,223 placed, 72,006 synthesized |
+
+The mutant survivors are 1 and 106 in both grades (they fail
+`make check-bound`); mutant 25 is proved equivalent by `make equiv-mutant25`.
 
 ## Building
 
@@ -103,8 +102,11 @@ constraints' period and checks folder.
 | `make check-scan`, `check-xprop`, `check-idle-power`, `check-celllist`, `check-floorplan`, `check-ir`, `check-bound` | The project's own checks, each with a `-selftest` target that runs it on a bad input |
 | `make pin-table`, `make grade-table RUN=NAME` | Write the pin table and the grades' tables of the integration notes from the hand-off views and sign-off reports |
 
-`.ci/run` installs what it needs and calls `make ci`. Build results go to
-`build/`, which is never committed.
+`.ci/run` installs what it needs and calls `make ci`. A fresh clone of the
+release commit 5e7d1fd with an empty HOME passed all 22 steps in 20.3
+minutes, on 4 threads beside the release run (sign-off of the 1.1 GHz grade
+428 s, of the 1.2 GHz grade's lock, design and bench 46 s). Build results go
+to `build/`, which is never committed.
 
 ## Hand-off views
 
@@ -129,15 +131,42 @@ failing test, given in its commit message and in `runs/`.
 
 ## Release
 
+Release 1.1 is commit 5e7d1fd, tagged `v1.1`. It holds both speed grades:
+the frozen RTL, the constraints with their grade settings, the flow with its
+extraction and report stages, the bench, every check and the scripts of the
+hand-off views. From a clean checkout, `make signoff` and
+`make signoff GRADE=1200`, then `make handoff handoff-readback` for each
+grade, rebuild every result of this README and every hand-off view of both
+grades from committed files. Run r13 (`runs/r13_release_1_1.rst`) did so
+with the lock comparison: SIGNOFF PASS for `lintel_agg` and
+`lintel_agg_1200`, every project check passing, and every view of both
+grades read back without a miss. Later commits add the run record, the
+sign-off figures that `--record` wrote and the datasheet tables, and change
+no design, flow or check.
+
+Signed off in release 1.1: both grades at full size in func and shift mode
+at SS, TT and FF. The 1.1 GHz grade's final layout is release 1.0's byte
+for byte; its SPEF, Liberty models and stand-alone SDC now come from
+sign-off's extraction (integration notes, Section 11).
+
 Release 1.0 is commit d267bdd, tagged `v1.0`: the 1.1 GHz grade, signed off
-in run r09 and rebuilt in run r10 (`runs/r10_release.rst`) from a clean
-checkout of d267bdd with SIGNOFF PASS and every view read back. It stays
+in run r09 and rebuilt in run r10 (`runs/r10_release.rst`). It stays
 buildable from its own commit.
 
-Release 1.1 adds the 1.2 GHz grade to the same commit as the 1.1 GHz grade.
-From a clean checkout, `make signoff` and `make signoff GRADE=1200`, then
-`make handoff handoff-readback` for each grade, rebuild every result of this
-README and every hand-off view of both grades from committed files.
+Open in release 1.1, each with its best figure and cause:
+
+- Register-file figures are estimates: the kit gives the fakeregfile macros
+  a typical-only timing view (derated by 10%) and no layout, so the GDS holds
+  them as empty cells and LVS takes them at their LEF pins.
+- Mutants 1 and 106 survive the sign-off mutant check in both grades (28 of
+  30, 19 of 20, above the bars of 26 and 14), because the sign-off bench may
+  not bind into the design. They fail `make check-bound`.
+- 478 of 65,567 equivalence compare points in u_combine's split multiply
+  rest on random simulation in sign-off, not on a proof.
+- The Liberty models cover func mode only.
+- The 1.2 GHz grade's clock arrivals at its port registers differ from the
+  1.1 GHz grade's (core_clk 343.1 against 335.1 ps, noc_clk 222.5 against
+  190.2 ps at SS); the integration notes publish both.
 
 ## Open items
 
@@ -166,9 +195,10 @@ The following weaknesses are known. None fails a check.
   and +11.9 ps (1.2 GHz) at FF.
 - The locked testbench holds 0.909 ns as its default core period; every run
   of the project passes the grade's period from its design file.
-- The 1.2 GHz grade's clock trees are rebuilt on its own netlist, so its
-  clock arrivals differ from the 1.1 GHz grade's; the integration notes
-  publish each grade's (Section 11).
+- The 1.2 GHz grade's clock trees are built on its own netlist, so its
+  clock arrivals differ from the 1.1 GHz grade's (noc_clk by 32 ps at SS);
+  the integration notes publish each grade's (Section 11), and the chip
+  balances against the grade it takes.
 - The Liberty models cover func mode only, carry no OCV derate on their
   clock-to-output arcs, and turn the reset inputs' set_max_delay into setup
   arcs (integration notes, Section 10).
