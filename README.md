@@ -103,9 +103,10 @@ constraints' period and checks folder.
 | `make pin-table`, `make grade-table RUN=NAME` | Write the pin table and the grades' tables of the integration notes from the hand-off views and sign-off reports |
 
 `.ci/run` installs what it needs and calls `make ci`. A fresh clone of the
-release commit 5e7d1fd with an empty HOME passed all 22 steps in 20.3
-minutes, on 4 threads beside the release run (sign-off of the 1.1 GHz grade
-428 s, of the 1.2 GHz grade's lock, design and bench 46 s). Build results go
+release commit 5e7d1fd with an empty HOME passed all 22 steps in 15.4
+minutes on an otherwise idle machine (sign-off of lock, design, bench,
+coverage and mutants 265 s, the 1.2 GHz grade's lock, design and bench 37 s),
+and in 20.3 minutes on 4 threads beside the release run. Build results go
 to `build/`, which is never committed.
 
 ## Hand-off views
@@ -142,7 +143,10 @@ with the lock comparison: SIGNOFF PASS for `lintel_agg` and
 `lintel_agg_1200`, every project check passing, and every view of both
 grades read back without a miss. Later commits add the run record, the
 sign-off figures that `--record` wrote and the datasheet tables, and change
-no design, flow or check.
+no design, flow or check. The release commit's `runs/signoff.csv` has no
+row for `lintel_agg_1200` yet, so a plain `make signoff GRADE=1200` there
+fails only its `record` check, as r12 did; the run used `--record`, and
+from commit 1a89bd5 on the row is committed and the check compares with it.
 
 Signed off in release 1.1: both grades at full size in func and shift mode
 at SS, TT and FF. The 1.1 GHz grade's final layout is release 1.0's byte
