@@ -157,9 +157,9 @@ by the layout tool: setup +32.0 ps at placement, +35.4 ps behind the trees,
 +21.1 ps at global route, and in the final report on the extraction stage's
 SPEF +31.6 ps at SS with hold +11.9 ps at FF. The worst path now runs from
 the adjacency front end's ``remaining[0]`` to its ``acc[97]`` (13 cells),
-ahead of the row-end multiplies (+32.2 ps). It has 89,223 placed logic cells
-and an SLVT share of 7.6%. The pins held the placement to release 1.0's
-ports, which cost about 11 ps of setup against the first layout.
+ahead of the row-end multiplies (+31.9 ps). It has 89,223 placed logic cells
+and an SLVT share of 7.6%. It reads about 11 ps less setup slack than the
+first layout, with the pins as the only change of input.
 
 On the second layout, sign-off's slack and electrical checks
 (``signoff run --only slack,electrical,clocks,sdc,constrained``, stopped
