@@ -393,10 +393,14 @@ SCAN_DIR := $(CHECKS)/scan
 # placed them, so the DEF of that stage is read with the netlist.
 SPARE_DEF ?= $(BUILD)/$(CHECK_STAGE).def
 
+# A patched layout's spare map marks the spares that a fix used, which the
+# chains must then hold. Without a map every spare of the DEF is exempt.
+SCAN_SPARE_MAP ?=
+
 check-scan: $(CHECK_NETLIST) $(CELL_MODELS) scripts/scan_chains.py tests/scan_shift_tb.sv
 	@mkdir -p $(SCAN_DIR)
 	@$(PYTHON) scripts/scan_chains.py $(CHECK_NETLIST) --chains $(SCAN_CHAINS) $(SCAN_DOMAINS:%=--domain %) \
-	  --spares-def $(SPARE_DEF) --spare-prefix $(SPARE_PREFIX) \
+	  --spares-def $(SPARE_DEF) --spare-prefix $(SPARE_PREFIX) $(SCAN_SPARE_MAP:%=--spare-map %) \
 	  --plusargs $(SCAN_DIR)/chains.args > $(SCAN_DIR)/trace.log; status=$$?; cat $(SCAN_DIR)/trace.log; \
 	  if [ $$status -ne 0 ]; then echo "FAIL scan: the chains of $(CHECK_NETLIST) do not trace"; exit 1; fi
 	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) tests/scan_shift_tb.sv > $(SCAN_DIR)/files.f

@@ -8,6 +8,8 @@ import pathlib
 import re
 import sys
 
+from spare_map import read_uses
+
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
@@ -289,7 +291,7 @@ def check_macros(design, sizes, settings, report):
     report.result("keep-outs", problems, f"{halo} um halos clear, {room} um buffer strips on every pin edge")
 
 
-def check_chains(design, pins_of, settings, report):
+def check_chains(design, pins_of, settings, report, uses=None, map_path=None):
     components = design["components"]
     nets = design["nets"]
     net_of = {}
@@ -363,9 +365,14 @@ def check_chains(design, pins_of, settings, report):
         for index in range(first, last + 1):
             chain_spec[index] = clock
 
-    # Spare flip-flops of the DEF stay out of the chains and off the enable.
+    # Spare flip-flops of the DEF stay out of the chains and off the enable,
+    # on a patched layout only those that its map marks unused.
     scan_flops = {name for name, item in components.items() if SCAN_FLOP.match(item[0])}
     spares = {name for name in scan_flops if name.startswith(settings["spare_prefix"])}
+    held = set()
+    if uses is not None:
+        held = {name for name in spares if uses.get(name) != "unused"}
+        spares -= held
     plain = [name for name, item in components.items() if PLAIN_FLOP.match(item[0])]
     problems = [f"{name} is a plain flip-flop" for name in plain[:5]]
     clocks = {name: clock_of(name) for name in scan_flops}
@@ -421,6 +428,9 @@ def check_chains(design, pins_of, settings, report):
                f"flip-flops, each on one clock, {len(first_stages)} synchronizer first stages inside chains")
     print(f"chains: {len(spares)} spare flip-flops ({settings['spare_prefix']}*) exempted from the chain "
           f"and scan enable rules")
+    if uses is not None:
+        print(f"chains: {len(held)} spare flip-flops that {map_path} does not mark unused stay checked"
+              + (f": {', '.join(sorted(held)[:5])}" + (", ..." if len(held) > 5 else "") if held else ""))
     report.result("chains", problems, summary)
 
     # Scan enable tree: every scan flip-flop's SE pin is reached from the
@@ -474,6 +484,8 @@ def main():
                         help="flow settings, then the speed grade's, whose values win")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--floorplan", help="DEF of the floorplan, for the starting utilization")
+    parser.add_argument("--spare-map", help="spare map of a patched layout, whose spare flip-flops not marked "
+                                            "unused stay checked")
     parser.add_argument("placed")
     args = parser.parse_args()
 
@@ -484,6 +496,7 @@ def main():
     report = Report()
     try:
         design = read_def(args.placed)
+        uses = read_uses(args.spare_map) if args.spare_map else None
         unknown = sorted({item[0] for item in design["components"].values() if item[0] not in sizes})
         if unknown:
             raise ValueError(f"masters without LEF: {unknown[:5]}")
@@ -496,7 +509,7 @@ def main():
                           float(settings["max_utilization"]), report)
         check_pins(design, settings, report)
         check_macros(design, sizes, settings, report)
-        check_chains(design, pins_of, settings, report)
+        check_chains(design, pins_of, settings, report, uses, args.spare_map)
         check_layers(design, settings, report)
     except (OSError, ValueError, KeyError, AttributeError) as error:
         print(f"FAIL input: {type(error).__name__} {error}")

@@ -154,10 +154,42 @@ def read_leakage(paths, masters):
     return leakage, units.pop(), sources
 
 
-def read_def(path, sizes, prefix):
+def plain(name):
+    return name.replace("\\", "") if name else name
+
+
+def read_edits(path):
+    """Pins of used spares and moved pins with their nets, and replaced gates."""
+    edits = {"path": path, "spare": {}, "move": {}, "replace": []}
+    with open(path) as channel:
+        for number, line in enumerate(channel, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] in ("spare", "move") and len(words) == 4:
+                key = (plain(words[1]), words[2])
+                if key in edits["spare"] or key in edits["move"]:
+                    raise InputError(f"{path} line {number}: pin {key[0]}/{key[1]} is edited twice")
+                edits[words[0]][key] = words[3]
+            elif words[0] == "replace" and len(words) == 2:
+                if plain(words[1]) in edits["replace"]:
+                    raise InputError(f"{path} line {number}: {words[1]} is replaced twice")
+                edits["replace"].append(plain(words[1]))
+            else:
+                raise InputError(f"{path} line {number}: unparsed edit '{line.strip()}'")
+    if not (edits["spare"] or edits["move"] or edits["replace"]):
+        raise InputError(f"no edit in {path}")
+    pinned = {inst for inst, _ in list(edits["spare"]) + list(edits["move"])}
+    both = sorted(pinned & set(edits["replace"]))
+    if both:
+        raise InputError(f"{path}: {both[0]} is replaced and has a pin moved too")
+    return edits
+
+
+def read_def(path, sizes, prefix, watched=frozenset()):
     """Components with their centres, and the connections of every net
-    that touches a spare."""
-    design = {"components": {}, "nets": {}, "spare_pins": {}, "net_count": 0}
+    that touches a spare or a watched instance."""
+    design = {"components": {}, "nets": {}, "spare_pins": {}, "watched_pins": {}, "net_count": 0}
     section = None
     statement = ""
     units = None
@@ -191,7 +223,7 @@ def read_def(path, sizes, prefix):
             if section == "COMPONENTS":
                 component(design, statement, sizes)
             else:
-                net(design, statement, prefix)
+                net(design, statement, prefix, watched)
             statement = ""
     if section or "complete" not in design:
         raise InputError(f"{path} ends {'in its ' + section + ' section' if section else 'without END DESIGN'}")
@@ -228,13 +260,17 @@ def component(design, statement, sizes):
                                   "y": int(place.group(3)), "orient": place.group(4)}
 
 
-def net(design, statement, prefix):
+def net(design, statement, prefix, watched=frozenset()):
     match = re.match(r"\s*- (\S+)", statement)
     if not match:
         raise InputError(f"unparsed net: {' '.join(statement.split())[:100]}")
     design["net_count"] += 1
     if prefix not in statement:
-        return
+        if not watched:
+            return
+        flat = plain(statement)
+        if not any(name in flat for name in watched):
+            return
     name = match.group(1)
     head = re.split(r"\s\+\s", statement[match.end():], maxsplit=1)[0]
     connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
@@ -244,6 +280,10 @@ def net(design, statement, prefix):
             if (inst, pin) in design["spare_pins"]:
                 raise InputError(f"pin {inst}/{pin} is on nets {design['spare_pins'][(inst, pin)]} and {name}")
             design["spare_pins"][(inst, pin)] = name
+        if watched and plain(inst) in watched:
+            if (plain(inst), pin) in design["watched_pins"]:
+                raise InputError(f"pin {inst}/{pin} is on nets {design['watched_pins'][(plain(inst), pin)]} and {name}")
+            design["watched_pins"][(plain(inst), pin)] = name
 
 
 # ---------------------------------------------------------------------------
@@ -308,7 +348,7 @@ def spares_near_units(cells, spares, reach):
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
-def analyse(design, settings, lefs, library, margin):
+def analyse(design, settings, lefs, library, margin, edits=None):
     prefix = settings["spare_prefix"]
     kinds = settings["spare_kinds"]
     sizes, pins, blocks = lefs
@@ -351,6 +391,14 @@ def analyse(design, settings, lefs, library, margin):
         if "cluster" not in item:
             continue
         tie_net = f"{item['cluster']}_tielo_net"
+        if edits is not None:
+            item["use"] = "unused"
+            listed = {pin: net_name for (inst, pin), net_name in edits["spare"].items() if inst == name}
+            if listed:
+                item["use"] = "used"
+                problems += used_spare(name, item, listed, pins[item["master"]], design, tie_net)
+                continue
+        count = len(problems)
         for pin, (direction, use) in pins[item["master"]].items():
             if use in ("POWER", "GROUND"):
                 continue
@@ -364,12 +412,23 @@ def analyse(design, settings, lefs, library, margin):
                 problems.append(f"{name}/{pin} is on {net_name or 'no net'}, not {tie_net}")
             elif direction == "OUTPUT" and net_name is not None:
                 problems.append(f"{name}/{pin} is connected to {net_name}")
+        if edits is not None and len(problems) > count:
+            item["use"] = "used"
+            problems.append(f"{name} is connected, and {edits['path']} does not list it")
+
+    # Edits: moved pins and replaced gates
+    allowed = set()
+    if edits is not None:
+        lines_edits, problems_edits, allowed = check_edits(design, settings, pins, edits)
+        lines += lines_edits
+        problems += problems_edits
     for net_name, connections in design["nets"].items():
         match = re.match(rf"^({re.escape(prefix)}\d+_\d+)_tielo_net$", net_name)
         if not match:
             continue
         strangers = [f"{inst}/{pin}" for inst, pin in connections
-                     if components.get(inst, {}).get("cluster") != match.group(1)]
+                     if components.get(inst, {}).get("cluster") != match.group(1)
+                     and (plain(inst), pin, net_name) not in allowed]
         if strangers:
             problems.append(f"{net_name} reaches {', '.join(strangers[:3])} outside its cluster")
 
@@ -415,19 +474,33 @@ def analyse(design, settings, lefs, library, margin):
                  + (" and ".join(f"{source} ({count} masters)" for source, count in sorted(leakage_sources.items()))
                     or "(none)"))
 
-    # Distance of every logic cell to a spare of each type
+    # Distance of every logic cell to a spare of each type. A patched
+    # layout counts its unused spares only, and its figures fail nothing.
+    pool = spares
+    figures = collections.Counter()
+    if edits is not None:
+        pool = {name: item for name, item in spares.items() if item.get("use") == "unused"}
+        lines.append(f"spares: {len(spares) - len(pool)} used, {len(pool)} unused, "
+                     f"{len(edits['replace'])} replaced gates")
     cells = [(item["x"], item["y"], name) for name, item in logic.items() if not name.startswith(prefix)]
-    lines.append(f"spares: distance from each of {len(cells)} logic cells (centre to centre) to the nearest spare")
+    lines.append(f"spares: distance from each of {len(cells)} logic cells (centre to centre) to the nearest "
+                 f"{'unused ' if edits is not None else ''}spare"
+                 + (", reported, not checked, on a patched layout" if edits is not None else ""))
     lines.append(f"  {'type':<11s} {'spares':>6s} {'worst um':>9s} {'limit':>6s} {'beyond':>6s}  farthest cell")
     for kind in GATE_TYPES + ["flip-flop"]:
         limit = FLOP_REACH_UM if kind == "flip-flop" else GATE_REACH_UM
-        points = [(item["x"], item["y"], name) for name, item in spares.items() if item.get("type") == kind]
+        points = [(item["x"], item["y"], name) for name, item in pool.items() if item.get("type") == kind]
+        if not points and edits is not None:
+            lines.append(f"  {kind:<11s} {0:6d} {'-':>9s} {limit:6.1f} {len(cells):6d}  (no unused spare)")
+            figures[kind] = len(cells)
+            continue
         if not points:
             problems.append(f"no spare {kind}")
             continue
         distance, name, beyond = nearest(cells, points, limit) if cells else (0.0, None, 0)
         lines.append(f"  {kind:<11s} {len(points):6d} {distance:9.2f} {limit:6.1f} {beyond:6d}  {name}")
-        if beyond:
+        figures[kind] = beyond
+        if beyond and edits is None:
             item = components[name]
             problems.append(f"{beyond} logic cells farther than {limit} um from a spare {kind}, the farthest "
                             f"{name} at ({item['x']:.2f}, {item['y']:.2f}), {distance:.2f} um")
@@ -435,8 +508,8 @@ def analyse(design, settings, lefs, library, margin):
     # Spares within reach of each unit
     unit_cells = [(item["x"], item["y"], unit_of(name)) for name, item in logic.items()
                   if not name.startswith(prefix) and unit_of(name)]
-    gates = [(item["x"], item["y"], name) for name, item in spares.items() if item.get("type") in GATE_TYPES]
-    flops = [(item["x"], item["y"], name) for name, item in spares.items() if item.get("type") == "flip-flop"]
+    gates = [(item["x"], item["y"], name) for name, item in pool.items() if item.get("type") in GATE_TYPES]
+    flops = [(item["x"], item["y"], name) for name, item in pool.items() if item.get("type") == "flip-flop"]
     near_gates = spares_near_units(unit_cells, gates, GATE_REACH_UM)
     near_flops = spares_near_units(unit_cells, flops, FLOP_REACH_UM)
     units = collections.Counter(unit for _, _, unit in unit_cells)
@@ -446,6 +519,9 @@ def analyse(design, settings, lefs, library, margin):
                  f"{GATE_REACH_UM:.0f} um, flip-flops within {FLOP_REACH_UM:.0f} um of a cell)")
     for unit in sorted(units, key=lambda unit: (len(near_gates[unit]), unit)):
         lines.append(f"  {unit:<14s} {units[unit]:6d} {len(near_gates[unit]):6d} {len(near_flops[unit]):6d}")
+        if edits is not None:
+            figures["units"] += len(near_gates[unit]) < UNIT_MIN_GATES or len(near_flops[unit]) < UNIT_MIN_FLOPS
+            continue
         if len(near_gates[unit]) < UNIT_MIN_GATES:
             problems.append(f"unit {unit} has {len(near_gates[unit])} spare gates within {GATE_REACH_UM:.0f} um, "
                             f"fewer than {UNIT_MIN_GATES}")
@@ -459,9 +535,116 @@ def analyse(design, settings, lefs, library, margin):
                      f"fewest flip-flops {len(near_flops[fewest_flops])} ({fewest_flops})")
     else:
         problems.append("no instance of the DEF belongs to a unit")
+    if edits is not None:
+        worst = max(GATE_TYPES, key=lambda kind: (figures[kind], -GATE_TYPES.index(kind)))
+        lines.append(f"spares: reach of the unused spares is reported, not checked, on a patched layout: "
+                     f"{figures[worst]} logic cells farther than {GATE_REACH_UM} um from an unused {worst} (the most "
+                     f"of any gate type), {figures['flip-flop']} farther than {FLOP_REACH_UM} um from an unused "
+                     f"flip-flop, {figures['units']} units with fewer than {UNIT_MIN_GATES} gates or "
+                     f"{UNIT_MIN_FLOPS} flip-flops in reach")
     lines.append(f"spares: status, threshold voltage and pins of {len(spares)} spares checked, "
                  f"{tie_nets} TIELO cells drive their cluster's tie net")
     return lines, problems, spares
+
+
+def used_spare(name, item, listed, master_pins, design, tie_net):
+    """Each pin of a used spare on the net that the edits give it. An input
+    that the edits leave out fails even on its tie net."""
+    problems = []
+    if item["kind"] == "tielo":
+        return [f"{name} drives its cluster's tie net and cannot be used"]
+    for pin in sorted(set(listed) - set(master_pins)):
+        problems.append(f"{name} ({item['master']}) has no pin {pin}")
+    for pin, (direction, use) in master_pins.items():
+        if use in ("POWER", "GROUND"):
+            continue
+        net_name = design["spare_pins"].get((name, pin))
+        if pin in listed:
+            if plain(net_name) != plain(listed[pin]):
+                problems.append(f"used {name}/{pin} is on {net_name or 'no net'}, the edits give {listed[pin]}")
+        elif direction == "INPUT":
+            where = f"left on {tie_net}" if net_name == tie_net else f"on {net_name or 'no net'}"
+            problems.append(f"used {name}/{pin} is {where}, and the edits give it no net")
+        elif net_name is not None:
+            problems.append(f"used {name}/{pin} is connected to {net_name}, and the edits give it no net")
+    return problems
+
+
+def check_edits(design, settings, pins, edits):
+    """Spares named by the edits, moved pins on their nets, and replaced
+    gates with every input on a cluster's tie net and the output open."""
+    prefix = settings["spare_prefix"]
+    components = design["components"]
+    by_plain = {plain(name): name for name in components}
+    lines = []
+    problems = []
+    allowed = {(inst, pin, net_name) for (inst, pin), net_name in edits["spare"].items()}
+
+    for inst in sorted({inst for inst, _ in edits["spare"]}):
+        if inst not in components or not inst.startswith(prefix):
+            problems.append(f"the edits use {inst} as a spare, and the DEF has no spare of that name")
+
+    moved = 0
+    for (inst, pin), net_name in sorted(edits["move"].items()):
+        if inst not in by_plain:
+            problems.append(f"moved pin {inst}/{pin}: no such instance in the DEF")
+            continue
+        if inst.startswith(prefix):
+            problems.append(f"moved pin {inst}/{pin} is a spare's pin, which a spare edit must give")
+            continue
+        found = design["watched_pins"].get((inst, pin))
+        if plain(found) != plain(net_name):
+            problems.append(f"moved pin {inst}/{pin} is on {found or 'no net'}, the edits give {net_name}")
+        else:
+            moved += 1
+
+    # The tie cell nearest to a replaced gate is the expected one, centre to
+    # centre in Manhattan distance. Another cluster's tie net is reported only.
+    ties = {name[:-len("_tielo")]: item for name, item in components.items()
+            if name.startswith(prefix) and name.endswith("_tielo")}
+    design["replaced"] = []
+    for inst in edits["replace"]:
+        if inst not in by_plain:
+            problems.append(f"replaced gate {inst} is not in the DEF")
+            continue
+        if inst.startswith(prefix):
+            problems.append(f"replaced gate {inst} is a spare")
+            continue
+        item = components[by_plain[inst]]
+        clusters = set()
+        outputs = []
+        for pin, (direction, use) in pins[item["master"]].items():
+            if use in ("POWER", "GROUND"):
+                continue
+            net_name = design["watched_pins"].get((inst, pin))
+            if direction == "INPUT":
+                match = re.match(rf"^({re.escape(prefix)}\d+_\d+)_tielo_net$", net_name or "")
+                if match:
+                    clusters.add(match.group(1))
+                    allowed.add((inst, pin, net_name))
+                else:
+                    problems.append(f"replaced {inst}/{pin} is on {net_name or 'no net'}, not on a cluster's tie net")
+            elif net_name is not None:
+                problems.append(f"replaced {inst}/{pin} is connected to {net_name}")
+            else:
+                outputs.append(pin)
+        cluster = min(clusters) if len(clusters) == 1 else ""
+        design["replaced"].append((by_plain[inst], item, cluster))
+        if not ties or not clusters:
+            continue
+        gaps = {name: abs(tie["x"] - item["x"]) + abs(tie["y"] - item["y"]) for name, tie in ties.items()}
+        nearest_cluster = min(gaps, key=gaps.get)
+        lines.append(f"spares: replaced {inst} ({item['master']}): inputs on "
+                     f"{', '.join(name + '_tielo_net' for name in sorted(clusters))}, "
+                     f"{gaps[min(clusters)]:.2f} um from its TIELO"
+                     + ("" if nearest_cluster in clusters else
+                        f" (the nearest TIELO is {nearest_cluster}'s at {gaps[nearest_cluster]:.2f} um)")
+                     + f", outputs {' '.join(outputs) or 'none'} open")
+
+    used = sorted({inst for inst, _ in edits["spare"]})
+    lines.insert(0, f"spares: edits {edits['path']}: {len(edits['spare'])} pins of {len(used)} used spares, "
+                    f"{len(edits['move'])} moved pins ({moved} on their nets), {len(edits['replace'])} replaced gates")
+    return lines, problems, allowed
 
 
 def unit_in_watts(unit):
@@ -471,12 +654,19 @@ def unit_in_watts(unit):
     return float(match.group(1)) * {"m": 1e-3, "u": 1e-6, "n": 1e-9, "p": 1e-12, "f": 1e-15, "": 1.0}[match.group(2)]
 
 
-def write_map(path, spares, def_path, design):
+def write_map(path, spares, def_path, design, edits=None):
+    """The spare map, with a use column and the replaced gates on a patched
+    layout. A spare whose use is unknown counts as used."""
+    patched = edits is not None
     with open(path, "w") as channel:
-        channel.write(f"# written by scripts/check_spares.py from {def_path} (design {design['name']})\n")
-        channel.write("instance,cell,x_um,y_um,cluster\n")
+        channel.write(f"# written by scripts/check_spares.py from {def_path} (design {design['name']})"
+                      + (f" with the edits of {edits['path']}" if patched else "") + "\n")
+        channel.write("instance,cell,x_um,y_um,cluster" + (",use" if patched else "") + "\n")
         for name, item in sorted(spares.items(), key=lambda entry: (entry[1].get("cluster", ""), entry[0])):
-            channel.write(f"{name},{item['master']},{item['x']:.3f},{item['y']:.3f},{item.get('cluster', '')}\n")
+            channel.write(f"{name},{item['master']},{item['x']:.3f},{item['y']:.3f},{item.get('cluster', '')}"
+                          + (f",{item.get('use', 'used')}" if patched else "") + "\n")
+        for name, item, cluster in sorted(design.get("replaced", []), key=lambda entry: entry[0]):
+            channel.write(f"{name},{item['master']},{item['x']:.3f},{item['y']:.3f},{cluster},replaced\n")
 
 
 def main():
@@ -486,9 +676,12 @@ def main():
     parser.add_argument("--liberty", required=True, action="append", help="TT library, once per file")
     parser.add_argument("--map", help="write the spare map here (CSV)")
     parser.add_argument("--report", help="write the report here too")
+    parser.add_argument("--edits", help="edit list of a patched layout, whose used spares and replaced gates "
+                                        "are accepted as listed")
     parser.add_argument("def_file")
     args = parser.parse_args()
 
+    edits = None
     try:
         settings = read_settings(args.settings)
         lefs = read_lefs(args.lef)
@@ -496,11 +689,13 @@ def main():
         unknown = sorted(set(settings["spare_kinds"].values()) - set(sizes))
         if unknown:
             raise InputError(f"spare masters in no LEF: {unknown}")
-        design = read_def(args.def_file, sizes, settings["spare_prefix"])
+        edits = read_edits(args.edits) if args.edits else None
+        watched = frozenset(edits["replace"] + [inst for inst, _ in edits["move"]]) if edits else frozenset()
+        design = read_def(args.def_file, sizes, settings["spare_prefix"], watched)
         masters = {item["master"] for name, item in design["components"].items()
                    if name.startswith(settings["spare_prefix"])}
         library = read_leakage(args.liberty, masters)
-        lines, problems, spares = analyse(design, settings, lefs, library, float(settings["core_margin"]))
+        lines, problems, spares = analyse(design, settings, lefs, library, float(settings["core_margin"]), edits)
     except (OSError, ValueError, KeyError, InputError) as error:
         lines, problems, spares = [], [f"input: {type(error).__name__}: {error}"], None
 
@@ -515,7 +710,7 @@ def main():
     if args.report:
         pathlib.Path(args.report).write_text(text)
     if args.map and spares is not None:
-        write_map(args.map, spares, args.def_file, design)
+        write_map(args.map, spares, args.def_file, design, edits)
     sys.exit(1 if problems else 0)
 
 

@@ -36,7 +36,11 @@ EOF
 
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design"'"))["files"]))')
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design"'"))["bench"]["files"]))' |
-        sed 's| tb/lintel_agg_tb.sv| tb/bound_checks.sv tb/lintel_agg_tb.sv|')
+        sed 's|\( [^ ]*\)tb/lintel_agg_tb.sv|\1tb/bound_checks.sv\1tb/lintel_agg_tb.sv|')
+case "$bench" in
+  *tb/bound_checks.sv*) ;;
+  *) echo "FAIL bound checks: no bench top in the bench files of $design"; exit 1 ;;
+esac
 
 # build_bench DIR RTL_FILES
 build_bench() {

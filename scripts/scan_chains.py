@@ -7,6 +7,7 @@ import re
 import sys
 
 from flat_netlist import Netlist
+from spare_map import read_uses
 
 SCAN_FLOP  = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_")
@@ -144,15 +145,25 @@ def trace(args):
     problems = []
 
     # Spare flip-flops and clock gates stay out of the chains and off the
-    # test enable. Only those that the layout's DEF holds are exempt.
+    # test enable. Only those that the layout's DEF holds are exempt, and on
+    # a patched layout only those that its map marks unused.
     exempt = set()
     if args.spares_def:
         placed = placed_spares(args.spares_def, args.spare_prefix)
         prefixed = [name for name in flops + gates if name.startswith(args.spare_prefix)]
         exempt = {name for name in prefixed if name in placed}
+        uses = read_uses(args.spare_map) if args.spare_map else None
+        held = []
+        if uses is not None:
+            held = sorted(name for name in exempt if uses.get(name) != "unused")
+            exempt -= set(held)
         print(f"trace: {len(exempt & set(flops))} spare flip-flops and {len(exempt & set(gates))} spare clock gates "
-              f"exempted, named {args.spare_prefix}* and placed in {args.spares_def}")
-        strays = sorted(set(prefixed) - exempt)
+              f"exempted, named {args.spare_prefix}* and placed in {args.spares_def}"
+              + (f", unused in {args.spare_map}" if uses is not None else ""))
+        if held:
+            print(f"trace: {len(held)} spare cells that {args.spare_map} does not mark unused stay checked: "
+                  f"{' '.join(held[:8])}" + (" ..." if len(held) > 8 else ""))
+        strays = sorted(set(prefixed) - exempt - set(held))
         if strays:
             print(f"trace: {len(strays)} {args.spare_prefix}* cells are not in {args.spares_def} and stay checked, "
                   f"first {' '.join(strays[:5])}")
@@ -218,9 +229,13 @@ def main():
     parser.add_argument("--plusargs", help="write each chain's length and inversion parity here")
     parser.add_argument("--spares-def", help="DEF of the layout, whose spare cells are exempt")
     parser.add_argument("--spare-prefix", help="name prefix of the spare cells")
+    parser.add_argument("--spare-map", help="spare map of a patched layout, whose spares not marked unused "
+                                            "stay checked")
     args = parser.parse_args()
     if bool(args.spares_def) != bool(args.spare_prefix):
         parser.error("--spares-def and --spare-prefix go together")
+    if args.spare_map and not args.spares_def:
+        parser.error("--spare-map needs --spares-def")
     try:
         status = trace(args)
     except (OSError, ValueError) as error:
