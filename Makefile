@@ -34,6 +34,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/equiv.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 CELL_LIST   := $(BUILD)/cell_list
 APPROVED    := $(CELL_LIST)/approved.txt
@@ -733,7 +734,8 @@ CI_STEPS := ci-signoff ci-signoff-1200 synth floorplan place equiv early check-f
             check-celllist-selftest check-floorplan-selftest check-xprop-selftest check-scan-selftest \
             check-idle-power-selftest check-ir-selftest check-bound check-bound-selftest \
             check-correlate-selftest spare-stage-selftest equiv-mutant25 equiv-mutant25-selftest eco check-spares-selftest \
-            handoff-readback-selftest
+            handoff-readback-selftest ci-eco1-signoff eco1-check-spares-selftest eco1-check-scan-selftest \
+            eco1-check-floorplan-selftest eco1-compare-slack-selftest
 
 ci:
 	@rm -rf $(CI_BUILD)
