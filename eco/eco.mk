@@ -207,4 +207,5 @@ ci-eco1-signoff: $(ECO_SRC)/applied
 endif
 
 include eco/bench.mk
+include eco/handoff.mk
 include eco/checks.mk

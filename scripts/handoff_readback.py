@@ -230,6 +230,45 @@ def compare_arrival(args, label, out):
     return misses
 
 
+def compare_base_arrival(args, label, out):
+    """Clock arrival at the port registers against the same figures of the base layout."""
+    flat, base = read_figures(args.flat), read_figures(args.base)
+    misses = 0
+    for path, figures in ((args.flat, flat), (args.base, base)):
+        if figures["corner"] != args.corner:
+            print(f"MISS {label}: {path} is timed at {figures['corner']}, not at {args.corner}", file=out)
+            misses += 1
+    if misses:
+        return misses
+    if not base["reference"]:
+        print(f"MISS {label}: no reference registers in {args.base}", file=out)
+        return 1
+    clocks = sorted({entry[0] for entry in base["reference"] + flat["reference"]})
+    for clock in clocks:
+        ours = [entry for entry in flat["reference"] if entry[0] == clock]
+        theirs = [entry for entry in base["reference"] if entry[0] == clock]
+        if len(ours) != 1 or len(theirs) != 1:
+            print(f"MISS {label}: {clock} has {len(ours)} reference registers in {args.flat} and "
+                  f"{len(theirs)} in {args.base}, not one each", file=out)
+            misses += 1
+            continue
+        _, pin, early, late = ours[0]
+        _, base_pin, base_early, base_late = theirs[0]
+        arrival, base_arrival = (early + late) / 2, (base_early + base_late) / 2
+        difference = arrival - base_arrival
+        fits = abs(difference) <= args.limit
+        print(f"{label}: {clock} at {args.corner.upper()} {arrival:.3f} ps at the port registers ({pin}, "
+              f"{early:.3f} to {late:.3f} ps), {args.source} {base_arrival:.3f} ps ({base_pin}, {base_early:.3f} "
+              f"to {base_late:.3f} ps), difference {difference:+.3f} ps: {'within' if fits else 'OVER'} "
+              f"{args.limit:g} ps", file=out)
+        misses += not fits
+        if pin != base_pin:
+            print(f"{label}: {clock} port delays count from another register than in {args.source}, so the "
+                  f"stand-alone constraints' {clock} latencies differ by {early - base_early:+.3f} ps early and "
+                  f"{late - base_late:+.3f} ps late", file=out)
+    return misses
+
+
 def check_spef(args, label, out):
     """Annotation of the flat netlist by the SPEF, as the timer read them."""
     flat = read_figures(args.flat)
@@ -291,13 +330,20 @@ def main():
     arrival.add_argument("--reference", required=True, action="append", metavar="CLOCK=PS")
     arrival.add_argument("--source", required=True, help="where the reference arrivals come from")
     arrival.add_argument("--limit", type=float, required=True, help="largest difference (ps)")
+    base_arrival = commands.add_parser("base-arrival")
+    base_arrival.add_argument("--flat", required=True, help="flat timing figures with the flow's constraints")
+    base_arrival.add_argument("--base", required=True, help="the same figures of the base layout")
+    base_arrival.add_argument("--corner", required=True)
+    base_arrival.add_argument("--source", required=True, help="where the base figures come from")
+    base_arrival.add_argument("--limit", type=float, required=True, help="largest difference (ps)")
     flat = commands.add_parser("slack")
     flat.add_argument("--flat", required=True, nargs="+", help="flat timing figures with the hand-off SPEF")
     args = parser.parse_args()
 
     with open(args.out, "a") as out:
         check = {"sdc": compare_sdc, "model": compare_model, "liberty": summarize_liberty, "spef": check_spef,
-                 "slack": check_slack, "arrival": compare_arrival}
+                 "slack": check_slack, "arrival": compare_arrival,
+                 "base-arrival": compare_base_arrival}
         misses = check[args.command](args, args.label, out)
         if misses:
             print(f"MISS {args.label}: {misses} of its checks failed", file=out)
