@@ -15,7 +15,9 @@ project's own checks and hand-off found by reading the landed design, and
 D17 is a fault of the 1.2 GHz grade's first layout that the read-back found. G1 to
 G6 come from the review of the plan for the 1.2 GHz speed grade (LINTEL-AGG
 Specification, Section 6), and H1 to H5 from the review of the plan for the
-tape-out base with spare cells (LINTEL-AGG Specification, Section 9.6). Each row of the following table is a fault shown with a
+tape-out base with spare cells (LINTEL-AGG Specification, Section 9.6). I1 to
+I5 come from the review of the plan for ECO 1, the metal-only change of the
+adj_tlast rule (LINTEL-AGG Specification, Section 9.7). Each row of the following table is a fault shown with a
 concrete failing case, with its severity, the fix now in the design and the
 LINTEL-AGG Specification or the reason for none, and the test or run that
 covers it. Testbench runs are named by their ``+test`` argument, and results
@@ -292,4 +294,36 @@ are recorded in runs/.
 |      | lack its hold buffers and reroutes, and  |          | before the ECO stage, whose repairs read it, | layout (r14)               |
 |      | the ECO stage's extraction omitted the   |          | and again on the final database for the      |                            |
 |      | via resistances.                         |          | report and the views.                        |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| I1   | A row-length guard (L above N an error)  | high     | The guard is left out of ECO 1 and kept for  | The ECO's bench runs       |
+|      | makes the locked model case illegal: its |          | a later base with an RTL change. ECO 1       | +test=model unchanged at   |
+|      | hub rows of L = 300 and 1,024 at N = 64  |          | changes only the adj_tlast rule.             | both periods (r17)         |
+|      | raise sb_error in row 8 of pass 0.       |          |                                              |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| I2   | Two syntheses match only in register     | medium   | The patch is written by hand in the spare    | Sign-off equiv of both ECO |
+|      | names, so their difference is the whole  |          | kinds (eco/eco1_edits.txt). One spare AND2   | configurations, the edit   |
+|      | fan-in cone of the error register, of    |          | gates the mismatch term of head_last and     | session's timing on        |
+|      | cell kinds that no cluster holds; the    |          | row_is_last with the inverted head_last and  | estimated wire and the     |
+|      | guard alone would take about 40 spare    |          | drives the term's two loads. It is timed on  | patch report (r16, r17)    |
+|      | gates.                                   |          | its spare before routing and proved by the   |                            |
+|      |                                          |          | equivalence check against the resynthesized  |                            |
+|      |                                          |          | patched RTL.                                 |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| I3   | The spare check fails any spare whose    | medium   | With the edit list, the check accepts        | eco1-check-spares-selftest |
+|      | input is off its tie net or whose output |          | exactly the used spares and replaced gates   | (an unlisted connected     |
+|      | is connected, so the first used spare    |          | that it names, writes the map with each      | spare fails), and make     |
+|      | fails it; cells near the fix lose their  |          | spare marked used or unused, and reports the | eco1-check-spares on the   |
+|      | nearest spare of the used kind.          |          | unused spares' distances as figures.         | patched layout (r17)       |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| I4   | The scan and floorplan checks exempt     | medium   | Both checks read the patched layout's spare  | eco1-check-scan-selftest   |
+|      | every spare_* instance, so a used spare  |          | map and exempt only the spares that it marks | and eco1-check-floorplan-s |
+|      | flip-flop in no chain passes both while  |          | unused. ECO 1 uses no spare flip-flop.       | elftest (a used, unchained |
+|      | full scan is lost.                       |          |                                              | spare flip-flop fails)     |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| I5   | The beat buffer fetches nothing past a   | medium   | The patched bench's workload run sends       | The workload run in the    |
+|      | tlast beat until it is decoded, so       |          | adj_tlast at every row end and is held to    | ECO's sign-off at both     |
+|      | adj_tlast at every row end costs the     |          | 3.2 at both periods by the locked goal. It   | periods, and make          |
+|      | decoder a cycle a row, while the locked  |          | meets the goal, so the fetch stop is         | eco1-throughput with both  |
+|      | workload run sends adj_tlast once per    |          | unchanged.                                   | tlast placements (r17)     |
+|      | pass.                                    |          |                                              |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+

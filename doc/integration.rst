@@ -11,10 +11,11 @@ register-file macros, with its own clock trees, power grid and scan chains,
 in two speed grades: core_clk at 1.1 GHz and at 1.2 GHz. From release 1.2
 on, both grades are speed bins of one layout, closed at 1.2 GHz and signed
 off at each grade's period, with spare cells for a functional fix in metal
-only (Section 12). The outline, pins, macro sites and supply straps are
-release 1.0's, so a chip floorplan takes either grade, and any release,
-without a change to its geometry; Section 11 gives each grade's timing,
-clocks, power and drop side by side. Figures without a named run come from
+only (Section 12). Release 1.3 is ECO 1, a change of one adjacency rule
+made in metal only on that layout (Section 13). The outline, pins, macro
+sites and supply straps are release 1.0's, so a chip floorplan takes either
+grade, and any release, without a change to its geometry; Section 11 gives
+each grade's timing, clocks, power and drop side by side. Figures without a named run come from
 run r14, the sign-off and read-back of that layout at both periods.
 Figures that rest on the register files' typical-only timing view or on
 their specified power are estimates.
@@ -498,3 +499,94 @@ paths, r14), and 1,996 setup endpoints at 0.833 ns (324 at 0.909 ns) have
 less slack than that, all on core_clk and most in the engines and
 u_combine. A fix at such an endpoint needs a cell change, not a metal-only
 one.
+
+13. ECO 1
+=========
+
+ECO 1 is a functional change made in metal only on release 1.2's layout and
+released as 1.3. It lets the router end an adjacency packet at any row
+boundary: ``adj_tlast`` may also be 1 on the last beat of any row, and is
+still required on the last beat of row N - 1 (LINTEL-AGG Specification,
+Section 4.1, and LINTEL-AGG Interface, Section 3.2). A part built from ECO
+1's masks accepts every stream that a part built from release 1.2's masks
+accepts. The throughput bar holds with ``adj_tlast`` at every row end, and
+every other rule, port, clock and reset is unchanged. Figures in this
+section come from run r17, the release run of 1.3.
+
+13.1 Masks
+----------
+
+The cells, their places, the fill, the pins, the outline, the clock trees
+and every shape from V4 to M9 are release 1.2's, as sign-off's frozen check
+confirms. Only the masks of M1 to M4 and V1 to V3 change. The following
+table gives the shapes of signal wiring that differ from release 1.2, from
+the two DEFs. The mask change list, lintel_agg.mask_changes.csv, goes with
+the views.
+
++-------+----------------+--------------+
+| Layer | Shapes removed | Shapes added |
++=======+================+==============+
+| V1    | 18             | 20           |
++-------+----------------+--------------+
+| M2    | 29             | 31           |
++-------+----------------+--------------+
+| V2    | 12             | 20           |
++-------+----------------+--------------+
+| M3    | 9              | 28           |
++-------+----------------+--------------+
+| V3    | 0              | 22           |
++-------+----------------+--------------+
+| M4    | 0              | 12           |
++-------+----------------+--------------+
+
+Four nets are routed again, and one of them is new: _002585_ and _026497_
+gained a pin, spare_5_5_tielo_net lost two and eco1_row_end_fault joins the
+used spare to the two loads of the changed term (LINTEL-AGG Specification,
+Section 9.7).
+
+13.2 Views
+----------
+
+``make eco1-handoff`` and ``make eco1-handoff-readback`` (with ``GRADE=1200``
+for the faster grade) build and read back ECO 1's views in
+build/lintel_agg_eco1/handoff/, under the names of Section 8. The following
+table gives what changes against release 1.2.
+
++-----------------------------+------------------------------------------------------------------+
+| View                        | Change against release 1.2                                       |
++=============================+==================================================================+
+| GDS, DEF                    | The wiring of M1 to M4 and V1 to V3 of Section 13.1.             |
++-----------------------------+------------------------------------------------------------------+
+| Netlists                    | spare_5_5_and2 is connected, and the new net eco1_row_end_fault  |
+|                             | drives _100693_ and _101037_. The cells are release 1.2's.       |
++-----------------------------+------------------------------------------------------------------+
+| SPEF                        | The four nets, and coupling on their neighbours, clock nets      |
+|                             | among them (0.17 ps at most on any clock pin at SS).             |
++-----------------------------+------------------------------------------------------------------+
+| Spare map                   | A column marks each spare used or unused.                        |
++-----------------------------+------------------------------------------------------------------+
+| Liberty, func and shift     | Every figure within 0.45 ps of release 1.2's.                    |
++-----------------------------+------------------------------------------------------------------+
+| SDC, func                   | core_clk port delays count from u_nzq_0.row_array[414]           |
+|                             | (309.9 to 365.6 ps at SS) instead of u_wr_fifo.last_bits[1]      |
+|                             | (315.0 to 360.2 ps), so core_clk port budgets move by 5.2 to     |
+|                             | 5.4 ps. The noc_clk figures and the shift SDC are unchanged.     |
++-----------------------------+------------------------------------------------------------------+
+| LEF abstract                | Unchanged. The read-back compares it with release 1.2's.         |
++-----------------------------+------------------------------------------------------------------+
+
+The SDC's reference register is the port register nearest the mean core_clk
+arrival at the port registers. In release 1.2 two registers lie almost
+equally near that mean, and the coupling of the new wiring moves the clock
+arrivals by up to 0.17 ps, which is enough to change the choice. The mean
+arrival itself moves by 0.1 ps (337.7 ps at SS), and the read-back holds it
+within 1 ps of release 1.2's. A chip that was balanced to release 1.2's
+figures needs no change to its clock.
+
+13.3 Spares
+-----------
+
+ECO 1 uses one spare, spare_5_5_and2 (AND2x2_ASAP7_75t_L), and replaces no
+gate. 1,359 spares stay unused, 79 of them AND2. Around the used one, 6
+logic cells now lie more than 20 um from an unused AND2, the farthest
+20.4 um. Every other reach of Section 12 still holds.

@@ -29,7 +29,8 @@ resets, and scan ports. The following table lists every port.
 +--------------+-------+--------+------------+------------------------------------------------------------+
 | adj_tvalid   | in    | 1      | noc_clk    | Adjacency beat valid.                                      |
 +--------------+-------+--------+------------+------------------------------------------------------------+
-| adj_tlast    | in    | 1      | noc_clk    | Last beat of a configuration packet or a pass.             |
+| adj_tlast    | in    | 1      | noc_clk    | Last beat of a configuration packet or a pass, and with    |
+|              |       |        |            | ECO 1's masks of any row (Section 3.2).                    |
 +--------------+-------+--------+------------+------------------------------------------------------------+
 | adj_tready   | out   | 1      | noc_clk    | Adjacency ready, straight from a flip-flop.                |
 +--------------+-------+--------+------------+------------------------------------------------------------+
@@ -118,8 +119,26 @@ unknown type code and an error (LINTEL-AGG Specification, Section 4).
 A tile on the adjacency stream is one configuration packet (Section 4)
 followed by F + 2 pass packets. A pass packet holds, for each row i = 0 to
 N - 1 in order, the row message followed by ceil(L/8) index beats. A row of
-length 0 still has its row message. ``adj_tlast`` is 1 on the last beat of row
-N - 1, which is its row message when L = 0, and on no other beat of the pass.
+length 0 still has its row message. The last beat of a row is its row message
+when L = 0 and its last index beat otherwise.
+
+``adj_tlast`` ends a pass on the last beat of row N - 1. Parts built from
+release 1.2's masks take it on no other beat of the pass. Parts built from
+ECO 1's masks also take it on the last beat of any other row, so a pass may
+reach them as several packets. The following table gives ``adj_tlast`` on each
+beat of a pass for both, and any other value is an error (LINTEL-AGG
+Specification, Section 4.1).
+
++--------------------------------+-------------------+-------------------+
+| Beat of a pass                 | Release 1.2 masks | ECO 1 masks       |
++================================+===================+===================+
+| Last beat of row N - 1         | 1                 | 1                 |
++--------------------------------+-------------------+-------------------+
+| Last beat of any other row     | 0                 | 0 or 1            |
++--------------------------------+-------------------+-------------------+
+| Any other beat                 | 0                 | 0                 |
++--------------------------------+-------------------+-------------------+
+
 The following table gives the fields of a row message.
 
 +----------+------------+------------------------------------------------------+
@@ -143,26 +162,27 @@ The following table gives the fields of a row message.
 An index beat holds the next min(8, remaining) column indices of the row in
 f0 upward. The fields after them are pad fields, which are 0 and not checked.
 The following table shows the beats of a pass for N = 3 and row lengths 2, 0
-and 9.
+and 9, with ``adj_tlast`` for each mask set.
 
-+--------+------------------------+------------------------------------------+-----------+
-| Beat   | Kind                   | Fields                                   | adj_tlast |
-+========+========================+==========================================+===========+
-| 0      | row message, row 0     | f0 = 0, f1 = 2, f2 and f3 scales,        | 0         |
-|        |                        | f7 = 0x2000                              |           |
-+--------+------------------------+------------------------------------------+-----------+
-| 1      | index beat             | two indices of row 0 in f0 and f1, six   | 0         |
-|        |                        | pad fields                               |           |
-+--------+------------------------+------------------------------------------+-----------+
-| 2      | row message, row 1     | f0 = 1, f1 = 0                           | 0         |
-+--------+------------------------+------------------------------------------+-----------+
-| 3      | row message, row 2     | f0 = 2, f1 = 9                           | 0         |
-+--------+------------------------+------------------------------------------+-----------+
-| 4      | index beat             | eight indices of row 2                   | 0         |
-+--------+------------------------+------------------------------------------+-----------+
-| 5      | index beat             | ninth index of row 2 in f0, seven pad    | 1         |
-|        |                        | fields                                   |           |
-+--------+------------------------+------------------------------------------+-----------+
++--------+------------------------+------------------------------------+-------------+-------------+
+| Beat   | Kind                   | Fields                             | adj_tlast,  | adj_tlast,  |
+|        |                        |                                    | release 1.2 | ECO 1       |
++========+========================+====================================+=============+=============+
+| 0      | row message, row 0     | f0 = 0, f1 = 2, f2 and f3 scales,  | 0           | 0           |
+|        |                        | f7 = 0x2000                        |             |             |
++--------+------------------------+------------------------------------+-------------+-------------+
+| 1      | index beat             | two indices of row 0 in f0 and     | 0           | 0 or 1      |
+|        |                        | f1, six pad fields                 |             |             |
++--------+------------------------+------------------------------------+-------------+-------------+
+| 2      | row message, row 1     | f0 = 1, f1 = 0                     | 0           | 0 or 1      |
++--------+------------------------+------------------------------------+-------------+-------------+
+| 3      | row message, row 2     | f0 = 2, f1 = 9                     | 0           | 0           |
++--------+------------------------+------------------------------------+-------------+-------------+
+| 4      | index beat             | eight indices of row 2             | 0           | 0           |
++--------+------------------------+------------------------------------+-------------+-------------+
+| 5      | index beat             | ninth index of row 2 in f0, seven  | 1           | 1           |
+|        |                        | pad fields                         |             |             |
++--------+------------------------+------------------------------------+-------------+-------------+
 
 3.3 Column stream
 -----------------

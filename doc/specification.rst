@@ -211,8 +211,9 @@ A tile is in progress from the acceptance of its configuration packet until
 | Adjacency    | Column index of N or more in a field that holds one of the indices of  |
 |              | the row. Pad fields are not checked.                                   |
 +--------------+------------------------------------------------------------------------+
-| Adjacency    | adj_tlast on any beat other than the last beat of row N - 1 (the pass  |
-|              | ends early), or missing on that beat (the pass ends late).             |
+| Adjacency    | adj_tlast missing on the last beat of row N - 1 (the pass ends late),  |
+|              | or on another beat of the pass that the part's masks do not allow (the |
+|              | pass ends early, see below).                                           |
 +--------------+------------------------------------------------------------------------+
 | Adjacency    | Any beat outside a tile other than a configuration packet. Packets     |
 |              | discarded after a reset (Section 5.3) are not errors.                  |
@@ -229,6 +230,22 @@ A tile is in progress from the acceptance of its configuration packet until
 |              | configuration is accepted (LINTEL-AGG Interface, Section 5), and       |
 |              | packets discarded after a reset are not errors.                        |
 +--------------+------------------------------------------------------------------------+
+
+Parts built from release 1.2's masks take adj_tlast within a pass only on
+the last beat of row N - 1. Parts built from ECO 1's masks also take it on
+the last beat of any other row (LINTEL-AGG Interface, Section 3.2). The
+following table gives the adj_tlast errors of each.
+
++----------------------------------------+-------------------------+-------------------------+
+| Beat of a pass                         | Release 1.2 masks       | ECO 1 masks             |
++========================================+=========================+=========================+
+| Last beat of row N - 1                 | Error without adj_tlast | Error without adj_tlast |
++----------------------------------------+-------------------------+-------------------------+
+| Last beat of any other row             | Error with adj_tlast    | No error                |
++----------------------------------------+-------------------------+-------------------------+
+| Row message of a row with L > 0, or an | Error with adj_tlast    | Error with adj_tlast    |
+| index beat before the last of its row  |                         |                         |
++----------------------------------------+-------------------------+-------------------------+
 
 Each error sets ``sb_error``, which stays 1 until the next reset. After an
 error all processing stops. The write FIFO still sends the whole packets it
@@ -886,7 +903,9 @@ and tie nets are dont_touch. The flip-flops and the clock gate are not,
 because the tree builder stops on a dont_touch register, but their clock
 pins are tied low, so no tree takes them, and they are added after scan
 stitching, so no chain takes them. The scan and floorplan checks exempt
-exactly the instances with the prefix in the final DEF.
+exactly the instances with the prefix in the final DEF. On a patched layout
+they exempt only the spares that the layout's spare map marks unused, so a
+used spare flip-flop must join a chain in the same metal change.
 
 Every logic cell must lie within 20 um of a spare of each gate type and
 within 30 um of a spare flip-flop (centre to centre), and every unit must
@@ -898,6 +917,52 @@ A fix through a spare adds one stage and up to 40 um of wire. The endpoints
 whose setup slack at SS lies below that cost are listed with each release,
 by unit, since a metal-only change cannot resize a cell or change its Vt to
 win the time back.
+
+9.7 Metal-only change, ECO 1
+----------------------------
+
+ECO 1 is the adj_tlast rule of Section 4.1 for parts built from its masks,
+made in metal only on the layout of release 1.2. The cells, their places,
+the fill, the pins, the outline, the clock trees and every shape from V4 to
+M9 stay as released. Only M1 to M4 and V1 to V3 change.
+
+The row check and the index check of the adjacency decoder share one term,
+the mismatch of head_last and row_is_last, which release 1.2 raises as an
+error at the last beat of a row. ECO 1 gates that term with the inverted
+head_last, which leaves an error only where row_is_last is 1 and head_last
+is 0. The following table gives the edits, in the base's net names.
+
++--------------------+------+------------------------+----------------------------------------------+
+| Instance           | Pin  | Net after the change   | Note                                         |
++====================+======+========================+==============================================+
+| spare_5_5_and2     | A    | _026497_               | Mismatch term, driven by OAI22 _076661_      |
++--------------------+------+------------------------+----------------------------------------------+
+| spare_5_5_and2     | B    | _002585_               | QN of u_front_end.u_adj_buffer.last_0, the   |
+|                    |      |                        | inverted head_last                           |
++--------------------+------+------------------------+----------------------------------------------+
+| spare_5_5_and2     | Y    | eco1_row_end_fault     | New net                                      |
++--------------------+------+------------------------+----------------------------------------------+
+| _100693_           | B    | eco1_row_end_fault     | Load of the term, moved                      |
++--------------------+------+------------------------+----------------------------------------------+
+| _101037_           | A1,  | eco1_row_end_fault     | Loads of the term, moved                     |
+|                    | B1   |                        |                                              |
++--------------------+------+------------------------+----------------------------------------------+
+
+No gate is replaced. Replacing the OAI22 by a spare would take its inputs
+off _026342_ and net687, which are routed on M5. The spare is the unused
+AND2 nearest to the mean place of the cells that it joins (16.8 um from it).
+The edit stage checks that choice, times the patch on estimated wire before
+anything is routed, and removes the wiring of the four nets that gained or
+lost a pin. Those nets are then routed on M2 to M4 in a session in which
+every other net's wiring is held as fixed shapes, and only their wiring is
+written back into the base's DEF.
+
+The patched layout must keep the base's margins at its patched endpoint
+(setup of 20 ps at SS at 0.833 ns, hold of 10 ps at FF). Every other
+endpoint must stay within 5 ps of its base slack at SS and FF, or be listed
+with its cause. The RTL change is proved against the patched netlist by
+sign-off's equivalence check, with the patched RTL synthesized by the base's
+synthesis script.
 
 10. Clock gating and scan
 =========================
@@ -1032,4 +1097,20 @@ each one. Each result is recorded in runs/ with the run that made it.
 |                            | value.                                     |                                |
 +----------------------------+--------------------------------------------+--------------------------------+
 | Reset                      | No control output unknown after reset.     | Four-state reset simulation.   |
++----------------------------+--------------------------------------------+--------------------------------+
+| ECO 1 masks                | Cells, places, fill, pins, outline, clock  | Sign-off frozen check of both  |
+|                            | trees and V4 to M9 as in release 1.2.      | ECO configurations, and the    |
+|                            |                                            | patch report.                  |
++----------------------------+--------------------------------------------+--------------------------------+
+| ECO 1 function             | The patched layout equal to the patched    | Sign-off equivalence check.    |
+|                            | RTL, synthesized by the base's script.     |                                |
++----------------------------+--------------------------------------------+--------------------------------+
+| ECO 1 timing               | The patched endpoint at least +20 ps setup | Endpoint slack comparison of   |
+|                            | at SS at 0.833 ns and +10 ps hold at FF;   | the two layouts.               |
+|                            | every other endpoint within 5 ps of its    |                                |
+|                            | base slack, or listed with its cause.      |                                |
++----------------------------+--------------------------------------------+--------------------------------+
+| ECO 1 spares               | Exactly the spares and gates of the edit   | Spare, scan and floorplan      |
+|                            | list used or replaced; used spare          | checks with the ECO's spare    |
+|                            | flip-flops in a chain.                     | map.                           |
 +----------------------------+--------------------------------------------+--------------------------------+

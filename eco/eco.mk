@@ -192,6 +192,19 @@ eco1-signoff-checks:
 	exit $$status
 
 # ---------------------------------------------------------------------------
+# Correlation on the patched layout
+# ---------------------------------------------------------------------------
+# The base's correlation of the flow, the hand-off SPEF and sign-off, on the
+# ECO's folder, views and sign-off run of the grade. The patched database is
+# taken as it stands (-o), since the base's layout rules name the ECO's
+# folder in that make.
+.PHONY: eco1-correlate
+
+eco1-correlate:
+	@$(MAKE) --no-print-directory correlate BUILD=$(ECO_BUILD) CONFIG=$(ECO_CONFIG) CELL_LIST=$(ECO_BASE)/cell_list \
+	  DESIGN_JSON=$(ECO_DESIGN) -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.spef
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 # The patch is applied, and the ECO's 1.1 GHz configuration checks the lock,

@@ -24,10 +24,10 @@ close $channel
 # ---------------------------------------------------------------------------
 # Held wiring
 # ---------------------------------------------------------------------------
-# The router moves routed neighbours and clock trunks, whatever their wire
-# type. Every routed net but the touched ones therefore becomes a special
-# net whose shapes are the same rectangles and vias, which the router only
-# avoids. This session's database is a scratch copy: only the touched nets'
+# A detailed router may move routed neighbours and clock trunks, whatever
+# their wire type. Every routed net but the touched ones therefore becomes a
+# special net whose shapes are the same rectangles and vias, which the
+# router only avoids. This session's database is a scratch copy: only the touched nets'
 # new wiring leaves it.
 set shape  [odb::dbShape]
 set walker [odb::dbWireShapeItr]

@@ -38,6 +38,8 @@ r14    fa6d1e0   sign-off, 1.2G   +43.2      0        +10.5     n/a             
 r14    fa6d1e0   sign-off         +119.2     0        +10.5     n/a               0      14,047
 r15    66a2c14   sign-off, 1.2G   +43.2      0        +10.5     n/a               0      14,047
 r15    66a2c14   sign-off         +119.2     0        +10.5     n/a               0      14,047
+r16    7d19b38   ECO 1, 1.2G      +43.2      0        +10.5     n/a               0      14,047
+r16    7d19b38   ECO 1, 1.1G      +119.2     0        +10.5     n/a               0      14,047
 =====  ========  ===============  =========  =======  ========  ================  =====  =============
 
 Area marked (fp) is the floorplan's standard-cell area with flip-flops at

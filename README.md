@@ -17,6 +17,9 @@ runs its engines on core_clk, at 1.1 GHz or, in the faster speed grade, at
 under a cell list that drops every xp33 cell and every SLVT sequential cell.
 Both speed grades are one layout, closed at 1.2 GHz and signed off at each
 grade's period, with 1,360 spare cells for a functional fix in metal only.
+Release 1.3 is the first such fix, ECO 1: the adjacency stream may end a
+packet at any row boundary, made on release 1.2's layout with one spare
+gate and new wiring on M1 to M4.
 
 ![Placed LINTEL-AGG: north band with the three crossing FIFOs, three engine stripes below with their vector-bank and queue macros](runs/place.png)
 
@@ -26,62 +29,69 @@ formats in `doc/interface.rst`, the integration notes in
 
 ## Status
 
-The tape-out base is one layout for both speed grades, closed at core_clk
-0.833 ns, with 80 spare-cell clusters (1.5% of the logic instances). Run r14
-(`runs/r14_base.rst`) signed it off at both periods, and the release run r15
-(`runs/r15_release_1_2.rst`) rebuilt it from a clean checkout of the release
-commit with the same figures:
+Release 1.3 is ECO 1 on the tape-out base of release 1.2. It changes one
+rule of the adjacency stream: `adj_tlast` may also be 1 on the last beat of
+any row, and is still required on the last beat of row N - 1. The RTL, model
+and bench changes are patches in `eco/` that make applies to a copy of the
+released sources, and the layout change is a scripted stage on the base's
+final DEF: one spare AND2 gates the term of the row and index checks, and
+four nets are routed again on M1 to M4 with every other wire held. Run r16
+(`runs/r16_eco1.rst`) signed the patched layout off at both periods:
 
-- 1.2 GHz grade (`lintel_agg_1200`): **SIGNOFF PASS**, setup +43.2 ps at SS
-  and hold +10.5 ps at FF, in sign-off and in flat timing with the hand-off
-  SPEF, every project check passing.
-- 1.1 GHz grade (`lintel_agg`): **SIGNOFF PASS** on the same netlist, DEF and
-  GDS, setup +119.2 ps at SS, every project check passing.
+- 1.2 GHz grade (`lintel_agg_eco1_1200`): **SIGNOFF PASS**, setup +43.2 ps
+  at SS and hold +10.5 ps at FF, the patched endpoint at +182.3 ps setup and
+  +22.3 ps hold, every project check passing.
+- 1.1 GHz grade (`lintel_agg_eco1`): **SIGNOFF PASS** on the same netlist,
+  DEF and GDS, setup +119.2 ps at SS, every project check passing.
 
-The spares pass the distance check (every logic cell within 17.8 um of a
-spare of each gate type), the views of both grades were built and read back
-without a miss, the abstract equals release 1.1's, and the clock arrivals at
-the port registers lie within 4.2 ps of release 1.1's 1.1 GHz grade. The
-flow's post-route timing and the hand-off SPEF agree with sign-off within
-1.1 ps on its 50 worst endpoints at both periods. No RTL changed, and no row
-is left in `signoff/pending`.
+Sign-off's frozen check finds the base's cells, places, fill, pins, outline
+and clock trees, and V4 to M9 unchanged, and its equivalence check proves
+the patched layout equal to the resynthesized patched RTL. The workload run
+with `adj_tlast` at every row end gives 3.236 nonzeros per cycle (goal 3.2;
+3.36 with `adj_tlast` once per pass). Release 1.2's two configurations are
+unchanged and still build and pass from the same commit.
 
 ## Targets and results
 
-The table gives each target of the specification against the result of the
-one layout at each grade's period in run r14. Register-file paths rest on
-the kit's typical-only fakeregfile views, derated by 10%, so their slacks,
-power and drop are estimates.
+The table gives each target of the specification against release 1.3's
+patched layout at each grade's period in run r16, beside release 1.2's base
+in run r14. Register-file paths rest on the kit's typical-only fakeregfile
+views, derated by 10%, so their slacks, power and drop are estimates.
 
-| Target | Limit | 1.1 GHz grade | 1.2 GHz grade |
-|---|---|---|---|
-| core_clk period, func | as the grade | 0.909 ns | 0.833 ns |
-| Function, bench at the grade's period | 12 runs pass | 12 of 12 pass | 12 of 12 pass |
-| Sustained gather rate, slowest engine | at least 3.2 nonzeros per cycle | 3.36 (LANES = 6) | 3.359 (LANES = 6) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | at least 0; at least +20 ps at 0.833 ns for a metal fix | +119.2 ps | +43.2 ps |
-| Setup at SS, flat with the hand-off SPEF | at least 0 | +119.2 ps | +43.2 ps |
-| Hold at SS and FF | at least 0; at least +10 ps at FF | +29.3 ps SS, +10.5 ps FF | +29.3 ps SS, +10.5 ps FF |
-| Port budgets, clocks, slew, capacitance | as specified | pass; clock slew 31.8 ps, port skew 7.6 ps | pass, the same trees |
-| Clock arrival at port registers, SS | within 10 ps of release 1.1's 1.1 GHz grade (335.1, 190.2 ps) | core_clk 337.5 ps, noc_clk 194.2 ps | the same |
-| Unapproved instances in every saved netlist | 0 | 0 | 0 |
-| SLVT share of instances | at most 28% | 8.4% of logic instances | the same |
-| Idle against workload standard-cell power | at most 15% | 1.99 mW against 30.88 mW, 6.5% at TT | 2.13 mW against 33.57 mW, 6.3% at TT |
-| Spare cells | about 1.5 to 2% of logic instances; every logic cell within 20 um of each gate type, 30 um of a flip-flop | 1,360 (1.50%), worst 17.8 and 17.2 um | the same layout |
-| Outline and pins | aspect 1.2, long side north, die area 36,200 to 36,400 um2; abstract equal to release 1.1's | 208.66 x 173.88 um, 36,281 um2, equal | the same |
-| Starting utilization | 52% | 52.0% at the floorplan, 56.8% placed | the same |
-| Routing layers | signals M1 to M7, power M8 and M9 | pass | pass |
-| Static drop per rail | under 3% | VDD 1.64%, VSS 1.80% | VDD 1.75%, VSS 1.92% |
-| Power at TT, workload | none | 126.2 mW (95.4 mW register files) | 134.7 mW (101.2 mW register files) |
-| DRC, LVS | no class beyond a stock block's | pass | pass |
-| Coverage | 90% of lines and branches | 99.5%, 99.2% | 99.5%, 99.2% |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| Scan shift through every chain | 16 chains, spares exempt | 16 of 16 (517 to 1,422 flip-flops) at 5 ns, 160 spare flip-flops exempt | the same |
-| No unknown control output after reset | four-state | all 6 known, netlist and RTL | all 6 known, netlist and RTL |
-| Floorplan check of the final layout | utilization, outline, pins, macros, keep-outs, chains, scan_en tree, layers | all pass, at most 64 loads a scan_en net | the same |
-| Size | about 50,000 placed instances planned | 90,479 placed logic cells (1,360 spares), 72,006 synthesized | the same |
+| Target | Limit | 1.3, 1.1 GHz | 1.3, 1.2 GHz | 1.2, 1.1 GHz | 1.2, 1.2 GHz |
+|---|---|---|---|---|---|
+| core_clk period, func | as the grade | 0.909 ns | 0.833 ns | 0.909 ns | 0.833 ns |
+| Function, bench at the grade's period | 12 runs pass | 12 of 12, patched bench | 12 of 12, patched bench | 12 of 12 | 12 of 12 |
+| Sustained gather rate, slowest engine | at least 3.2 nonzeros per cycle | 3.236, `adj_tlast` at every row end | 3.235, the same | 3.36, once per pass | 3.359, once per pass |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | at least 0; at least +20 ps at 0.833 ns for a metal fix | +119.2 ps | +43.2 ps | +119.2 ps | +43.2 ps |
+| Setup at SS, flat with the hand-off SPEF | at least 0 | +119.2 ps | +43.2 ps | +119.2 ps | +43.2 ps |
+| Hold at SS and FF | at least 0; at least +10 ps at FF | +29.3 ps SS, +10.5 ps FF | the same | +29.3 ps SS, +10.5 ps FF | the same |
+| Patched endpoint (u_front_end.error_q) | setup at least +20 ps at SS at 0.833 ns, hold at least +10 ps at FF | the layout of 1.2 GHz | +182.3 ps, +22.3 ps | n/a | n/a |
+| Other endpoints against the base | within 5 ps at SS and FF, or listed with the cause | the layout of 1.2 GHz | 31 listed: 30 core_clk port paths (5.3 ps, another reference register), 1 scan path (51.8 ps at 484 ps) | n/a | n/a |
+| Masks against release 1.2 | only M1 to M4 and V1 to V3; cells, places, fill, pins, clock trees unchanged | frozen: 17 of 17 | frozen: 17 of 17 | n/a | n/a |
+| Equivalence | the final netlist proved equal to the synthesized RTL | patched RTL, proved | patched RTL, proved | proved | proved |
+| Port budgets, clocks, slew, capacitance | as specified | pass; clock slew 31.8 ps, port skew 7.7 ps | pass, the same trees | pass; 31.8 ps, 7.6 ps | pass, the same trees |
+| Clock arrival at port registers, SS | within 10 ps of release 1.1's 1.1 GHz grade (335.1, 190.2 ps) | core_clk 337.7 ps, noc_clk 194.2 ps | the same | core_clk 337.5 ps, noc_clk 194.2 ps | the same |
+| Unapproved instances in every saved netlist | 0 | 0 | 0 | 0 | 0 |
+| SLVT share of instances | at most 28% | 8.4% of logic instances | the same | 8.4% | the same |
+| Idle against workload standard-cell power | at most 15% | 1.99 mW against 30.39 mW, 6.6% at TT | 2.13 mW against 33.07 mW, 6.4% at TT | 6.5% | 6.3% |
+| Spare cells | about 1.5 to 2% of logic instances; every logic cell within 20 um of each gate type, 30 um of a flip-flop | 1 used, 1,359 unused; 6 cells 20.0 to 20.4 um from an unused AND2, reported | the same layout | 1,360 (1.50%), worst 17.8 and 17.2 um | the same layout |
+| Outline and pins | aspect 1.2, long side north, die area 36,200 to 36,400 um2; abstract equal to release 1.1's | 208.66 x 173.88 um, 36,281 um2, equal to 1.1's and 1.2's | the same | 36,281 um2, equal | the same |
+| Routing layers | signals M1 to M7, power M8 and M9 | pass; the patch on M1 to M4 | pass | pass | pass |
+| Static drop per rail | under 3% | VDD 1.61%, VSS 1.76% | VDD 1.72%, VSS 1.88% | VDD 1.64%, VSS 1.80% | VDD 1.75%, VSS 1.92% |
+| Power at TT, workload | none | 123.7 mW | 132.0 mW | 126.2 mW | 134.7 mW |
+| DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass |
+| Coverage | 90% of lines and branches | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; 23 of 23 on the changed lines | the same | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| Scan shift through every chain | 16 chains, unused spares exempt | 16 of 16 at 5 ns, 160 unused spare flip-flops exempt | the same | 16 of 16, 160 spare flip-flops exempt | the same |
+| No unknown control output after reset | four-state | all 6 known, netlist and RTL | the same | all 6 known | all 6 known |
+| Floorplan check of the final layout | utilization, outline, pins, macros, keep-outs, chains, scan_en tree, layers | all pass | the same | all pass | the same |
+| Size | about 50,000 placed instances planned | 90,479 placed logic cells, release 1.2's | the same | 90,479 (1,360 spares), 72,006 synthesized | the same |
 
-The mutant survivors are 1 and 106 in both grades (they fail
+The mutant survivors are 1 and 106 in every configuration (they fail
 `make check-bound`); mutant 25 is proved equivalent by `make equiv-mutant25`.
+The 23 mutants of the changed lines run in `make eco1-mutants`, and each one
+fails the patched bench's model, small, errors or reset_core run.
 
 ## Building
 
@@ -107,13 +117,21 @@ folder (`build/checks`, `build/checks_1200`) and the grade's timing views.
 | `make check-scan`, `check-xprop`, `check-idle-power`, `check-celllist`, `check-floorplan`, `check-ir`, `check-bound`, `check-spares` | The project's own checks, each with a `-selftest` target that runs it on a bad input |
 | `make spare-map`, `make spare-stage` | The spare map and report from the final DEF; the cost of one added spare stage at SS and the endpoints below it, by unit, at both periods |
 | `make pin-table`, `make grade-table RUN=NAME` | Write the pin table and the grades' tables of the integration notes from the hand-off views and sign-off reports |
+| `make eco1-source`, `make eco1-synth` | ECO 1's patches applied to a copy of the sources in `build/lintel_agg_eco1/src`, and that RTL synthesized with the base's script |
+| `make eco1-layout eco1-gds eco1-extract` | The metal-only stage on the base's final DEF (edits of `eco/eco1_edits.txt`, touched nets routed with every other wire held), its GDS and parasitics, in `build/lintel_agg_eco1/` |
+| `make eco1-report`, `make eco1-picture` | The patch report and mask change list from the two DEFs and the patch's timing, and the picture of the patch area |
+| `make eco1-signoff` | The ECO's GDS, parasitics, resynthesis, report and picture, the whole sign-off run of the grade's ECO configuration and every project check on the patched layout (spares by edit list, scan and floorplan with the ECO's spare map, endpoint slacks against the base, throughput with both `adj_tlast` placements, mutants of the changed lines); fails when any of them fails |
+| `make eco1-handoff`, `make eco1-handoff-readback`, `make eco1-correlate` | The ECO's views, their read-back (abstract and clock arrivals also against release 1.2's), and the correlation on the patched layout |
 
-`.ci/run` installs what it needs and calls `make ci`. A fresh clone of the
-release commit 66a2c14 with an empty HOME passed all 24 steps in 13.3
-minutes on an otherwise idle machine (sign-off of lock, design, bench,
-coverage and mutants 219 s, the 1.2 GHz grade's lock, design and bench 27 s,
-clock trees to the ECO stage 88 s, the read-back self-test 193 s). Build results go
-to `build/`, which is never committed.
+`.ci/run` installs what it needs and calls `make ci`. CI also applies ECO
+1's patches and checks lock, design and the patched bench of
+`lintel_agg_eco1` at RTL, and runs the self-tests of the ECO's spare, scan,
+floorplan and slack checks, 29 steps in all. The ECO's layout, its
+sign-off, the coverage and mutants of its configuration, the mutants of the
+changed lines, the throughput comparison and the ECO's views run in
+`make eco1-signoff` and the hand-off targets, not in CI, so that CI stays
+under its 20-minute aim. Build results go to `build/`, which is
+never committed.
 
 ## Hand-off views
 
@@ -131,28 +149,44 @@ than 10 ps from flat timing. The integration notes (`doc/integration.rst`)
 give the pins, clocks, budgets, supplies, scan chains, spares, each grade's
 figures and the limits of each view.
 
+`make eco1-handoff` builds the same views of ECO 1's patched layout into
+`build/lintel_agg_eco1/handoff/`, with the spare map marking the used spare
+and the mask change list beside them. Its read-back also compares the
+abstract with release 1.2's and the mean clock arrival at the port
+registers with release 1.2's (within 1 ps). Section 13 of the integration
+notes gives what changes against release 1.2.
+
 ## RTL freeze
 
 The RTL is frozen at commit dcd92d6, whose last RTL change is commit
 402e09a. No RTL changed since; the 1.2 GHz grade and the tape-out base closed
-without an RTL change. A later RTL change needs a reason from a report, a review or a
-failing test, given in its commit message and in `runs/`.
+without an RTL change. From release 1.2 on, the RTL, flow scripts,
+constraints, design files, sign-off configurations and bench of the base
+stay as released, so that make rebuilds the base's database byte for byte.
+A change is made as an ECO: its RTL, model and bench changes are patches in
+`eco/`, applied to a copy, and its layout change a script on the base's
+database, with its own sign-off configurations.
 
 ## Release
 
+Release 1.3 is the commit tagged `v1.3`: ECO 1 on the tape-out base, one
+patched layout signed off as `lintel_agg_eco1` and `lintel_agg_eco1_1200`
+from one commit. From a clean checkout, `make signoff GRADE=1200` rebuilds
+the base's database, `make spare-stage` its spare-stage estimate, and
+`make eco1-signoff` and `make eco1-signoff GRADE=1200`, then
+`make handoff handoff-readback` and `make eco1-handoff eco1-handoff-readback`
+for each grade and `make eco1-correlate` for each, rebuild every result of
+release 1.3 and every one of its views from committed files.
+`runs/signoff.csv` holds both ECO configurations' figures (written by
+`--record` in r16).
+
 Release 1.2 is commit 66a2c14, tagged `v1.2`: the tape-out base, one
 layout for both speed grades with spare cells, signed off as `lintel_agg`
-and `lintel_agg_1200` from one commit. From a clean checkout, `make signoff`
-and `make signoff GRADE=1200`, then `make handoff handoff-readback` for each
-grade and `make correlate` for each, rebuild every result of this README
-and every hand-off view from committed files. Run r15
-(`runs/r15_release_1_2.rst`) did so with the lock comparison in 67 minutes:
-SIGNOFF PASS for both configurations, every project check passing, every
-view of both grades read back without a miss, and a final DEF byte for byte
-that of r14. `runs/signoff.csv` of the release commit holds both
-configurations' figures of the base, so a plain `make signoff` compares
-with them. Later commits add the run record and the tables from r15 and
-change no design, flow or check.
+and `lintel_agg_1200` from one commit and rebuilt in run r15
+(`runs/r15_release_1_2.rst`) in 67 minutes, with a final DEF byte for byte
+that of r14. Its configurations, RTL, flow, constraints, design files and
+bench are unchanged in release 1.3, so `make signoff` and
+`make signoff GRADE=1200` still rebuild and sign off the base.
 
 Release 1.1 is commit 5e7d1fd, tagged `v1.1`: one layout per grade and no
 spare cells, rebuilt in run r13 (`runs/r13_release_1_1.rst`). Release 1.0 is
@@ -161,14 +195,28 @@ rebuilt in run r10 (`runs/r10_release.rst`). Both stay buildable from their
 own commits; release 1.1's two layouts come from `make signoff` and
 `make signoff GRADE=1200` at 5e7d1fd.
 
-Open in release 1.2, each with its best figure and cause:
+Open in release 1.3, each with its best figure and cause:
 
-- A fix through a spare costs up to 151.7 ps of setup at SS (the slowest
-  spare gate, XOR2xp5, with 20 um of wire each way, 90th percentile over
-  the 50 worst paths; 80 to 98 ps for an inverter, buffer or AND2). 1,996
-  setup endpoints at 0.833 ns and 324 at 0.909 ns have less slack than that,
-  all on core_clk, mostly in the engines and u_combine; a fix there needs a
-  cell change. The figure rests on estimated wire, not on a routed fix.
+- The ECO's func SDCs count core_clk port delays from another register than
+  release 1.2's (u_nzq_0.row_array[414] at 365.6 ps at SS, against
+  u_wr_fifo.last_bits[1] at 360.2 ps), because the new wiring's coupling
+  moves the clock arrivals by up to 0.17 ps and two registers lie almost
+  equally near the mean. Every core_clk port budget moves by 5.2 to 5.4 ps;
+  the mean arrival moves by 0.1 ps. These 30 port endpoints and one scan
+  path behind the loaded head_last (51.8 ps, at 484 ps of slack) are listed
+  in `eco/eco1_slack_exceptions.txt`; no fix was made.
+- Around the used spare, 6 logic cells lie 20.0 to 20.4 um from an unused
+  AND2, over the 20 um reach that the base holds; the spare check reports it
+  as a figure on a patched layout.
+- The workload figure with `adj_tlast` at every row end is 3.236, 0.036
+  above the goal; each row end costs the decoder a cycle, since the beat
+  buffer's fetch stop was left as released.
+- A fix through a spare costs up to 151.7 ps of setup at SS by release
+  1.2's estimate (the slowest spare gate, XOR2xp5, with 20 um of wire each
+  way); ECO 1's AND2 stage cost 116.3 ps as routed. 1,996 setup endpoints
+  at 0.833 ns and 324 at 0.909 ns have less slack than the estimate, all on
+  core_clk, mostly in the engines and u_combine; a fix there needs a cell
+  change.
 - Hold at FF is +10.5 ps, 0.5 ps above the base's 10 ps margin, because the
   ECO stage repairs hold to exactly that margin on sign-off's extraction.
 - The shift-mode Liberty models carry the func-mode arcs, because the model
@@ -215,18 +263,32 @@ The following weaknesses are known. None fails a check.
   against the core_clk figure.
 - The spare check's unit rule sees only cells whose names carry their unit
   (21,508 of 89,119 logic cells); the flat-named synthesis, buffer and
-  clock-gate cells are covered by the distance rule alone. After a
-  metal-only fix uses a spare, that spare's connected output will fail the
-  check until it learns which spares are used.
-- The read-back's arrival step compares the port-budget reference register
-  nearest the mean arrival, not sign-off's mean over all port registers
-  (within 0.2 ps of it on the base). The shift-model comparison is made
+  clock-gate cells are covered by the distance rule alone. On a patched
+  layout the check takes the edit list, accepts exactly the spares, moved
+  pins and replaced gates that it names, and reports the reach and unit
+  minimums of the unused spares as figures; which tie cell a replaced gate
+  uses is reported, not checked (ECO 1 replaces none).
+- The read-back's arrival step against release 1.1 compares the
+  port-budget reference register nearest the mean arrival, not sign-off's
+  mean over all port registers (within 0.2 ps of it on the base); the ECO's
+  step against release 1.2 compares the mean, at SS in func mode only. The shift-model comparison is made
   against the layout tool's flat shift timing, since the timer stops the
   clocks at the clock gates with the scan enable held.
 - Spares take 1.50% of the logic instances, the low end of the planned 1.5
   to 2%; the distance and unit bounds hold with margin (17.8 um of 20).
-- No metal-only fix has been made on the base yet, so sign-off's `frozen`
-  check has not run against it.
+- ECO 1's slack comparison covers setup at SS and hold at FF in func mode,
+  for core_clk, noc_clk and the crossing bounds; recovery, removal, gating
+  and shift-mode checks are left to sign-off's slack check. An endpoint in
+  two path groups keeps its worst slack.
+- The mutants of ECO 1's changed lines run at 0.909 ns with seed 1. The
+  patched bench sends `adj_tlast` at every row end in its random tiles, so
+  the once-per-pass placement rests on the model run, the mixed tiles of
+  the small run and `+adj_tlast=pass`, which no design file lists.
+- The ECO's route session copies only the touched nets' entries into the
+  DEF, not new via definitions; a route that needed a generated via would
+  stop at the final stage's read. ECO 1's wiring uses the kit's vias only.
+- `make eco1-handoff` reads the spare map and mask list as they stand
+  (checked for presence and age), so that it never starts an ECO stage.
 - The Liberty models carry no OCV derate on their clock-to-output arcs and
   turn the reset inputs' set_max_delay into setup arcs (integration notes,
   Section 10).
