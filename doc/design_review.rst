@@ -297,14 +297,14 @@ are recorded in runs/.
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+
 | I1   | A row-length guard (L above N an error)  | high     | The guard is left out of ECO 1 and kept for  | The ECO's bench runs       |
 |      | makes the locked model case illegal: its |          | a later base with an RTL change. ECO 1       | +test=model unchanged at   |
-|      | hub rows of L = 300 and 1,024 at N = 64  |          | changes only the adj_tlast rule.             | both periods (r17)         |
+|      | hub rows of L = 300 and 1,024 at N = 64  |          | changes only the adj_tlast rule.             | both periods (r16)         |
 |      | raise sb_error in row 8 of pass 0.       |          |                                              |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+
 | I2   | Two syntheses match only in register     | medium   | The patch is written by hand in the spare    | Sign-off equiv of both ECO |
 |      | names, so their difference is the whole  |          | kinds (eco/eco1_edits.txt). One spare AND2   | configurations, the edit   |
 |      | fan-in cone of the error register, of    |          | gates the mismatch term of head_last and     | session's timing on        |
 |      | cell kinds that no cluster holds; the    |          | row_is_last with the inverted head_last and  | estimated wire and the     |
-|      | guard alone would take about 40 spare    |          | drives the term's two loads. It is timed on  | patch report (r16, r17)    |
+|      | guard alone would take about 40 spare    |          | drives the term's two loads. It is timed on  | patch report (r16)         |
 |      | gates.                                   |          | its spare before routing and proved by the   |                            |
 |      |                                          |          | equivalence check against the resynthesized  |                            |
 |      |                                          |          | patched RTL.                                 |                            |
@@ -313,17 +313,18 @@ are recorded in runs/.
 |      | input is off its tie net or whose output |          | exactly the used spares and replaced gates   | (an unlisted connected     |
 |      | is connected, so the first used spare    |          | that it names, writes the map with each      | spare fails), and make     |
 |      | fails it; cells near the fix lose their  |          | spare marked used or unused, and reports the | eco1-check-spares on the   |
-|      | nearest spare of the used kind.          |          | unused spares' distances as figures.         | patched layout (r17)       |
+|      | nearest spare of the used kind.          |          | unused spares' distances as figures.         | patched layout (r16)       |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+
 | I4   | The scan and floorplan checks exempt     | medium   | Both checks read the patched layout's spare  | eco1-check-scan-selftest   |
-|      | every spare_* instance, so a used spare  |          | map and exempt only the spares that it marks | and eco1-check-floorplan-s |
-|      | flip-flop in no chain passes both while  |          | unused. ECO 1 uses no spare flip-flop.       | elftest (a used, unchained |
-|      | full scan is lost.                       |          |                                              | spare flip-flop fails)     |
+|      | every spare_* instance, so a used spare  |          | map and exempt only the spares that it marks | and eco1-check-floorplan-  |
+|      | flip-flop in no chain passes both while  |          | unused. ECO 1 uses no spare flip-flop.       | selftest (a used,          |
+|      | full scan is lost.                       |          |                                              | unchained spare flip-flop  |
+|      |                                          |          |                                              | fails)                     |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+
 | I5   | The beat buffer fetches nothing past a   | medium   | The patched bench's workload run sends       | The workload run in the    |
 |      | tlast beat until it is decoded, so       |          | adj_tlast at every row end and is held to    | ECO's sign-off at both     |
 |      | adj_tlast at every row end costs the     |          | 3.2 at both periods by the locked goal. It   | periods, and make          |
 |      | decoder a cycle a row, while the locked  |          | meets the goal, so the fetch stop is         | eco1-throughput with both  |
-|      | workload run sends adj_tlast once per    |          | unchanged.                                   | tlast placements (r17)     |
+|      | workload run sends adj_tlast once per    |          | unchanged.                                   | tlast placements (r16)     |
 |      | pass.                                    |          |                                              |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+

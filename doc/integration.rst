@@ -511,7 +511,7 @@ Section 4.1, and LINTEL-AGG Interface, Section 3.2). A part built from ECO
 1's masks accepts every stream that a part built from release 1.2's masks
 accepts. The throughput bar holds with ``adj_tlast`` at every row end, and
 every other rule, port, clock and reset is unchanged. Figures in this
-section come from run r17, the release run of 1.3.
+section come from run r16, the sign-off of the patched layout at both periods.
 
 13.1 Masks
 ----------

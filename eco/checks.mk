@@ -234,9 +234,10 @@ eco1-compare-slack-selftest: scripts/compare_slack.py scripts/endpoint_slacks.tc
 	    SLACKS_CORNER=$$corner SLACKS_OUT=$(ECO_SELFTEST)/slack_small_$$corner.csv $(STA) scripts/endpoint_slacks.tcl \
 	    > $(ECO_SELFTEST)/slack_small_$$corner.log 2>&1 || { tail -5 $(ECO_SELFTEST)/slack_small_$$corner.log; \
 	    echo "selftest: the timing script failed on the small netlist at $$corner"; exit 1; }; done
+	@printf '# endpoint  check  corner  cause\n' > $(ECO_SELFTEST)/slack_no_exceptions.txt
 	@$(PYTHON) scripts/compare_slack.py --base $(ECO_SELFTEST)/slack_small_SS.csv $(ECO_SELFTEST)/slack_small_FF.csv \
 	  --eco $(ECO_SELFTEST)/slack_small_SS.csv $(ECO_SELFTEST)/slack_small_FF.csv --patched core_reg/D \
-	  --exceptions $(ECO_EXCEPTIONS) > $(ECO_SELFTEST)/slack_small.log || { cat $(ECO_SELFTEST)/slack_small.log; \
+	  --exceptions $(ECO_SELFTEST)/slack_no_exceptions.txt > $(ECO_SELFTEST)/slack_small.log || { cat $(ECO_SELFTEST)/slack_small.log; \
 	  echo "selftest: the small netlist's tables failed against themselves"; exit 1; }
 	@grep -q "^slacks: 6 setup endpoints at SS (2 core_clk, 3 noc_clk, 1 path delay, 0 in two groups)" \
 	  $(ECO_SELFTEST)/slack_small_SS.log

@@ -38,11 +38,14 @@ final DEF: one spare AND2 gates the term of the row and index checks, and
 four nets are routed again on M1 to M4 with every other wire held. Run r16
 (`runs/r16_eco1.rst`) signed the patched layout off at both periods:
 
-- 1.2 GHz grade (`lintel_agg_eco1_1200`): **SIGNOFF PASS**, setup +43.2 ps
-  at SS and hold +10.5 ps at FF, the patched endpoint at +182.3 ps setup and
-  +22.3 ps hold, every project check passing.
-- 1.1 GHz grade (`lintel_agg_eco1`): **SIGNOFF PASS** on the same netlist,
-  DEF and GDS, setup +119.2 ps at SS, every project check passing.
+- 1.2 GHz grade (`lintel_agg_eco1_1200`): every check passed but `record`,
+  which had no row for the new configuration until its figures were
+  recorded; setup +43.2 ps at SS and hold +10.5 ps at FF, the patched
+  endpoint at +182.3 ps setup and +22.3 ps hold, every project check
+  passing.
+- 1.1 GHz grade (`lintel_agg_eco1`): **SIGNOFF PASS** with `--record` on the
+  same netlist, DEF and GDS, setup +119.2 ps at SS, every project check
+  passing.
 
 Sign-off's frozen check finds the base's cells, places, fill, pins, outline
 and clock trees, and V4 to M9 unchanged, and its equivalence check proves
@@ -130,8 +133,14 @@ floorplan and slack checks, 29 steps in all. The ECO's layout, its
 sign-off, the coverage and mutants of its configuration, the mutants of the
 changed lines, the throughput comparison and the ECO's views run in
 `make eco1-signoff` and the hand-off targets, not in CI, so that CI stays
-under its 20-minute aim. Build results go to `build/`, which is
-never committed.
+under its 20-minute aim. A fresh clone of commit a49ac24 with an empty HOME
+ran the 29 steps in 17.5 minutes on an otherwise idle machine (sign-off of
+lock, design, bench, coverage and mutants 274 s, the ECO's lock, design and
+bench 40 s, clock trees to the ECO stage 115 s, the read-back self-test
+230 s). Its last step, the self-test of the slack comparison, failed there:
+it read the committed list of ECO 1's excepted endpoints where it needs an
+empty one, and passes in 19 s since that fix. Build results go to `build/`,
+which is never committed.
 
 ## Hand-off views
 
