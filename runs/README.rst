@@ -40,6 +40,9 @@ r15    66a2c14   sign-off, 1.2G   +43.2      0        +10.5     n/a             
 r15    66a2c14   sign-off         +119.2     0        +10.5     n/a               0      14,047
 r16    7d19b38   ECO 1, 1.2G      +43.2      0        +10.5     n/a               0      14,047
 r16    7d19b38   ECO 1, 1.1G      +119.2     0        +10.5     n/a               0      14,047
+r17    153bf8a   ECO 1, 1.2G      +43.2      0        +10.5     n/a               0      14,047
+r17    153bf8a   ECO 1, 1.1G      +119.2     0        +10.5     n/a               0      14,047
+r17    153bf8a   sign-off, 1.2G   +43.2      0        +10.5     n/a               0      14,047
 =====  ========  ===============  =========  =======  ========  ================  =====  =============
 
 Area marked (fp) is the floorplan's standard-cell area with flip-flops at

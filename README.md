@@ -47,6 +47,12 @@ four nets are routed again on M1 to M4 with every other wire held. Run r16
   same netlist, DEF and GDS, setup +119.2 ps at SS, every project check
   passing.
 
+The release run r17 (`runs/r17_release_1_3.rst`) rebuilt release 1.3 from a
+clean checkout of commit 153bf8a: **SIGNOFF PASS** for `lintel_agg_eco1_1200`
+and `lintel_agg_eco1`, every project check passing, a patched DEF byte for
+byte r16's on a base DEF byte for byte r15's, and every view of both grades
+read back without a miss.
+
 Sign-off's frozen check finds the base's cells, places, fill, pins, outline
 and clock trees, and V4 to M9 unchanged, and its equivalence check proves
 the patched layout equal to the resynthesized patched RTL. The workload run
@@ -57,8 +63,8 @@ unchanged and still build and pass from the same commit.
 ## Targets and results
 
 The table gives each target of the specification against release 1.3's
-patched layout at each grade's period in run r16, beside release 1.2's base
-in run r14. Register-file paths rest on the kit's typical-only fakeregfile
+patched layout at each grade's period in run r16, rebuilt with the same
+figures in r17, beside release 1.2's base in run r14. Register-file paths rest on the kit's typical-only fakeregfile
 views, derated by 10%, so their slacks, power and drop are estimates.
 
 | Target | Limit | 1.3, 1.1 GHz | 1.3, 1.2 GHz | 1.2, 1.1 GHz | 1.2, 1.2 GHz |
@@ -187,7 +193,13 @@ the base's database, `make spare-stage` its spare-stage estimate, and
 for each grade and `make eco1-correlate` for each, rebuild every result of
 release 1.3 and every one of its views from committed files.
 `runs/signoff.csv` holds both ECO configurations' figures (written by
-`--record` in r16).
+`--record` in r16). Release 1.3 is commit 153bf8a: run r17 did all of the
+above from a clean clone in 2 hours 23 minutes, with the lock comparison
+(the ECO's views again in 11 minutes beside its last step), and its `--record` runs rewrote runs/signoff.csv unchanged. Run
+the read-back's self-test (`make eco1-handoff-readback-selftest`) after the
+read-back, not in the same `make -j`, since it copies the views that the
+read-back builds. Later commits add the run record r17 and change no design,
+flow or check.
 
 Release 1.2 is commit 66a2c14, tagged `v1.2`: the tape-out base, one
 layout for both speed grades with spare cells, signed off as `lintel_agg`
