@@ -34,7 +34,6 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/equiv.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 CELL_LIST   := $(BUILD)/cell_list
 APPROVED    := $(CELL_LIST)/approved.txt
@@ -734,8 +733,8 @@ CI_STEPS := ci-signoff ci-signoff-1200 synth floorplan place equiv early check-f
             check-celllist-selftest check-floorplan-selftest check-xprop-selftest check-scan-selftest \
             check-idle-power-selftest check-ir-selftest check-bound check-bound-selftest \
             check-correlate-selftest spare-stage-selftest equiv-mutant25 equiv-mutant25-selftest eco check-spares-selftest \
-            handoff-readback-selftest ci-eco1-signoff eco1-check-spares-selftest eco1-check-scan-selftest \
-            eco1-check-floorplan-selftest eco1-compare-slack-selftest
+            handoff-readback-selftest eco-check-spares-selftest eco-check-scan-selftest eco-check-floorplan-selftest \
+            eco-compare-slack-selftest
 
 ci:
 	@rm -rf $(CI_BUILD)
@@ -799,3 +798,10 @@ check-ir-selftest:
 	  cat $(FLOW_BUILD)/ir_selftest.log; echo "selftest: the drop check passed a bad case"; exit 1; fi
 	@grep -q "FAIL ir VDD: 40.0 mV, 5.71%" $(FLOW_BUILD)/ir_selftest.log
 	@echo "selftest: the drop check failed on the 5.7% rail, as it must"
+
+# ---------------------------------------------------------------------------
+# Metal fixes, bench throughput and mutants of changed lines
+# ---------------------------------------------------------------------------
+# Included last, because their rules name the flow's files and folders.
+include eco/eco.mk
+include tests/bench.mk

@@ -301,7 +301,7 @@ are recorded in runs/.
 |      | raise sb_error in row 8 of pass 0.       |          |                                              |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+
 | I2   | Two syntheses match only in register     | medium   | The patch is written by hand in the spare    | Sign-off equiv of both ECO |
-|      | names, so their difference is the whole  |          | kinds (eco/eco1_edits.txt). One spare AND2   | configurations, the edit   |
+|      | names, so their difference is the whole  |          | kinds (v1.3's edit list). One spare AND2     | configurations, the edit   |
 |      | fan-in cone of the error register, of    |          | gates the mismatch term of head_last and     | session's timing on        |
 |      | cell kinds that no cluster holds; the    |          | row_is_last with the inverted head_last and  | estimated wire and the     |
 |      | guard alone would take about 40 spare    |          | drives the term's two loads. It is timed on  | patch report (r16)         |
@@ -309,14 +309,14 @@ are recorded in runs/.
 |      |                                          |          | equivalence check against the resynthesized  |                            |
 |      |                                          |          | patched RTL.                                 |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+
-| I3   | The spare check fails any spare whose    | medium   | With the edit list, the check accepts        | eco1-check-spares-selftest |
+| I3   | The spare check fails any spare whose    | medium   | With the edit list, the check accepts        | eco-check-spares-selftest  |
 |      | input is off its tie net or whose output |          | exactly the used spares and replaced gates   | (an unlisted connected     |
-|      | is connected, so the first used spare    |          | that it names, writes the map with each      | spare fails), and make     |
-|      | fails it; cells near the fix lose their  |          | spare marked used or unused, and reports the | eco1-check-spares on the   |
-|      | nearest spare of the used kind.          |          | unused spares' distances as figures.         | patched layout (r16)       |
+|      | is connected, so the first used spare    |          | that it names, writes the map with each      | spare fails), and the      |
+|      | fails it; cells near the fix lose their  |          | spare marked used or unused, and reports the | spare check on the patched |
+|      | nearest spare of the used kind.          |          | unused spares' distances as figures.         | layout (r16)               |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+
-| I4   | The scan and floorplan checks exempt     | medium   | Both checks read the patched layout's spare  | eco1-check-scan-selftest   |
-|      | every spare_* instance, so a used spare  |          | map and exempt only the spares that it marks | and eco1-check-floorplan-  |
+| I4   | The scan and floorplan checks exempt     | medium   | Both checks read the patched layout's spare  | eco-check-scan-selftest    |
+|      | every spare_* instance, so a used spare  |          | map and exempt only the spares that it marks | and eco-check-floorplan-   |
 |      | flip-flop in no chain passes both while  |          | unused. ECO 1 uses no spare flip-flop.       | selftest (a used,          |
 |      | full scan is lost.                       |          |                                              | unchained spare flip-flop  |
 |      |                                          |          |                                              | fails)                     |
@@ -324,7 +324,7 @@ are recorded in runs/.
 | I5   | The beat buffer fetches nothing past a   | medium   | The patched bench's workload run sends       | The workload run in the    |
 |      | tlast beat until it is decoded, so       |          | adj_tlast at every row end and is held to    | ECO's sign-off at both     |
 |      | adj_tlast at every row end costs the     |          | 3.2 at both periods by the locked goal. It   | periods, and make          |
-|      | decoder a cycle a row, while the locked  |          | meets the goal, so the fetch stop is         | eco1-throughput with both  |
-|      | workload run sends adj_tlast once per    |          | unchanged.                                   | tlast placements (r16)     |
+|      | decoder a cycle a row, while the locked  |          | meets the goal, so the fetch stop is         | throughput with both tlast |
+|      | workload run sends adj_tlast once per    |          | unchanged.                                   | placements (r16)           |
 |      | pass.                                    |          |                                              |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+

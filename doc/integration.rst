@@ -547,10 +547,9 @@ Section 9.7).
 13.2 Views
 ----------
 
-``make eco1-handoff`` and ``make eco1-handoff-readback`` (with ``GRADE=1200``
-for the faster grade) build and read back ECO 1's views in
-build/lintel_agg_eco1/handoff/, under the names of Section 8. The following
-table gives what changes against release 1.2.
+ECO 1's views are built and read back from release 1.3 (tag v1.3), under
+the names of Section 8. The following table gives what changes against
+release 1.2.
 
 +-----------------------------+------------------------------------------------------------------+
 | View                        | Change against release 1.2                                       |

@@ -1,26 +1,26 @@
 # ---------------------------------------------------------------------------
-# checks.mk  Own checks of ECO 1's patched layout
+# checks.mk  Own checks of a patched layout
 # ---------------------------------------------------------------------------
 # The spare, scan and floorplan checks of the base read the patched layout
 # with its edit list and spare map, and the patch's endpoint slacks are
 # compared with the base's. The layout is read as it stands, so none of
-# these targets starts a layout step.
-ECO_EDITS        ?= eco/eco1_edits.txt
+# these targets starts a layout step. Their self-tests need no fix.
+ECO_SELFTEST := $(FLOW_BUILD)/eco_selftest
+
+.PHONY: eco-check-spares-selftest eco-check-scan-selftest eco-check-floorplan-selftest eco-compare-slack-selftest
+
+ifneq ($(ECO_GIVEN),)
+
 ECO_DEF          := $(ECO_BUILD)/6_final.def
 ECO_SPARE_MAP    := $(ECO_BUILD)/6_final.spares.csv
 ECO_SPARE_REPORT := $(ECO_BUILD)/6_final.spares.txt
-ECO_SELFTEST     := $(FLOW_BUILD)/eco1_selftest
-
-.PHONY: eco1-spare-map eco1-check-spares eco1-check-scan eco1-check-floorplan eco1-compare-slack \
-        eco1-check-spares-selftest eco1-check-scan-selftest eco1-check-floorplan-selftest \
-        eco1-compare-slack-selftest
 
 # ---------------------------------------------------------------------------
 # Spare cells of the patched layout
 # ---------------------------------------------------------------------------
 # The map marks each spare used or unused and lists the replaced gates. It is
 # written whenever the DEF reads, so it also records a failing layout.
-eco1-spare-map:
+eco-spare-map:
 	@test -f $(ECO_DEF) || { echo "FAIL spares: no $(ECO_DEF), the patched layout is not built"; exit 1; }
 	@rm -f $(ECO_SPARE_MAP).new $(ECO_SPARE_REPORT).new
 	@$(SPARE_CHECK) --edits $(ECO_EDITS) --map $(ECO_SPARE_MAP).new --report $(ECO_SPARE_REPORT).new \
@@ -29,18 +29,75 @@ eco1-spare-map:
 	@mv $(ECO_SPARE_MAP).new $(ECO_SPARE_MAP)
 	@mv $(ECO_SPARE_REPORT).new $(ECO_SPARE_REPORT)
 
-eco1-check-spares: eco1-spare-map
+eco-check-spares: eco-spare-map
 	@cat $(ECO_SPARE_REPORT)
 	@tail -n 1 $(ECO_SPARE_REPORT) | grep -q "^spares: PASS$$"
 
+# ---------------------------------------------------------------------------
+# Scan chains and floorplan rules of the patched layout
+# ---------------------------------------------------------------------------
+# The base's scan target runs on the patched layout's folders, with the
+# patched layout's spare map and without the fix's stage.
+eco-check-scan: eco-spare-map
+	@$(MAKE) --no-print-directory check-scan BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) SCAN_SPARE_MAP=$(ECO_SPARE_MAP) \
+	  ECO_EDITS= ECO_NAME=
+
+# The patch keeps the base's floorplan.
+eco-check-floorplan: eco-spare-map
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM)/lef \
+	  --floorplan $(ECO_BASE)/2_floorplan.def --spare-map $(ECO_SPARE_MAP) $(ECO_DEF)
+
+# ---------------------------------------------------------------------------
+# Endpoint slacks of the patch against the base
+# ---------------------------------------------------------------------------
+# Every setup endpoint at SS and hold endpoint at FF of both clocks, at the
+# layout's grade. The patched endpoints must keep the setup and hold floors
+# of scripts/compare_slack.py, and every other endpoint its base slack within
+# that script's limit, unless the fix's exception list gives the cause.
+# ECO_PATCHED names the endpoint pins that the fix changes (a $ in a pin
+# name is given as $$). A table is timed again when its netlist, parasitics,
+# script or constraints are newer.
+ECO_SLACK      := $(ECO_BUILD)/slack
+ECO_PATCHED    ?=
+ECO_EXCEPTIONS ?= eco/$(ECO_NAME)_slack_exceptions.txt
+
+eco-compare-slack: scripts/endpoint_slacks.tcl scripts/compare_slack.py
+	@test -n "$(ECO_PATCHED)" || { echo "FAIL slack: no patched endpoint, give ECO_PATCHED=PIN"; exit 1; }
+	@test -f $(ECO_EXCEPTIONS) || { echo "FAIL slack: no exception list $(ECO_EXCEPTIONS)"; exit 1; }
+	@for input in $(ECO_BASE)/6_final.v $(ECO_BASE)/6_final.spef $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef; do \
+	  test -f $$input || { echo "FAIL slack: no $$input"; exit 1; }; done
+	@mkdir -p $(ECO_SLACK)
+	@for side in base eco; do \
+	  folder=$(ECO_BASE); [ $$side = eco ] && folder=$(ECO_BUILD); \
+	  for corner in SS FF; do \
+	    table=$(ECO_SLACK)/$${side}_$$corner.csv; fresh=yes; \
+	    for input in $$folder/6_final.v $$folder/6_final.spef scripts/endpoint_slacks.tcl $(CONSTRAINTS); do \
+	      [ -f $$table ] && [ $$table -nt $$input ] || fresh=no; done; \
+	    [ $$fresh = yes ] && continue; \
+	    rm -f $$table; \
+	    $(SLACK_ENV) SLACKS_NETLIST=$$folder/6_final.v SLACKS_SPEF=$$folder/6_final.spef SLACKS_CORNER=$$corner \
+	      SLACKS_OUT=$$table $(STA) scripts/endpoint_slacks.tcl > $(ECO_SLACK)/$${side}_$$corner.log 2>&1 || \
+	      { tail -5 $(ECO_SLACK)/$${side}_$$corner.log; rm -f $$table; exit 1; }; \
+	    grep "^slacks:" $(ECO_SLACK)/$${side}_$$corner.log; done; done
+	@$(PYTHON) scripts/compare_slack.py --base $(ECO_SLACK)/base_SS.csv $(ECO_SLACK)/base_FF.csv \
+	  --eco $(ECO_SLACK)/eco_SS.csv $(ECO_SLACK)/eco_FF.csv $(ECO_PATCHED:%=--patched '%') \
+	  --exceptions $(ECO_EXCEPTIONS) > $(ECO_SLACK)/report.txt; status=$$?; cat $(ECO_SLACK)/report.txt; exit $$status
+
+endif
+
+SLACK_ENV = FLOW_HOME=$(FLOW_HOME) GRADE=$(LAYOUT_GRADE) SLACKS_SDC=$(FUNC_SDC)
+
+# ---------------------------------------------------------------------------
+# Self-tests of the spare check by edit list
+# ---------------------------------------------------------------------------
 # The small patched layout uses a spare AND2 and a spare flip-flop, moves a
 # pin and replaces a NOR2. Its copies connect an unlisted spare, leave a used
 # pin on its tie net, connect the replaced gate's output and miss the move.
-ECO_CASE       := tests/cases/eco1_patched
-ECO_CASE_EDITS := tests/cases/eco1_patched_edits.txt
+ECO_CASE       := tests/cases/eco_patched
+ECO_CASE_EDITS := tests/cases/eco_patched_edits.txt
 ECO_FAULTS     := unlisted tie_left replaced_output move_missed
 
-eco1-check-spares-selftest: scripts/check_spares.py $(ECO_CASE).py $(ECO_CASE).def $(ECO_CASE_EDITS) \
+eco-check-spares-selftest: scripts/check_spares.py $(ECO_CASE).py $(ECO_CASE).def $(ECO_CASE_EDITS) \
                             $(ECO_CASE).spares.csv
 	@mkdir -p $(ECO_SELFTEST)
 	@$(SPARE_CHECK) --edits $(ECO_CASE_EDITS) --map $(ECO_SELFTEST)/patched.spares.csv $(ECO_CASE).def \
@@ -56,7 +113,7 @@ eco1-check-spares-selftest: scripts/check_spares.py $(ECO_CASE).py $(ECO_CASE).d
 	  { echo "selftest: the map of the patch differs from $(ECO_CASE).spares.csv"; exit 1; }
 	@for fault in $(ECO_FAULTS); do \
 	  $(PYTHON) $(ECO_CASE).py --out $(ECO_SELFTEST) --fault $$fault > /dev/null || exit 1; \
-	  if $(SPARE_CHECK) --edits $(ECO_CASE_EDITS) $(ECO_SELFTEST)/eco1_patched_$$fault.def \
+	  if $(SPARE_CHECK) --edits $(ECO_CASE_EDITS) $(ECO_SELFTEST)/eco_patched_$$fault.def \
 	      > $(ECO_SELFTEST)/$$fault.log; then \
 	    cat $(ECO_SELFTEST)/$$fault.log; echo "selftest: the spare check passed the $$fault copy"; exit 1; fi; done
 	@grep -q "^FAIL spares: spare_1_0_or2 is connected, and $(ECO_CASE_EDITS) does not list it$$" \
@@ -64,14 +121,14 @@ eco1-check-spares-selftest: scripts/check_spares.py $(ECO_CASE).py $(ECO_CASE).d
 	@grep -q "^FAIL spares: used spare_0_0_and2/B is on spare_0_0_tielo_net, the edits give adj_tvalid$$" \
 	  $(ECO_SELFTEST)/tie_left.log
 	@grep -q "^FAIL spares: replaced u_front_end.old_gate/Y is connected to old_out$$" $(ECO_SELFTEST)/replaced_output.log
-	@grep -q "^FAIL spares: moved pin u_front_end.row_load/A is on term, the edits give eco1_fault$$" \
+	@grep -q "^FAIL spares: moved pin u_front_end.row_load/A is on term, the edits give eco_fault$$" \
 	  $(ECO_SELFTEST)/move_missed.log
 	@for fault in tie_left replaced_output move_missed; do \
 	  grep -q "^spares: FAIL, 1 problems$$" $(ECO_SELFTEST)/$$fault.log || \
 	    { echo "selftest: the $$fault copy failed on more than its fault"; exit 1; }; done
 	@if $(SPARE_CHECK) $(ECO_CASE).def > $(ECO_SELFTEST)/without_edits.log; then \
 	  echo "selftest: the spare check passed the patch without its edit list"; exit 1; fi
-	@grep -q "^FAIL spares: spare_0_0_and2/Y is connected to eco1_fault$$" $(ECO_SELFTEST)/without_edits.log
+	@grep -q "^FAIL spares: spare_0_0_and2/Y is connected to eco_fault$$" $(ECO_SELFTEST)/without_edits.log
 	@grep -q "^FAIL spares: unit u_front_end has 24 spare gates within 20 um, fewer than 50$$" \
 	  $(ECO_SELFTEST)/without_edits.log
 	@printf 'spare spare_0_0_and2 A\n' > $(ECO_SELFTEST)/unparsed_edits.txt
@@ -84,24 +141,14 @@ eco1-check-spares-selftest: scripts/check_spares.py $(ECO_CASE).py $(ECO_CASE).d
 	  "unparsed edit, as it must"
 
 # ---------------------------------------------------------------------------
-# Scan chains and floorplan rules of the patched layout
+# Self-tests of the scan and floorplan checks with a spare map
 # ---------------------------------------------------------------------------
-# The base's scan target runs on the patched layout's folders, with the
-# patched layout's spare map.
-eco1-check-scan: eco1-spare-map
-	@$(MAKE) --no-print-directory check-scan BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) SCAN_SPARE_MAP=$(ECO_SPARE_MAP)
-
-# The patch keeps the base's floorplan.
-eco1-check-floorplan: eco1-spare-map
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM)/lef \
-	  --floorplan $(ECO_BASE)/2_floorplan.def --spare-map $(ECO_SPARE_MAP) $(ECO_DEF)
-
 # The small patched layout's used spare flip-flop is in no chain. Its map
 # without the use column exempts it, as the base's map does.
 ECO_CASE_MAP   := $(ECO_CASE).spares.csv
-ECO_CASE_CHAIN := tests/cases/eco1_one_chain.tcl
+ECO_CASE_CHAIN := tests/cases/eco_one_chain.tcl
 
-eco1-check-scan-selftest: scripts/scan_chains.py scripts/spare_map.py $(ECO_CASE).v $(ECO_CASE).def $(ECO_CASE_MAP)
+eco-check-scan-selftest: scripts/scan_chains.py scripts/spare_map.py $(ECO_CASE).v $(ECO_CASE).def $(ECO_CASE_MAP)
 	@mkdir -p $(ECO_SELFTEST)
 	@if $(PYTHON) scripts/scan_chains.py $(ECO_CASE).v --chains 1 --domain core_clk=0-0 --spares-def $(ECO_CASE).def \
 	    --spare-prefix $(SPARE_PREFIX) --spare-map $(ECO_CASE_MAP) > $(ECO_SELFTEST)/scan_used.log; then \
@@ -126,7 +173,7 @@ eco1-check-scan-selftest: scripts/scan_chains.py scripts/spare_map.py $(ECO_CASE
 
 # The small layout breaks the outline, utilization and macro rules, so only
 # its chain lines are read.
-eco1-check-floorplan-selftest: scripts/check_floorplan.py scripts/spare_map.py $(ECO_CASE).def $(ECO_CASE_MAP) \
+eco-check-floorplan-selftest: scripts/check_floorplan.py scripts/spare_map.py $(ECO_CASE).def $(ECO_CASE_MAP) \
                                $(ECO_CASE_CHAIN)
 	@mkdir -p $(ECO_SELFTEST)
 	@if $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl $(ECO_CASE_CHAIN) --lef-dir $(PLATFORM)/lef \
@@ -146,56 +193,25 @@ eco1-check-floorplan-selftest: scripts/check_floorplan.py scripts/spare_map.py $
 	  "map without the use column, as it must"
 
 # ---------------------------------------------------------------------------
-# Endpoint slacks of the patch against the base
+# Self-test of the slack comparison
 # ---------------------------------------------------------------------------
-# Every setup endpoint at SS and hold endpoint at FF of both clocks, at the
-# layout's grade. The patched endpoints must keep the setup and hold floors
-# of scripts/compare_slack.py, and every other endpoint its base slack within
-# that script's limit, unless eco/eco1_slack_exceptions.txt gives the cause.
-# A table is timed again when its netlist, parasitics, script or constraints
-# are newer.
-ECO_SLACK      := $(ECO_BUILD)/slack
-ECO_PATCHED    := u_front_end.error_q$$_DFFE_PP_/D
-ECO_EXCEPTIONS := eco/eco1_slack_exceptions.txt
-SLACK_ENV       = FLOW_HOME=$(FLOW_HOME) GRADE=$(LAYOUT_GRADE) SLACKS_SDC=$(FUNC_SDC)
-
-eco1-compare-slack: scripts/endpoint_slacks.tcl scripts/compare_slack.py $(ECO_EXCEPTIONS)
-	@for input in $(ECO_BASE)/6_final.v $(ECO_BASE)/6_final.spef $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef; do \
-	  test -f $$input || { echo "FAIL slack: no $$input"; exit 1; }; done
-	@mkdir -p $(ECO_SLACK)
-	@for side in base eco; do \
-	  folder=$(ECO_BASE); [ $$side = eco ] && folder=$(ECO_BUILD); \
-	  for corner in SS FF; do \
-	    table=$(ECO_SLACK)/$${side}_$$corner.csv; fresh=yes; \
-	    for input in $$folder/6_final.v $$folder/6_final.spef scripts/endpoint_slacks.tcl $(CONSTRAINTS); do \
-	      [ -f $$table ] && [ $$table -nt $$input ] || fresh=no; done; \
-	    [ $$fresh = yes ] && continue; \
-	    rm -f $$table; \
-	    $(SLACK_ENV) SLACKS_NETLIST=$$folder/6_final.v SLACKS_SPEF=$$folder/6_final.spef SLACKS_CORNER=$$corner \
-	      SLACKS_OUT=$$table $(STA) scripts/endpoint_slacks.tcl > $(ECO_SLACK)/$${side}_$$corner.log 2>&1 || \
-	      { tail -5 $(ECO_SLACK)/$${side}_$$corner.log; rm -f $$table; exit 1; }; \
-	    grep "^slacks:" $(ECO_SLACK)/$${side}_$$corner.log; done; done
-	@$(PYTHON) scripts/compare_slack.py --base $(ECO_SLACK)/base_SS.csv $(ECO_SLACK)/base_FF.csv \
-	  --eco $(ECO_SLACK)/eco_SS.csv $(ECO_SLACK)/eco_FF.csv $(ECO_PATCHED:%=--patched '%') \
-	  --exceptions $(ECO_EXCEPTIONS) > $(ECO_SLACK)/report.txt; status=$$?; cat $(ECO_SLACK)/report.txt; exit $$status
-
 # The good patch keeps its patched endpoint above both floors and one
 # endpoint 9 ps off by an exception. The bad patch misses both floors, moves
 # an endpoint 7 ps, loses one endpoint and gains another. The timing script
 # runs on a small netlist with endpoints on both clocks and one crossing,
 # whose parasitics lack one net in a second copy.
-ECO_SLACK_CASE = $(PYTHON) scripts/compare_slack.py --base tests/cases/eco1_slack_base.csv --patched fix/D
+ECO_SLACK_CASE = $(PYTHON) scripts/compare_slack.py --base tests/cases/eco_slack_base.csv --patched fix/D
 
-eco1-compare-slack-selftest: scripts/compare_slack.py scripts/endpoint_slacks.tcl tests/cases/eco1_slack_base.csv \
-                             tests/cases/eco1_slack_good.csv tests/cases/eco1_slack_bad.csv \
-                             tests/cases/eco1_slack_exceptions.txt tests/cases/eco1_slack_small.v \
+eco-compare-slack-selftest: scripts/compare_slack.py scripts/endpoint_slacks.tcl tests/cases/eco_slack_base.csv \
+                             tests/cases/eco_slack_good.csv tests/cases/eco_slack_bad.csv \
+                             tests/cases/eco_slack_exceptions.txt tests/cases/eco_slack_small.v \
                              tests/cases/power_bad_spef.py
 	@mkdir -p $(ECO_SELFTEST)
-	@$(ECO_SLACK_CASE) --eco tests/cases/eco1_slack_good.csv --exceptions tests/cases/eco1_slack_exceptions.txt \
+	@$(ECO_SLACK_CASE) --eco tests/cases/eco_slack_good.csv --exceptions tests/cases/eco_slack_exceptions.txt \
 	  > $(ECO_SELFTEST)/slack_good.log || { cat $(ECO_SELFTEST)/slack_good.log; \
 	  echo "selftest: the slack comparison failed a patch within its rules"; exit 1; }
 	@grep -q "^slack: excepted r1/D setup SS -9.000 ps" $(ECO_SELFTEST)/slack_good.log
-	@if $(ECO_SLACK_CASE) --eco tests/cases/eco1_slack_bad.csv --exceptions tests/cases/eco1_slack_exceptions.txt \
+	@if $(ECO_SLACK_CASE) --eco tests/cases/eco_slack_bad.csv --exceptions tests/cases/eco_slack_exceptions.txt \
 	    > $(ECO_SELFTEST)/slack_bad.log; then \
 	  cat $(ECO_SELFTEST)/slack_bad.log; echo "selftest: the slack comparison passed a bad patch"; exit 1; fi
 	@grep -q "^FAIL slack: patched fix/D setup at SS 19.000 ps, under the 20.0 ps floor$$" $(ECO_SELFTEST)/slack_bad.log
@@ -206,31 +222,31 @@ eco1-compare-slack-selftest: scripts/compare_slack.py scripts/endpoint_slacks.tc
 	  $(ECO_SELFTEST)/slack_bad.log
 	@test "$$(grep -c '^FAIL slack: ' $(ECO_SELFTEST)/slack_bad.log)" -eq 5 || \
 	  { echo "selftest: the bad patch failed on more than its five faults"; exit 1; }
-	@{ cat tests/cases/eco1_slack_good.csv; echo "r5/D,setup,SS,fast"; } > $(ECO_SELFTEST)/slack_unparsed.csv
-	@if $(ECO_SLACK_CASE) --eco $(ECO_SELFTEST)/slack_unparsed.csv --exceptions tests/cases/eco1_slack_exceptions.txt \
+	@{ cat tests/cases/eco_slack_good.csv; echo "r5/D,setup,SS,fast"; } > $(ECO_SELFTEST)/slack_unparsed.csv
+	@if $(ECO_SLACK_CASE) --eco $(ECO_SELFTEST)/slack_unparsed.csv --exceptions tests/cases/eco_slack_exceptions.txt \
 	    > $(ECO_SELFTEST)/slack_unparsed.log; then echo "selftest: the slack comparison passed an unparsed line"; exit 1; fi
 	@grep -q "^FAIL slack: input: .*slack_unparsed.csv line [0-9]*: unparsed line 'r5/D,setup,SS,fast'$$" \
 	  $(ECO_SELFTEST)/slack_unparsed.log
-	@sed 's/^# clock core_clk 833.000 ps$$/# clock core_clk 909.000 ps/' tests/cases/eco1_slack_good.csv \
+	@sed 's/^# clock core_clk 833.000 ps$$/# clock core_clk 909.000 ps/' tests/cases/eco_slack_good.csv \
 	  > $(ECO_SELFTEST)/slack_period.csv
-	@if $(ECO_SLACK_CASE) --eco $(ECO_SELFTEST)/slack_period.csv --exceptions tests/cases/eco1_slack_exceptions.txt \
+	@if $(ECO_SLACK_CASE) --eco $(ECO_SELFTEST)/slack_period.csv --exceptions tests/cases/eco_slack_exceptions.txt \
 	    > $(ECO_SELFTEST)/slack_period.log; then echo "selftest: the slack comparison passed another period"; exit 1; fi
 	@grep -q "^FAIL slack: core_clk is timed at 833.000 ps in the base and 909.000 ps in the patch$$" \
 	  $(ECO_SELFTEST)/slack_period.log
-	@if $(ECO_SLACK_CASE) --eco $(ECO_SELFTEST)/slack_missing.csv --exceptions tests/cases/eco1_slack_exceptions.txt \
+	@if $(ECO_SLACK_CASE) --eco $(ECO_SELFTEST)/slack_missing.csv --exceptions tests/cases/eco_slack_exceptions.txt \
 	    > $(ECO_SELFTEST)/slack_missing.log; then echo "selftest: the slack comparison passed a missing table"; exit 1; fi
 	@grep -q "^FAIL slack: input: .*slack_missing.csv" $(ECO_SELFTEST)/slack_missing.log
 	@echo "r1/D setup SS" > $(ECO_SELFTEST)/slack_exceptions.txt
-	@if $(ECO_SLACK_CASE) --eco tests/cases/eco1_slack_good.csv --exceptions $(ECO_SELFTEST)/slack_exceptions.txt \
+	@if $(ECO_SLACK_CASE) --eco tests/cases/eco_slack_good.csv --exceptions $(ECO_SELFTEST)/slack_exceptions.txt \
 	    > $(ECO_SELFTEST)/slack_exception.log; then echo "selftest: the slack comparison passed an exception without cause"; \
 	  exit 1; fi
 	@grep -q "^FAIL slack: input: .*slack_exceptions.txt line 1: unparsed exception 'r1/D setup SS'" \
 	  $(ECO_SELFTEST)/slack_exception.log
-	@$(PYTHON) tests/cases/power_bad_spef.py tests/cases/eco1_slack_small.v > $(ECO_SELFTEST)/slack_small.spef 2> /dev/null
-	@$(PYTHON) tests/cases/power_bad_spef.py tests/cases/eco1_slack_small.v --leave-out core_d \
+	@$(PYTHON) tests/cases/power_bad_spef.py tests/cases/eco_slack_small.v > $(ECO_SELFTEST)/slack_small.spef 2> /dev/null
+	@$(PYTHON) tests/cases/power_bad_spef.py tests/cases/eco_slack_small.v --leave-out core_d \
 	  > $(ECO_SELFTEST)/slack_short.spef 2> /dev/null
 	@for corner in SS FF; do \
-	  $(SLACK_ENV) SLACKS_NETLIST=tests/cases/eco1_slack_small.v SLACKS_SPEF=$(ECO_SELFTEST)/slack_small.spef \
+	  $(SLACK_ENV) SLACKS_NETLIST=tests/cases/eco_slack_small.v SLACKS_SPEF=$(ECO_SELFTEST)/slack_small.spef \
 	    SLACKS_CORNER=$$corner SLACKS_OUT=$(ECO_SELFTEST)/slack_small_$$corner.csv $(STA) scripts/endpoint_slacks.tcl \
 	    > $(ECO_SELFTEST)/slack_small_$$corner.log 2>&1 || { tail -5 $(ECO_SELFTEST)/slack_small_$$corner.log; \
 	    echo "selftest: the timing script failed on the small netlist at $$corner"; exit 1; }; done
@@ -244,7 +260,7 @@ eco1-compare-slack-selftest: scripts/compare_slack.py scripts/endpoint_slacks.tc
 	@grep -q "^slacks: 5 hold endpoints at FF (2 core_clk, 3 noc_clk, 0 in two groups)" $(ECO_SELFTEST)/slack_small_FF.log
 	@grep -q "^slack: 9 endpoints compared, 0 differ from the base" $(ECO_SELFTEST)/slack_small.log
 	@rm -f $(ECO_SELFTEST)/slack_short.csv
-	@if $(SLACK_ENV) SLACKS_NETLIST=tests/cases/eco1_slack_small.v SLACKS_SPEF=$(ECO_SELFTEST)/slack_short.spef \
+	@if $(SLACK_ENV) SLACKS_NETLIST=tests/cases/eco_slack_small.v SLACKS_SPEF=$(ECO_SELFTEST)/slack_short.spef \
 	    SLACKS_CORNER=SS SLACKS_OUT=$(ECO_SELFTEST)/slack_short.csv $(STA) scripts/endpoint_slacks.tcl \
 	    > $(ECO_SELFTEST)/slack_short.log 2>&1; then echo "selftest: the timing script ran without a net's parasitics"; \
 	  exit 1; fi

@@ -279,13 +279,15 @@ def config_beat(tile):
     return header(TYPE_CONFIG, [tile.nodes, tile.features] + tile.weights + [tile.slope]), 1
 
 
-def adjacency_pass(tile):
+def adjacency_pass(tile, row_tlast=False):
     beats = []
     for i, columns in enumerate(tile.rows):
         beats.append([header(TYPE_ROW, [i, len(columns), tile.scale_a[i], tile.scale_b[i]]), 0])
         for start in range(0, len(columns), INDEX_BEAT):
             chunk = columns[start:start + INDEX_BEAT]
             beats.append([pack(chunk + [0] * (INDEX_BEAT - len(chunk))), 0])
+        if row_tlast:
+            beats[-1][1] = 1
     beats[-1][1] = 1
     return [tuple(beat) for beat in beats]
 
@@ -467,7 +469,7 @@ def decode_pass(beats, position, nodes):
         # index beats
         columns = []
         for start in range(0, length, INDEX_BEAT):
-            expect(last == 0, "adj_tlast inside a pass at beat %d" % (position - 1))
+            expect(last == 0, "adj_tlast inside row %d at beat %d" % (i, position - 1))
             expect(position < len(beats), "adjacency ends inside a row")
             data, last = beats[position]
             expect(beat_type(data) == 0, "index beat expected at beat %d" % position)
@@ -476,7 +478,9 @@ def decode_pass(beats, position, nodes):
                 columns.append(field(data, k))
             position += 1
 
-        expect(last == (1 if i == nodes - 1 else 0), "adj_tlast misplaced at beat %d" % (position - 1))
+        # Any row may end its packet, and row N - 1 must
+        if i == nodes - 1:
+            expect(last == 1, "adj_tlast missing at the end of the pass at beat %d" % (position - 1))
         rows.append((columns, scale_a, scale_b))
     return rows, position
 

@@ -21,6 +21,12 @@ package lintel_tb_pkg;
   localparam int MAX_NODES    = 1024;
   localparam int MAX_FEATURES = 1024;
 
+  // Row ends of a pass that carry adj_tlast besides row N-1's: none, every
+  // one, or a random half
+  typedef enum {TLAST_PASS, TLAST_ROWS, TLAST_SOME} tlast_mode_t;
+
+  tlast_mode_t adj_tlast_mode = TLAST_ROWS;
+
   // ---------------------------------------------------------------------------
   // Failure reporting
   // ---------------------------------------------------------------------------
@@ -144,6 +150,7 @@ package lintel_tb_pkg;
     shortint     weight [4];
     int unsigned slope;
     bit          noisy_spare;
+    tlast_mode_t tlast_mode;
 
     // Graph, one row per node
     int          row_length [];
@@ -184,6 +191,7 @@ package lintel_tb_pkg;
       this.features    = features;
       this.slope       = 16'h3333;
       this.noisy_spare = 0;
+      this.tlast_mode  = adj_tlast_mode;
       foreach (weight[k])
         weight[k] = 16'sh1000;
       row_length = new[nodes];
@@ -226,6 +234,14 @@ package lintel_tb_pkg;
       foreach (indices[j])
         column.push_back(indices[j]);
       nonzeros += indices.size();
+    endfunction
+
+    // The indices of row N-1 are the last ones held
+    function void empty_last_row();
+      repeat (row_length[nodes - 1])
+        void'(column.pop_back());
+      nonzeros -= row_length[nodes - 1];
+      row_length[nodes - 1] = 0;
     endfunction
 
     // Distinct uniform random columns
@@ -369,20 +385,24 @@ package lintel_tb_pkg;
                        spare[0], spare[1], spare[2], 16'h2000, last);
     endfunction
 
-    // One pass: row messages and index beats, tlast on the last beat of row N-1
+    // One pass: row messages and index beats, tlast on the last beat of row
+    // N-1 and of the other rows that tlast_mode picks
     function void pass_packet(ref beat_t beats [$]);
       logic [15:0] slot [8];
       int remaining;
       int position;
+      bit row_last;
       for (int i = 0; i < nodes; i++) begin
-        beats.push_back(row_beat(i, (i == nodes - 1) && (row_length[i] == 0)));
+        row_last = (i == nodes - 1) || tlast_mode == TLAST_ROWS
+                   || (tlast_mode == TLAST_SOME && chance(50));
+        beats.push_back(row_beat(i, row_last && (row_length[i] == 0)));
         remaining = row_length[i];
         position  = row_offset[i];
         while (remaining > 0) begin
           foreach (slot[k])
             slot[k] = (k < remaining) ? 16'(column[position + k]) : 16'h0000;
           beats.push_back(make_beat(slot[0], slot[1], slot[2], slot[3], slot[4], slot[5], slot[6],
-                                    slot[7], (i == nodes - 1) && (remaining <= 8)));
+                                    slot[7], row_last && (remaining <= 8)));
           position  += 8;
           remaining -= (remaining > 8) ? 8 : remaining;
         end

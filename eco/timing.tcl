@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco1_timing.tcl  Timing at the pins of the patch, one corner a session
+# timing.tcl  Timing at the pins of the patch, one corner a session
 # ---------------------------------------------------------------------------
 # Runs on the base's and on the patched layout with their extracted
 # parasitics. Each pin of the edit list that the layout connects gets its

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// eco1_slack_small.v  Small netlist with endpoints on both clocks
+// eco_slack_small.v  Small netlist with endpoints on both clocks
 // ---------------------------------------------------------------------------
 module lintel_agg (core_clk, core_rst_n, noc_clk, noc_rst_n, adj_tdata, adj_tvalid, adj_tlast,
     adj_tready, col_tdata, col_tvalid, col_tlast, col_tready, wr_tdata, wr_tvalid, wr_tlast,

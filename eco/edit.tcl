@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco1_edit.tcl  Gate-level patch of ECO 1 on the base's final layout
+# edit.tcl  Gate-level patch of a metal fix on the base's final layout
 # ---------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source $flow_dir/libraries.tcl

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco1_route.tcl  Routing of the nets that ECO 1 touched, all else held
+# route.tcl  Routing of the touched nets, all else held
 # ---------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. flow settings.tcl]
 

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco1_final.tcl  Patched layout of ECO 1 and its views
+# final.tcl  Patched layout of a metal fix and its views
 # ---------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source $flow_dir/libraries.tcl

@@ -19,7 +19,8 @@ Both speed grades are one layout, closed at 1.2 GHz and signed off at each
 grade's period, with 1,360 spare cells for a functional fix in metal only.
 Release 1.3 is the first such fix, ECO 1: the adjacency stream may end a
 packet at any row boundary, made on release 1.2's layout with one spare
-gate and new wiring on M1 to M4.
+gate and new wiring on M1 to M4. The sources now hold ECO 1's rule for
+release 2.0, a full-mask revision.
 
 ![Placed LINTEL-AGG: north band with the three crossing FIFOs, three engine stripes below with their vector-bank and queue macros](runs/place.png)
 
@@ -31,12 +32,13 @@ formats in `doc/interface.rst`, the integration notes in
 
 Release 1.3 is ECO 1 on the tape-out base of release 1.2. It changes one
 rule of the adjacency stream: `adj_tlast` may also be 1 on the last beat of
-any row, and is still required on the last beat of row N - 1. The RTL, model
-and bench changes are patches in `eco/` that make applies to a copy of the
-released sources, and the layout change is a scripted stage on the base's
-final DEF: one spare AND2 gates the term of the row and index checks, and
-four nets are routed again on M1 to M4 with every other wire held. Run r16
-(`runs/r16_eco1.rst`) signed the patched layout off at both periods:
+any row, and is still required on the last beat of row N - 1. In release
+1.3 the RTL, model and bench changes were patches in `eco/` that make
+applied to a copy of the released sources, and the layout change was a
+scripted stage on the base's final DEF: one spare AND2 gates the term of
+the row and index checks, and four nets are routed again on M1 to M4 with
+every other wire held. Run r16 (`runs/r16_eco1.rst`) signed the patched
+layout off at both periods:
 
 - 1.2 GHz grade (`lintel_agg_eco1_1200`): every check passed but `record`,
   which had no row for the new configuration until its figures were
@@ -58,7 +60,14 @@ and clock trees, and V4 to M9 unchanged, and its equivalence check proves
 the patched layout equal to the resynthesized patched RTL. The workload run
 with `adj_tlast` at every row end gives 3.236 nonzeros per cycle (goal 3.2;
 3.36 with `adj_tlast` once per pass). Release 1.2's two configurations are
-unchanged and still build and pass from the same commit.
+unchanged in release 1.3 and still build and pass from its commit.
+
+For release 2.0, ECO 1's rule is part of `rtl/front_end_adjacency.sv`, and
+its model and bench changes are part of `model/` and `tb/`. ECO 1's patches,
+design files, sign-off configurations, targets and CI step are retired, and
+release 1.3 rebuilds from its tag. The metal-fix stage and its checks stay
+for the next fix on release 2.0's layout, which is not yet built or signed
+off. The checks of the sources alone are given under Targets and results.
 
 ## Targets and results
 
@@ -99,8 +108,19 @@ views, derated by 10%, so their slacks, power and drop are estimates.
 
 The mutant survivors are 1 and 106 in every configuration (they fail
 `make check-bound`); mutant 25 is proved equivalent by `make equiv-mutant25`.
-The 23 mutants of the changed lines run in `make eco1-mutants`, and each one
-fails the patched bench's model, small, errors or reset_core run.
+The 23 mutants of the changed lines (`tests/cases/changed_mutants.txt`) run
+in `make changed-mutants`, and each one fails the bench's model, small,
+errors or reset_core run.
+
+On the sources of release 2.0, as first committed with ECO 1 folded in,
+`make ci-signoff` and `make ci-signoff-1200` passed lock, design and bench
+at both periods (workload 3.236 at 0.909 ns and 3.235 at 0.833 ns) and
+coverage and mutants (28 of 30, 19 of 20, survivors 1 and 106). In the same
+check, `make changed-mutants` killed 23 of 23 with its control passing, and
+`make throughput` gave 3.262 nonzeros per cycle with `adj_tlast` at every
+row end and 3.375 once per pass, at both periods. The project's bench build
+draws another random tile than sign-off's (16,380 nonzeros against 16,294),
+so its figures sit above sign-off's, as in run r16.
 
 ## Building
 
@@ -126,27 +146,22 @@ folder (`build/checks`, `build/checks_1200`) and the grade's timing views.
 | `make check-scan`, `check-xprop`, `check-idle-power`, `check-celllist`, `check-floorplan`, `check-ir`, `check-bound`, `check-spares` | The project's own checks, each with a `-selftest` target that runs it on a bad input |
 | `make spare-map`, `make spare-stage` | The spare map and report from the final DEF; the cost of one added spare stage at SS and the endpoints below it, by unit, at both periods |
 | `make pin-table`, `make grade-table RUN=NAME` | Write the pin table and the grades' tables of the integration notes from the hand-off views and sign-off reports |
-| `make eco1-source`, `make eco1-synth` | ECO 1's patches applied to a copy of the sources in `build/lintel_agg_eco1/src`, and that RTL synthesized with the base's script |
-| `make eco1-layout eco1-gds eco1-extract` | The metal-only stage on the base's final DEF (edits of `eco/eco1_edits.txt`, touched nets routed with every other wire held), its GDS and parasitics, in `build/lintel_agg_eco1/` |
-| `make eco1-report`, `make eco1-picture` | The patch report and mask change list from the two DEFs and the patch's timing, and the picture of the patch area |
-| `make eco1-signoff` | The ECO's GDS, parasitics, resynthesis, report and picture, the whole sign-off run of the grade's ECO configuration and every project check on the patched layout (spares by edit list, scan and floorplan with the ECO's spare map, endpoint slacks against the base, throughput with both `adj_tlast` placements, mutants of the changed lines); fails when any of them fails |
-| `make eco1-handoff`, `make eco1-handoff-readback`, `make eco1-correlate` | The ECO's views, their read-back (abstract and clock arrivals also against release 1.2's), and the correlation on the patched layout |
+| `make throughput` | The bench's workload run at each grade's core period with `adj_tlast` at every row end and once per pass (table in `build/lintel_agg/bench/throughput.txt`); fails when the row-end figure is under the goal in `signoff/lintel_agg.limits.toml` |
+| `make changed-mutants` | Every mutant of `tests/cases/changed_mutants.txt` and the unmutated RTL, built and run on the model, small, errors and reset_core runs; fails on a surviving mutant or a failing control |
+| `make eco-layout eco-gds eco-extract ECO_EDITS=eco/NAME_edits.txt` | A metal-only fix on the final DEF from its edit list (touched nets routed with every other wire held), its GDS and parasitics, in `build/lintel_agg_NAME/`; the name comes from the list or from `ECO_NAME` |
+| `make eco-report`, `make eco-picture` | The patch report and mask change list from the two DEFs and the patch's timing, and the picture of the patch area |
+| `make eco-check-spares`, `eco-check-scan`, `eco-check-floorplan`, `eco-compare-slack` | The spare check by edit list, the scan and floorplan checks with the fix's spare map, and endpoint slacks against the base (`ECO_PATCHED=PIN`, causes in `eco/NAME_slack_exceptions.txt`), each with a `-selftest` target |
 
-`.ci/run` installs what it needs and calls `make ci`. CI also applies ECO
-1's patches and checks lock, design and the patched bench of
-`lintel_agg_eco1` at RTL, and runs the self-tests of the ECO's spare, scan,
-floorplan and slack checks, 29 steps in all. The ECO's layout, its
-sign-off, the coverage and mutants of its configuration, the mutants of the
-changed lines, the throughput comparison and the ECO's views run in
-`make eco1-signoff` and the hand-off targets, not in CI, so that CI stays
-under its 20-minute aim. A fresh clone of commit a49ac24 with an empty HOME
-ran the 29 steps in 17.5 minutes on an otherwise idle machine (sign-off of
-lock, design, bench, coverage and mutants 274 s, the ECO's lock, design and
-bench 40 s, clock trees to the ECO stage 115 s, the read-back self-test
-230 s). Its last step, the self-test of the slack comparison, failed there:
-it read the committed list of ECO 1's excepted endpoints where it needs an
-empty one, and passes in 19 s since that fix. Build results go to `build/`,
-which is never committed.
+`.ci/run` installs what it needs and calls `make ci`. CI also runs the
+self-tests of the metal fix's spare, scan, floorplan and slack checks, 28
+steps in all. A fix's layout and checks, the throughput and the mutants of
+the changed lines run on request, not in CI, so that CI stays under its
+20-minute aim. Release 1.3's 29 steps, which also checked ECO 1's lock,
+design and patched bench (40 s), ran in 17.5 minutes from a fresh clone of
+commit a49ac24 with an empty HOME on an otherwise idle machine (sign-off of
+lock, design, bench, coverage and mutants 274 s, clock trees to the ECO
+stage 115 s, the read-back self-test 230 s). The 28 steps were not timed as
+a whole. Build results go to `build/`, which is never committed.
 
 ## Hand-off views
 
@@ -164,31 +179,33 @@ than 10 ps from flat timing. The integration notes (`doc/integration.rst`)
 give the pins, clocks, budgets, supplies, scan chains, spares, each grade's
 figures and the limits of each view.
 
-`make eco1-handoff` builds the same views of ECO 1's patched layout into
-`build/lintel_agg_eco1/handoff/`, with the spare map marking the used spare
-and the mask change list beside them. Its read-back also compares the
-abstract with release 1.2's and the mean clock arrival at the port
-registers with release 1.2's (within 1 ps). Section 13 of the integration
+At release 1.3 (tag `v1.3`), `make eco1-handoff` builds the same views of
+ECO 1's patched layout into `build/lintel_agg_eco1/handoff/`, with the spare
+map marking the used spare and the mask change list beside them. Its
+read-back also compares the abstract with release 1.2's and the mean clock
+arrival at the port registers with release 1.2's (within 1 ps). Section 13 of the integration
 notes gives what changes against release 1.2.
 
 ## RTL freeze
 
-The RTL is frozen at commit dcd92d6, whose last RTL change is commit
-402e09a. No RTL changed since; the 1.2 GHz grade and the tape-out base closed
-without an RTL change. From release 1.2 on, the RTL, flow scripts,
-constraints, design files, sign-off configurations and bench of the base
-stay as released, so that make rebuilds the base's database byte for byte.
-A change is made as an ECO: its RTL, model and bench changes are patches in
-`eco/`, applied to a copy, and its layout change a script on the base's
-database, with its own sign-off configurations.
+The RTL was frozen at commit dcd92d6, whose last RTL change is commit
+402e09a; the 1.2 GHz grade and the tape-out base closed without an RTL
+change. In releases 1.2 and 1.3, the RTL, flow scripts, constraints, design
+files, sign-off configurations and bench of the base stayed as released, and
+ECO 1 was made as patches applied to a copy. Release 2.0 is a full-mask
+revision, so its sources take ECO 1's RTL, model and bench changes
+directly. A later fix in metal only on release 2.0's layout is made with the
+`eco-*` targets from its own edit list, on the final database of the build
+folder.
 
 ## Release
 
 Release 1.3 is the commit tagged `v1.3`: ECO 1 on the tape-out base, one
 patched layout signed off as `lintel_agg_eco1` and `lintel_agg_eco1_1200`
-from one commit. From a clean checkout, `make signoff GRADE=1200` rebuilds
-the base's database, `make spare-stage` its spare-stage estimate, and
-`make eco1-signoff` and `make eco1-signoff GRADE=1200`, then
+from one commit. From a clean checkout of that tag,
+`make signoff GRADE=1200` rebuilds the base's database, `make spare-stage`
+its spare-stage estimate, and `make eco1-signoff` and
+`make eco1-signoff GRADE=1200`, then
 `make handoff handoff-readback` and `make eco1-handoff eco1-handoff-readback`
 for each grade and `make eco1-correlate` for each, rebuild every result of
 release 1.3 and every one of its views from committed files.
@@ -198,8 +215,8 @@ above from a clean clone in 2 hours 23 minutes, with the lock comparison
 (the ECO's views again in 11 minutes beside its last step), and its `--record` runs rewrote runs/signoff.csv unchanged. Run
 the read-back's self-test (`make eco1-handoff-readback-selftest`) after the
 read-back, not in the same `make -j`, since it copies the views that the
-read-back builds. Later commits add the run record r17 and change no design,
-flow or check.
+read-back builds. Commit 604990a adds the run record r17 and changes no
+design, flow or check; the commits after it start release 2.0.
 
 Release 1.2 is commit 66a2c14, tagged `v1.2`: the tape-out base, one
 layout for both speed grades with spare cells, signed off as `lintel_agg`
@@ -207,7 +224,7 @@ and `lintel_agg_1200` from one commit and rebuilt in run r15
 (`runs/r15_release_1_2.rst`) in 67 minutes, with a final DEF byte for byte
 that of r14. Its configurations, RTL, flow, constraints, design files and
 bench are unchanged in release 1.3, so `make signoff` and
-`make signoff GRADE=1200` still rebuild and sign off the base.
+`make signoff GRADE=1200` at `v1.3` still rebuild and sign off the base.
 
 Release 1.1 is commit 5e7d1fd, tagged `v1.1`: one layout per grade and no
 spare cells, rebuilt in run r13 (`runs/r13_release_1_1.rst`). Release 1.0 is
@@ -225,7 +242,7 @@ Open in release 1.3, each with its best figure and cause:
   equally near the mean. Every core_clk port budget moves by 5.2 to 5.4 ps;
   the mean arrival moves by 0.1 ps. These 30 port endpoints and one scan
   path behind the loaded head_last (51.8 ps, at 484 ps of slack) are listed
-  in `eco/eco1_slack_exceptions.txt`; no fix was made.
+  in release 1.3's `eco/eco1_slack_exceptions.txt`; no fix was made.
 - Around the used spare, 6 logic cells lie 20.0 to 20.4 um from an unused
   AND2, over the 20 um reach that the base holds; the spare check reports it
   as a figure on a patched layout.
@@ -297,19 +314,20 @@ The following weaknesses are known. None fails a check.
   clocks at the clock gates with the scan enable held.
 - Spares take 1.50% of the logic instances, the low end of the planned 1.5
   to 2%; the distance and unit bounds hold with margin (17.8 um of 20).
-- ECO 1's slack comparison covers setup at SS and hold at FF in func mode,
-  for core_clk, noc_clk and the crossing bounds; recovery, removal, gating
-  and shift-mode checks are left to sign-off's slack check. An endpoint in
-  two path groups keeps its worst slack.
-- The mutants of ECO 1's changed lines run at 0.909 ns with seed 1. The
-  patched bench sends `adj_tlast` at every row end in its random tiles, so
+- The slack comparison of a metal fix covers setup at SS and hold at FF in
+  func mode, for core_clk, noc_clk and the crossing bounds; recovery,
+  removal, gating and shift-mode checks are left to sign-off's slack check.
+  An endpoint in two path groups keeps its worst slack.
+- The mutants of the changed lines run at 0.909 ns with seed 1. The
+  bench sends `adj_tlast` at every row end in its random tiles, so
   the once-per-pass placement rests on the model run, the mixed tiles of
   the small run and `+adj_tlast=pass`, which no design file lists.
-- The ECO's route session copies only the touched nets' entries into the
-  DEF, not new via definitions; a route that needed a generated via would
-  stop at the final stage's read. ECO 1's wiring uses the kit's vias only.
-- `make eco1-handoff` reads the spare map and mask list as they stand
-  (checked for presence and age), so that it never starts an ECO stage.
+- The metal fix's route session copies only the touched nets' entries into
+  the DEF, not new via definitions; a route that needed a generated via
+  would stop at the final stage's read. ECO 1's wiring used the kit's vias
+  only.
+- The metal-fix targets have no hand-off views or sign-off configuration of
+  their own; a fix will need them, as ECO 1 had them in release 1.3.
 - The Liberty models carry no OCV derate on their clock-to-output arcs and
   turn the reset inputs' set_max_delay into setup arcs (integration notes,
   Section 10).
