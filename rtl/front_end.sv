@@ -70,6 +70,7 @@ module front_end
   logic adj_head_last;
   logic adj_head_take;
   logic adj_fetch_allow;
+  logic adj_fetch_past_last;
   logic adj_buffer_busy;
   logic adj_busy;
   logic adj_fault;
@@ -117,19 +118,20 @@ module front_end
   // Adjacency stream
   // ---------------------------------------------------------------------------
   front_end_beat_buffer u_adj_buffer (
-    .clk          (gated_clk),
-    .rst          (rst),
-    .in_valid     (adj_valid),
-    .in_data      (adj_data),
-    .in_last      (adj_last),
-    .in_pop       (adj_pop),
-    .fetch_allow  (adj_fetch_allow),
-    .fetch_single (1'b0),
-    .head_valid   (adj_head_valid),
-    .head_data    (adj_head_data),
-    .head_last    (adj_head_last),
-    .head_take    (adj_head_take),
-    .busy         (adj_buffer_busy)
+    .clk             (gated_clk),
+    .rst             (rst),
+    .in_valid        (adj_valid),
+    .in_data         (adj_data),
+    .in_last         (adj_last),
+    .in_pop          (adj_pop),
+    .fetch_allow     (adj_fetch_allow),
+    .fetch_single    (1'b0),
+    .fetch_past_last (adj_fetch_past_last),
+    .head_valid      (adj_head_valid),
+    .head_data       (adj_head_data),
+    .head_last       (adj_head_last),
+    .head_take       (adj_head_take),
+    .busy            (adj_buffer_busy)
   );
 
   front_end_adjacency u_adjacency (
@@ -141,6 +143,7 @@ module front_end
     .head_last        (adj_head_last),
     .head_take        (adj_head_take),
     .fetch_allow      (adj_fetch_allow),
+    .fetch_past_last  (adj_fetch_past_last),
     .tile_active      (tile_active),
     .pass_started     (pass_started),
     .pass_index       (pass_index),
@@ -166,19 +169,20 @@ module front_end
   // Column stream
   // ---------------------------------------------------------------------------
   front_end_beat_buffer u_col_buffer (
-    .clk          (gated_clk),
-    .rst          (rst),
-    .in_valid     (col_valid),
-    .in_data      (col_data),
-    .in_last      (col_last),
-    .in_pop       (col_pop),
-    .fetch_allow  (col_fetch_allow),
-    .fetch_single (col_fetch_single),
-    .head_valid   (col_head_valid),
-    .head_data    (col_head_data),
-    .head_last    (col_head_last),
-    .head_take    (col_head_take),
-    .busy         (col_buffer_busy)
+    .clk             (gated_clk),
+    .rst             (rst),
+    .in_valid        (col_valid),
+    .in_data         (col_data),
+    .in_last         (col_last),
+    .in_pop          (col_pop),
+    .fetch_allow     (col_fetch_allow),
+    .fetch_single    (col_fetch_single),
+    .fetch_past_last (1'b0),
+    .head_valid      (col_head_valid),
+    .head_data       (col_head_data),
+    .head_last       (col_head_last),
+    .head_take       (col_head_take),
+    .busy            (col_buffer_busy)
   );
 
   front_end_column u_column (

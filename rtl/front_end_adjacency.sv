@@ -14,6 +14,7 @@ module front_end_adjacency
   input  logic                         head_last,
   output logic                         head_take,
   output logic                         fetch_allow,
+  output logic                         fetch_past_last,
 
   // Slice control
   input  logic                         tile_active,
@@ -208,6 +209,12 @@ module front_end_adjacency
   assign fetch_allow = !stop && !rst
                     && (state == ST_SEEK || state == ST_IDLE || state == ST_ROW || state == ST_INDEX);
   assign fault       = config_fault || row_fault || index_fault;
+
+  // A packet may end at any row end, but only the end of row N-1 ends the
+  // pass. The buffer fetches on past the other row ends, whose next packet is
+  // the next row, so that a row end costs the decoder no cycle.
+  assign fetch_past_last = !row_is_last
+                        && ((state == ST_ROW && row_empty) || (state == ST_INDEX && index_row_end));
 
   // A pulse caught by the closing root gate must not stay asserted
   assign config_accept    = accept_pulse && !stop;

@@ -16,6 +16,7 @@ module front_end_beat_buffer
   // Fetch policy
   input  logic              fetch_allow,
   input  logic              fetch_single,
+  input  logic              fetch_past_last,
 
   // Decoder side
   output logic              head_valid,
@@ -38,8 +39,9 @@ module front_end_beat_buffer
   // ---------------------------------------------------------------------------
   // The pop depends on flip-flops and in_valid only. Nothing is fetched past a
   // packet end until that end has been decoded, so the next packet stays in
-  // the FIFO until the decoder is ready for it.
-  assign holds_last = (count != 2'd0 && last_0) || (count == 2'd2 && last_1);
+  // the FIFO until the decoder is ready for it, unless the decoder marks the
+  // head's end as one it reads on from.
+  assign holds_last = (count != 2'd0 && last_0 && !fetch_past_last) || (count == 2'd2 && last_1);
 
   always_comb begin
     in_pop = in_valid && fetch_allow && !holds_last;
