@@ -804,4 +804,5 @@ check-ir-selftest:
 # ---------------------------------------------------------------------------
 # Included last, because their rules name the flow's files and folders.
 include eco/eco.mk
+include power.mk
 include tests/bench.mk

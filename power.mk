@@ -1,0 +1,75 @@
+# ---------------------------------------------------------------------------
+# power.mk  Power breakdown of a signed-off layout
+# ---------------------------------------------------------------------------
+# The breakdown splits the sign-off run's power table by cell class, region
+# and register-file port. The register clock pins come from a timer run on
+# the workload activity of the idle power check, with the data side held.
+# Every input can be set on the command line, for example to read an earlier
+# release's sign-off run and layout.
+BREAKDOWN_SIGNOFF ?= $(SIGNOFF_OUT)
+BREAKDOWN_DEF     ?= $(BUILD)/6_final.def
+BREAKDOWN_NETLIST ?= $(BUILD)/6_final.v
+BREAKDOWN_SPEF    ?= $(BUILD)/6_final.spef
+BREAKDOWN_POWER   ?= $(CHECKS)/power
+BREAKDOWN_DIR     ?= $(CHECKS)/breakdown
+BREAKDOWN_CASE    := tests/cases/breakdown
+BREAKDOWN_TEST    := $(FLOW_BUILD)/breakdown_selftest
+
+.PHONY: power-breakdown power-breakdown-selftest
+
+power-breakdown: scripts/power_breakdown.py scripts/register_clock_power.tcl
+	@for input in $(BREAKDOWN_SIGNOFF)/report.json $(BREAKDOWN_DEF) $(BREAKDOWN_NETLIST) $(BREAKDOWN_SPEF) \
+	    $(BREAKDOWN_POWER)/workload.pins.saif; do \
+	  test -f $$input || { echo "FAIL power breakdown: $$input is missing"; exit 1; }; done
+	@mkdir -p $(BREAKDOWN_DIR)
+	@$(POWER_ENV) POWER_NETLIST=$(BREAKDOWN_NETLIST) POWER_SPEF=$(BREAKDOWN_SPEF) \
+	  POWER_WORKLOAD=$(BREAKDOWN_POWER)/workload.pins.saif POWER_CLOCK_PINS=$(BREAKDOWN_DIR)/clock_pins.tsv \
+	  $(STA) scripts/register_clock_power.tcl > $(BREAKDOWN_DIR)/clock_pins.log 2>&1 || \
+	  { tail -3 $(BREAKDOWN_DIR)/clock_pins.log; \
+	    echo "FAIL power breakdown: the clock-pin run failed, see $(BREAKDOWN_DIR)/clock_pins.log"; exit 1; }
+	@grep "^clock pins:" $(BREAKDOWN_DIR)/clock_pins.log
+	@$(PYTHON) scripts/power_breakdown.py --signoff $(BREAKDOWN_SIGNOFF) --def $(BREAKDOWN_DEF) \
+	  --netlist $(BREAKDOWN_NETLIST) --clock-pins $(BREAKDOWN_DIR)/clock_pins.tsv \
+	  --out-csv $(BREAKDOWN_DIR)/breakdown.csv --out-text $(BREAKDOWN_DIR)/breakdown.txt
+
+# The good case passes. The bad ones hold an instance that the DEF lacks, a
+# row with a word for a number, a total 1.4% under the sign-off figure and no
+# activity file. The timer run must refuse a missing activity file.
+BREAKDOWN_SMALL = $(PYTHON) scripts/power_breakdown.py --def $(BREAKDOWN_CASE)/small.def \
+                  --netlist $(BREAKDOWN_CASE)/small.v --settings $(BREAKDOWN_CASE)/settings.tcl \
+                  --clock-pins $(BREAKDOWN_CASE)/clock_pins.tsv
+
+power-breakdown-selftest: scripts/power_breakdown.py scripts/register_clock_power.tcl tests/cases/power_bad_spef.py
+	@rm -rf $(BREAKDOWN_TEST)
+	@for case in good missing unparsed sum absent; do \
+	  mkdir -p $(BREAKDOWN_TEST)/$$case && cp -r $(BREAKDOWN_CASE)/signoff $(BREAKDOWN_TEST)/$$case/ || exit 1; done
+	@cp $(BREAKDOWN_CASE)/instances_missing.tsv $(BREAKDOWN_TEST)/missing/signoff/power/instances.tsv
+	@cp $(BREAKDOWN_CASE)/instances_unparsed.tsv $(BREAKDOWN_TEST)/unparsed/signoff/power/instances.tsv
+	@cp $(BREAKDOWN_CASE)/report_sum.json $(BREAKDOWN_TEST)/sum/signoff/report.json
+	@rm $(BREAKDOWN_TEST)/absent/signoff/activity/activity.tcl
+	@for case in good missing unparsed sum absent; do \
+	  if $(BREAKDOWN_SMALL) --signoff $(BREAKDOWN_TEST)/$$case/signoff --out-csv $(BREAKDOWN_TEST)/$$case.csv \
+	      --out-text $(BREAKDOWN_TEST)/$$case.txt > $(BREAKDOWN_TEST)/$$case.log; then \
+	    [ $$case = good ] || { cat $(BREAKDOWN_TEST)/$$case.log; \
+	      echo "selftest: the breakdown passed case $$case"; exit 1; }; \
+	  else \
+	    [ $$case != good ] || { cat $(BREAKDOWN_TEST)/$$case.log; \
+	      echo "selftest: the breakdown failed the good case"; exit 1; }; \
+	  fi; done
+	@grep -q "^clock buffers  *2 " $(BREAKDOWN_TEST)/good.log
+	@grep -q "found by connectivity but not named: clock_copy" $(BREAKDOWN_TEST)/good.log
+	@grep -q "^total  *1\.102  *0\.203  *3\.512  *0\.401  *0\.401  *0\.101  *5\.720$$" $(BREAKDOWN_TEST)/good.log
+	@grep -q "^u_ram  *64x64  *0\.800  *0\.400  *0\.910  *2\.110  *1\.000 " $(BREAKDOWN_TEST)/good.log
+	@grep -q "^FAIL power breakdown: instance ghost_0 of the power table is not in the DEF" $(BREAKDOWN_TEST)/missing.log
+	@grep -q "^FAIL power breakdown: unparsed line 10 of .*instances.tsv: hold1" $(BREAKDOWN_TEST)/unparsed.log
+	@grep -q "^FAIL power breakdown: the classes add up to 5.720 mW, -1.379% off power_mw 5.800 mW" \
+	  $(BREAKDOWN_TEST)/sum.log
+	@grep -q "^FAIL power breakdown: .*activity.tcl is missing" $(BREAKDOWN_TEST)/absent.log
+	@$(PYTHON) tests/cases/power_bad_spef.py tests/cases/power_bad.v > $(BREAKDOWN_TEST)/power_bad.spef
+	@if $(POWER_ENV) POWER_NETLIST=tests/cases/power_bad.v POWER_SPEF=$(BREAKDOWN_TEST)/power_bad.spef \
+	    POWER_WORKLOAD=$(BREAKDOWN_TEST)/missing.saif POWER_CLOCK_PINS=$(BREAKDOWN_TEST)/clock_pins.tsv \
+	    $(STA) scripts/register_clock_power.tcl > $(BREAKDOWN_TEST)/clock_pins.log 2>&1; then \
+	  echo "selftest: the clock-pin run passed a missing activity file"; exit 1; fi
+	@grep -q "clock pins: no workload activity" $(BREAKDOWN_TEST)/clock_pins.log
+	@echo "selftest: the breakdown failed on the missing instance, the unparsed row, the short total and the" \
+	  "missing activity, and the clock-pin run on missing activity, as they must"
