@@ -72,8 +72,12 @@ read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] $sdc_file
 # Build and write
 # ---------------------------------------------------------------------------
 # Register enables of eight bits or more become clock gates, for the idle
-# power target and for area.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+# power target and for area. Left to the gate's drive, each enable was split
+# over gates of five to eight registers, and the gates' clock pins (2.19 fF
+# each, 2,734 of them) were the largest load on the free-running tree. Up to
+# 128 registers now share a gate, and the layout builds a tree behind it that
+# toggles only while the enable is on.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -max_bits 128
 
 # The inner stages guide eqcheck from the RTL to this netlist and to the
 # layout's netlists that follow from it. write_hints adds the job keys that
