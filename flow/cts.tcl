@@ -58,6 +58,24 @@ foreach entry $macro_clocks {
 puts "cts: [llength $macro_clocks] register file clock pins joined to the register tree"
 
 # ---------------------------------------------------------------------------
+# Root delay
+# ---------------------------------------------------------------------------
+# The chip balances its clocks to the insertion delays that release 1.1
+# published. A tree that comes in early is delayed at its root, which moves
+# every register of that clock alike.
+dict for {clock count} $clock_root_delay {
+  set root [lindex [[$block findNet $clock] getITerms] 0]
+  lassign [[$root getInst] getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -net $clock -buffer_cell $clock_root_buffer \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkroot_${clock}_$index -net_name clkroot_${clock}_$index
+  }
+  puts "cts: $clock delayed at its root by $count $clock_root_buffer"
+}
+
+# ---------------------------------------------------------------------------
 # Repair behind the tree
 # ---------------------------------------------------------------------------
 # Port budgets now count from the mean arrival at the registers, so the

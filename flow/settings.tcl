@@ -33,11 +33,12 @@ set corners           {ss SS ff FF}
 # Floorplan
 # ---------------------------------------------------------------------------
 # The core is fixed at RTL freeze (specification, Floorplan): 3,784 sites by
-# 628 rows, which the frozen netlist fills to 52%.
+# 628 rows. Release 1.x's netlist filled it to 52%; with its clock gates
+# merged the netlist of release 2.0 fills 50.7% of the same core.
 set core_width        204.336
 set core_height       169.560
 set core_margin       2.16
-set utilization       0.52
+set utilization       0.507
 set max_utilization   0.62
 set aspect_ratio      1.2
 set band_depth        34.0
@@ -96,7 +97,9 @@ set clock_layers      M4-M7
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-set place_density     0.62
+# Cells are packed to 75% where they stand, which shortens the switched
+# wires of the data and of the gated clock trees.
+set place_density     0.75
 set port_buffer       BUFx2_ASAP7_75t_R
 set max_fanout        64
 set place_seed        1
@@ -109,6 +112,11 @@ set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root          BUFx12_ASAP7_75t_L
 set cts_wire_layer    M5
 set cts_max_skew      30
+
+# Buffers at the root of each clock, by count, that bring its insertion
+# delay at the registers near release 1.1's
+set clock_root_buffer BUFx4_ASAP7_75t_L
+set clock_root_delay  {noc_clk 1}
 set hold_margin       10
 set setup_margin      20
 set eco_setup_margin  30
