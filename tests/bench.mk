@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# bench.mk  Bench throughput and mutants of changed lines
+# bench.mk  Bench throughput, fetch-stop checks and mutants of changed lines
 # ---------------------------------------------------------------------------
 BENCH_DIR     := $(BUILD)/bench
 BENCH_JSON    := design.json
@@ -23,7 +23,7 @@ BENCH_NNZ_GOAL ?= $(shell $(PYTHON) -c 'import sys, tomllib; goals = tomllib.loa
                     print(*[goal["min"] for goal in goals if goal["figure"] == "bench_engine_nnz_per_cycle"])' \
                     signoff/$(TOP).limits.toml)
 
-.PHONY: throughput throughput-selftest changed-mutants changed-mutants-selftest
+.PHONY: throughput throughput-selftest check-fetch check-fetch-selftest changed-mutants changed-mutants-selftest
 
 # ---------------------------------------------------------------------------
 # Bench build
@@ -45,12 +45,18 @@ endmodule
 endef
 export BENCH_CLOCK_GATES
 
-# $(1) folder, $(2) RTL files
+# $(1) folder, $(2) RTL files, $(3) checks bound into the design, if any
 BENCH_BUILD = mkdir -p $(1) && $(SIM_VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
   --build-jobs $(THREADS) -O1 --Mdir $(1)/obj --top-module $(BENCH_TOP) -o bench \
-  $(BENCH_DIR)/clock_gates.sv $(BENCH_MACROS) $(2) $(BENCH_TB) > $(1)/build.log 2>&1 || \
+  $(BENCH_DIR)/clock_gates.sv $(BENCH_MACROS) $(2) $(BENCH_TB) $(3) > $(1)/build.log 2>&1 || \
   { tail -20 $(1)/build.log; echo "FAIL bench: no bench build in $(1)"; exit 1; }
+
+# $(1) folder, $(2) RTL file, $(3) sed script, $(4) checks bound into the
+# design. The bench is built from a copy of the file with a fault.
+FAULT_BUILD = { mkdir -p $(1) && sed $(3) $(2) > $(1)/$(notdir $(2)) && ! cmp -s $(2) $(1)/$(notdir $(2)); } || \
+  { echo "FAIL bench: the fault was not patched into $(2)"; exit 1; }; \
+  $(call BENCH_BUILD,$(1),$(patsubst $(2),$(1)/$(notdir $(2)),$(BENCH_RTL)),$(4))
 
 # $(1) bench folder, $(2) log, $(3) plusargs. A run passes with one BENCH PASS
 # and no BENCH FAIL, and a hang fails it.
@@ -82,14 +88,30 @@ $(BENCH_DIR)/obj/bench: $(BENCH_DIR)/sources.txt $(BENCH_DIR)/clock_gates.sv $(B
 # end (the bench's default) and once per pass, at row N-1 only. Only the
 # first must meet the goal.
 BENCH_THROUGHPUT := $(BENCH_DIR)/throughput.txt
+THROUGHPUT_BENCH ?= $(BENCH_DIR)
 
-throughput: $(BENCH_DIR)/obj/bench
+# A row end must cost the decoder no cycle. Both runs send the same tile and
+# differ only in adj_tlast, so their rate and cycle count must be equal, with
+# no tolerance. The rate is printed to 0.001, which is about three cycles of
+# its window, so the cycle count of the whole tile is compared as well.
+# $(1) log with adj_tlast at every row end, $(2) log with it once per pass,
+# $(3) period
+ROW_END_FIGURES = sed -n 's/^FIGURE \(engine_nnz_per_cycle\|cycles\) //p' $(1) | paste -sd ' '
+ROW_END_COMPARE = row="$$($(call ROW_END_FIGURES,$(1)))"; pass="$$($(call ROW_END_FIGURES,$(2)))"; \
+  if [ $$(echo $$row | wc -w) -ne 2 ] || [ $$(echo $$pass | wc -w) -ne 2 ]; then \
+    echo "FAIL throughput: no rate and cycle count in $(1) or $(2)"; false; \
+  elif [ "$$row" != "$$pass" ]; then \
+    echo "FAIL throughput: row ends cost cycles at $(3) ns, rate and cycles $$row with adj_tlast at every row end," \
+      "$$pass once per pass"; false; \
+  fi
+
+throughput: $(THROUGHPUT_BENCH)/obj/bench
 	@goal="$(BENCH_NNZ_GOAL)"; [ -n "$$goal" ] || { echo "FAIL throughput: no goal in signoff/$(TOP).limits.toml"; exit 1; }; \
 	status=0; printf '%-10s %-10s %s\n' period_ns adj_tlast engine_nnz_per_cycle > $(BENCH_THROUGHPUT); \
 	for period in $(BENCH_PERIODS); do \
 	  for mode in row pass; do \
-	    log=$(BENCH_DIR)/workload_$${mode}_$$period.log; \
-	    if ! { $(call BENCH_RUN,$(BENCH_DIR),$$log,+test=workload +seed=1 +adj_tlast=$$mode +period_ns=$$period); }; then \
+	    log=$(THROUGHPUT_BENCH)/workload_$${mode}_$$period.log; \
+	    if ! { $(call BENCH_RUN,$(THROUGHPUT_BENCH),$$log,+test=workload +seed=1 +adj_tlast=$$mode +period_ns=$$period); }; then \
 	      echo "FAIL throughput: workload at $$period ns with +adj_tlast=$$mode did not pass, see $$log"; \
 	      status=1; continue; fi; \
 	    figure=$$(sed -n 's/^FIGURE engine_nnz_per_cycle //p' $$log); \
@@ -100,23 +122,33 @@ throughput: $(BENCH_DIR)/obj/bench
 	      echo "FAIL throughput: $$figure nonzeros per core cycle at $$period ns with adj_tlast at every row end, goal $$goal"; \
 	      status=1; fi; \
 	  done; \
+	  { $(call ROW_END_COMPARE,$(THROUGHPUT_BENCH)/workload_row_$$period.log,$(THROUGHPUT_BENCH)/workload_pass_$$period.log,$$period); } || \
+	    status=1; \
 	done; \
 	cat $(BENCH_THROUGHPUT); \
 	[ $$status -eq 0 ] && echo "throughput: at least $$goal nonzeros per core cycle with adj_tlast at every row end," \
-	  "at $(BENCH_PERIODS) ns"; \
+	  "equal to once per pass, at $(BENCH_PERIODS) ns"; \
 	exit $$status
 
-# A goal of 3.3 lies between the two placements' figures, so only the row
-# ends must fail, at both periods. The goal must also be found.
+# A goal of 3.4 lies above the equal figures of both placements, so only the
+# goal of the row ends must fail, at both periods. The goal must also be
+# found. A buffer that stops at every packet end, as before the decoder
+# marked the row ends, meets the goal of 3.2 but must fail the comparison at
+# both periods.
 THROUGHPUT_SELFTEST := $(BENCH_DIR)/throughput_selftest
+THROUGHPUT_FAULT    := $(THROUGHPUT_SELFTEST)/row_stop
+THROUGHPUT_SED      := 's/ && !fetch_past_last)/)/'
 
-throughput-selftest: $(BENCH_DIR)/obj/bench
+$(THROUGHPUT_FAULT)/obj/bench: $(BENCH_DIR)/sources.txt $(BENCH_DIR)/clock_gates.sv $(BENCH_RTL) $(BENCH_TB) $(BENCH_MACROS)
+	@$(call FAULT_BUILD,$(THROUGHPUT_FAULT),rtl/front_end_beat_buffer.sv,$(THROUGHPUT_SED))
+
+throughput-selftest: $(BENCH_DIR)/obj/bench $(THROUGHPUT_FAULT)/obj/bench
 	@mkdir -p $(THROUGHPUT_SELFTEST)
-	@if $(MAKE) --no-print-directory throughput BENCH_NNZ_GOAL=3.3 BENCH_THROUGHPUT=$(THROUGHPUT_SELFTEST)/goal.txt \
+	@if $(MAKE) --no-print-directory throughput BENCH_NNZ_GOAL=3.4 BENCH_THROUGHPUT=$(THROUGHPUT_SELFTEST)/goal.txt \
 	    > $(THROUGHPUT_SELFTEST)/goal.log 2>&1; then \
-	  cat $(THROUGHPUT_SELFTEST)/goal.log; echo "selftest: the throughput passed under a goal of 3.3"; exit 1; fi
+	  cat $(THROUGHPUT_SELFTEST)/goal.log; echo "selftest: the throughput passed under a goal of 3.4"; exit 1; fi
 	@for period in $(BENCH_PERIODS); do \
-	  grep -q "^FAIL throughput: .* at $$period ns with adj_tlast at every row end, goal 3.3$$" \
+	  grep -q "^FAIL throughput: .* at $$period ns with adj_tlast at every row end, goal 3.4$$" \
 	    $(THROUGHPUT_SELFTEST)/goal.log || { cat $(THROUGHPUT_SELFTEST)/goal.log; \
 	    echo "selftest: the row ends at $$period ns did not fail"; exit 1; }; done
 	@test "$$(grep -c '^FAIL throughput: ' $(THROUGHPUT_SELFTEST)/goal.log)" -eq $(words $(BENCH_PERIODS)) || \
@@ -125,14 +157,83 @@ throughput-selftest: $(BENCH_DIR)/obj/bench
 	    > $(THROUGHPUT_SELFTEST)/no_goal.log 2>&1; then \
 	  echo "selftest: the throughput passed without a goal"; exit 1; fi
 	@grep -q "^FAIL throughput: no goal" $(THROUGHPUT_SELFTEST)/no_goal.log
-	@echo "selftest: the throughput failed the row ends under a goal of 3.3 and a missing goal, as it must"
+	@if $(MAKE) --no-print-directory throughput THROUGHPUT_BENCH=$(THROUGHPUT_FAULT) \
+	    BENCH_THROUGHPUT=$(THROUGHPUT_SELFTEST)/row_stop.txt > $(THROUGHPUT_SELFTEST)/row_stop.log 2>&1; then \
+	  cat $(THROUGHPUT_SELFTEST)/row_stop.log; echo "selftest: the throughput passed a buffer that stops at every row end"; \
+	  exit 1; fi
+	@for period in $(BENCH_PERIODS); do \
+	  grep -q "^FAIL throughput: row ends cost cycles at $$period ns" $(THROUGHPUT_SELFTEST)/row_stop.log || \
+	    { cat $(THROUGHPUT_SELFTEST)/row_stop.log; echo "selftest: the row ends at $$period ns cost no cycle"; exit 1; }; done
+	@test "$$(grep -c '^FAIL throughput: ' $(THROUGHPUT_SELFTEST)/row_stop.log)" -eq $(words $(BENCH_PERIODS)) || \
+	  { cat $(THROUGHPUT_SELFTEST)/row_stop.log; echo "selftest: the stopping buffer failed more than the comparison"; exit 1; }
+	@echo "selftest: the throughput failed the row ends under a goal of 3.4, a missing goal and a buffer that" \
+	  "stops at every row end, as it must"
+
+# ---------------------------------------------------------------------------
+# Fetch stop
+# ---------------------------------------------------------------------------
+# The sign-off bench may not bind into the design, so the fetch-stop checks
+# are built into a bench of their own and run with every bench run of the
+# grade. Each run must pass, and the covers must be hit over the runs.
+FETCH_CHECKS   := tests/fetch_checks.sv
+FETCH_DIR      := $(CHECKS)/fetch
+FETCH_SELFTEST := $(FETCH_DIR)/selftest
+FETCH_RUN       = DESIGN_JSON=$(DESIGN_JSON) PERIOD_NS=$(CORE_PERIOD_NS) bash scripts/run_fetch_checks.sh
+
+$(FETCH_DIR)/obj/bench: $(BENCH_DIR)/sources.txt $(BENCH_DIR)/clock_gates.sv $(BENCH_RTL) $(BENCH_TB) $(BENCH_MACROS) \
+                        $(FETCH_CHECKS)
+	@$(call BENCH_BUILD,$(FETCH_DIR),$(BENCH_RTL),$(FETCH_CHECKS))
+
+check-fetch: $(FETCH_DIR)/obj/bench scripts/run_fetch_checks.sh
+	@$(FETCH_RUN) $(FETCH_DIR)
+
+# Faults of the self-test, each with one run that must report it
+FETCH_FAULT_STOP   := 's/(count != 2.d0 && last_0 && !fetch_past_last) || //'
+FETCH_FAULT_ROWS   := 's/ && !fetch_past_last)/)/'
+FETCH_FAULT_STRAY  := 's/(state == ST_INDEX && index_row_end)/(state == ST_INDEX)/'
+FETCH_FAULT_COLUMN := '/fetch_past_last (1.b0)/ s/(1/(!1/'
+
+# $(1) case, $(2) plusargs of its run, $(3) report that the run must print
+FETCH_EXPECT = echo "$(2)" > $(FETCH_SELFTEST)/$(1)/selftest_runs.txt; \
+  if $(FETCH_RUN) $(FETCH_SELFTEST)/$(1) $(FETCH_SELFTEST)/$(1)/selftest_runs.txt > $(FETCH_SELFTEST)/$(1).log 2>&1; then \
+    cat $(FETCH_SELFTEST)/$(1).log; echo "selftest: the fetch checks passed the $(1) case"; exit 1; fi; \
+  grep -q "$(3)" $(FETCH_SELFTEST)/$(1).log $(FETCH_SELFTEST)/$(1)/*.log || \
+    { cat $(FETCH_SELFTEST)/$(1).log; echo "selftest: no '$(3)' in the $(1) case"; exit 1; }; \
+  echo "selftest: the $(1) case failed with '$(3)', as it must"
+
+# The buffer without its stop at a head beat with adj_tlast, the buffer
+# stopping at every row end, the decoder marking every index beat with
+# adj_tlast, the column buffer reading past col_tlast, the workload with
+# adj_tlast once per pass, which pops past no row end, and the bench built
+# without the checks
+check-fetch-selftest: $(BENCH_DIR)/sources.txt $(BENCH_DIR)/clock_gates.sv $(BENCH_DIR)/obj/bench $(FETCH_DIR)/obj/bench \
+                      scripts/run_fetch_checks.sh
+	@mkdir -p $(FETCH_SELFTEST)
+	@$(call FAULT_BUILD,$(FETCH_SELFTEST)/stop,rtl/front_end_beat_buffer.sv,$(FETCH_FAULT_STOP),$(FETCH_CHECKS))
+	@$(call FETCH_EXPECT,stop,+test=workload +seed=1,^BENCH FAIL.*u_adj_fetch_check: read past the adj_tlast of the pass end)
+	@$(call FAULT_BUILD,$(FETCH_SELFTEST)/rows,rtl/front_end_beat_buffer.sv,$(FETCH_FAULT_ROWS),$(FETCH_CHECKS))
+	@$(call FETCH_EXPECT,rows,+test=workload +seed=1,^BENCH FAIL.*u_adj_fetch_check: no read past the adj_tlast that ends row)
+	@$(call FAULT_BUILD,$(FETCH_SELFTEST)/stray,rtl/front_end_adjacency.sv,$(FETCH_FAULT_STRAY),$(FETCH_CHECKS))
+	@$(call FETCH_EXPECT,stray,+test=errors +seed=1,^BENCH FAIL.*u_adj_fetch_check: read past an adj_tlast outside a row end)
+	@$(call FAULT_BUILD,$(FETCH_SELFTEST)/column,rtl/front_end.sv,$(FETCH_FAULT_COLUMN),$(FETCH_CHECKS))
+	@$(call FETCH_EXPECT,column,+test=workload +seed=1,^BENCH FAIL.*u_col_fetch_check: read past a col_tlast)
+	@mkdir -p $(FETCH_SELFTEST)/cover && ln -sfn $(abspath $(FETCH_DIR)/obj) $(FETCH_SELFTEST)/cover/obj
+	@$(call FETCH_EXPECT,cover,+test=workload +seed=1 +adj_tlast=pass,^FAIL fetch checks: cover row_message_pops never hit)
+	@grep -q "^FAIL fetch checks: cover index_beat_pops never hit" $(FETCH_SELFTEST)/cover.log
+	@mkdir -p $(FETCH_SELFTEST)/unbound && ln -sfn $(abspath $(BENCH_DIR)/obj) $(FETCH_SELFTEST)/unbound/obj
+	@$(call FETCH_EXPECT,unbound,+test=model +seed=1,^FAIL fetch checks: .* printed no cover lines)
+	@echo "selftest: the fetch checks failed on every fault, on covers not hit and on a bench without them, as they must"
 
 # ---------------------------------------------------------------------------
 # Mutants of changed lines
 # ---------------------------------------------------------------------------
 # Each mutant of the table is a copy of an RTL file with its substitutions,
-# and the control is the unchanged RTL, which every run must pass. A mutant
-# is killed when any of MUTANT_RUNS fails, at the first design file's period.
+# and the control is the unchanged RTL, which must pass every run and check.
+# A mutant is killed when any of MUTANT_RUNS fails, when the workload with
+# adj_tlast at every row end fails or differs from the workload with
+# adj_tlast once per pass (throughput), when a fetch-stop check fires or
+# misses its cover in the bench runs (fetch) or when one of those runs fails
+# otherwise (fetch_runs), at the first design file's period.
 MUTANT_TABLE ?= tests/cases/changed_mutants.txt
 MUTANT_DIR   := $(BENCH_DIR)/mutants
 MUTANT_RUNS  ?= model small errors reset_core
@@ -151,30 +252,48 @@ $(MUTANT_DIR)/%/rtl_files.f: $(MUTANT_DIR)/checked FORCE
 	@$(MUTANT_TOOL) apply --table $(MUTANT_TABLE) --design $(BENCH_JSON) --name $* --out $(@D)
 
 # Results are remade when the runs or their period change
+MUTANT_PERIOD := $(firstword $(BENCH_PERIODS))
+MUTANT_KILLS  := $(MUTANT_RUNS), throughput and the fetch checks at $(MUTANT_PERIOD) ns
+
 $(MUTANT_DIR)/runs.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "$(MUTANT_RUNS) at $(firstword $(BENCH_PERIODS)) ns" | cmp -s - $@ || \
-	  echo "$(MUTANT_RUNS) at $(firstword $(BENCH_PERIODS)) ns" > $@
+	@echo "$(MUTANT_KILLS)" | cmp -s - $@ || echo "$(MUTANT_KILLS)" > $@
 
+# Two benches, one as sign-off builds it and one with the fetch-stop checks
 $(MUTANT_DIR)/%/result: $(MUTANT_DIR)/%/rtl_files.f $(MUTANT_DIR)/runs.txt $(BENCH_DIR)/sources.txt \
-                        $(BENCH_DIR)/clock_gates.sv $(BENCH_RTL) $(BENCH_TB) $(BENCH_MACROS)
+                        $(BENCH_DIR)/clock_gates.sv $(BENCH_RTL) $(BENCH_TB) $(BENCH_MACROS) $(FETCH_CHECKS) \
+                        scripts/run_fetch_checks.sh
 	@rm -f $@
 	@$(call BENCH_BUILD,$(@D),$$(cat $(@D)/rtl_files.f))
+	@$(call BENCH_BUILD,$(@D)/fetch,$$(cat $(@D)/rtl_files.f),$(FETCH_CHECKS))
 	@failed=; \
 	for run in $(MUTANT_RUNS); do \
-	  { $(call BENCH_RUN,$(@D),$(@D)/$$run.log,+test=$$run +seed=1 +period_ns=$(firstword $(BENCH_PERIODS))); } || \
+	  { $(call BENCH_RUN,$(@D),$(@D)/$$run.log,+test=$$run +seed=1 +period_ns=$(MUTANT_PERIOD)); } || \
 	    failed="$$failed $$run"; \
 	done; \
-	printf '%-22s %s\n' $* "$${failed:- none}" > $@
+	throughput=pass; \
+	for mode in row pass; do \
+	  plusargs="+test=workload +seed=1 +adj_tlast=$$mode +period_ns=$(MUTANT_PERIOD)"; \
+	  { $(call BENCH_RUN,$(@D),$(@D)/workload_$$mode.log,$$plusargs); } || throughput=fail; \
+	done; \
+	{ $(call ROW_END_COMPARE,$(@D)/workload_row.log,$(@D)/workload_pass.log,$(MUTANT_PERIOD)); } \
+	  > $(@D)/throughput.log || throughput=fail; \
+	[ $$throughput = pass ] || failed="$$failed throughput"; \
+	if ! DESIGN_JSON=$(BENCH_JSON) PERIOD_NS=$(MUTANT_PERIOD) bash scripts/run_fetch_checks.sh $(@D)/fetch \
+	    > $(@D)/fetch.log 2>&1; then \
+	  if grep -q "_fetch_check: \|^FAIL fetch checks: cover" $(@D)/fetch.log $(@D)/fetch/*.log; then \
+	    failed="$$failed fetch"; else failed="$$failed fetch_runs"; fi; \
+	fi; \
+	printf '%-28s %s\n' $* "$${failed:- none}" > $@
 
 changed-mutants: $(MUTANT_DIR)/checked $(MUTANT_DIR)/control/result $(MUTANT_NAMES:%=$(MUTANT_DIR)/%/result)
-	@{ printf '%-22s %s\n' mutant "failed runs"; cat $(filter %/result,$^); } > $(MUTANT_DIR)/report.txt
+	@{ printf '%-28s %s\n' mutant "failed runs and checks"; cat $(filter %/result,$^); } > $(MUTANT_DIR)/report.txt
 	@cat $(MUTANT_DIR)/report.txt
 	@if ! grep -q '^control  *none$$' $(MUTANT_DIR)/control/result; then \
-	  echo "FAIL mutants: the unmutated RTL fails a run, see $(MUTANT_DIR)/control"; exit 1; fi
+	  echo "FAIL mutants: the unmutated RTL fails a run or check, see $(MUTANT_DIR)/control"; exit 1; fi
 	@survivors=$$(cat $(MUTANT_NAMES:%=$(MUTANT_DIR)/%/result) | awk '$$2 == "none" { print $$1 }'); \
 	killed=$$(( $(words $(MUTANT_NAMES)) - $$(echo $$survivors | wc -w) )); \
-	echo "mutants: $$killed of $(words $(MUTANT_NAMES)) killed by the runs $(MUTANT_RUNS) at $(firstword $(BENCH_PERIODS)) ns"; \
+	echo "mutants: $$killed of $(words $(MUTANT_NAMES)) killed by the runs $(MUTANT_KILLS)"; \
 	if [ -n "$$survivors" ]; then echo "FAIL mutants: survived:" $$survivors; exit 1; fi
 
 # Copies of the table with a text that the file lacks, a text that it holds
