@@ -731,7 +731,8 @@ CI_BUILD := build/ci
 CI_VARS  := BUILD=$(CI_BUILD)/$(TOP) FLOW_BUILD=$(CI_BUILD) CHECKS=$(CI_BUILD)/checks
 CI_STEPS := ci-signoff ci-signoff-1200 synth floorplan place equiv early check-floorplan check-flow-gates-selftest \
             check-celllist-selftest check-floorplan-selftest check-xprop-selftest check-scan-selftest \
-            check-idle-power-selftest check-ir-selftest check-bound check-bound-selftest \
+            check-idle-power-selftest check-ir-selftest check-bound check-bound-selftest check-fetch \
+            check-fetch-selftest throughput-selftest changed-mutants-selftest power-breakdown-selftest \
             check-correlate-selftest spare-stage-selftest equiv-mutant25 equiv-mutant25-selftest eco check-spares-selftest \
             handoff-readback-selftest eco-check-spares-selftest eco-check-scan-selftest eco-check-floorplan-selftest \
             eco-compare-slack-selftest
