@@ -29,8 +29,8 @@ resets, and scan ports. The following table lists every port.
 +--------------+-------+--------+------------+------------------------------------------------------------+
 | adj_tvalid   | in    | 1      | noc_clk    | Adjacency beat valid.                                      |
 +--------------+-------+--------+------------+------------------------------------------------------------+
-| adj_tlast    | in    | 1      | noc_clk    | Last beat of a configuration packet or a pass, and with    |
-|              |       |        |            | ECO 1's masks of any row (Section 3.2).                    |
+| adj_tlast    | in    | 1      | noc_clk    | Last beat of a configuration packet or a pass, and from    |
+|              |       |        |            | release 1.3 on of any row (Section 3.2).                   |
 +--------------+-------+--------+------------+------------------------------------------------------------+
 | adj_tready   | out   | 1      | noc_clk    | Adjacency ready, straight from a flip-flop.                |
 +--------------+-------+--------+------------+------------------------------------------------------------+
@@ -122,22 +122,31 @@ N - 1 in order, the row message followed by ceil(L/8) index beats. A row of
 length 0 still has its row message. The last beat of a row is its row message
 when L = 0 and its last index beat otherwise.
 
-``adj_tlast`` ends a pass on the last beat of row N - 1. Parts built from
-release 1.2's masks take it on no other beat of the pass. Parts built from
-ECO 1's masks also take it on the last beat of any other row, so a pass may
-reach them as several packets. The following table gives ``adj_tlast`` on each
-beat of a pass for both, and any other value is an error (LINTEL-AGG
-Specification, Section 4.1).
+``adj_tlast`` ends a pass on the last beat of row N - 1. It may also be 1
+on the last beat of any other row, so a pass may reach the slice as several
+packets. This is the rule of release 2.0, and of parts built from release
+1.3's masks, where ECO 1 made it in metal only. Parts built from release
+1.2's masks take ``adj_tlast`` on no other beat of the pass. The following
+table gives ``adj_tlast`` on each beat of a pass for each, and any other
+value is an error (LINTEL-AGG Specification, Section 4.1).
 
-+--------------------------------+-------------------+-------------------+
-| Beat of a pass                 | Release 1.2 masks | ECO 1 masks       |
-+================================+===================+===================+
-| Last beat of row N - 1         | 1                 | 1                 |
-+--------------------------------+-------------------+-------------------+
-| Last beat of any other row     | 0                 | 0 or 1            |
-+--------------------------------+-------------------+-------------------+
-| Any other beat                 | 0                 | 0                 |
-+--------------------------------+-------------------+-------------------+
++--------------------------------+-------------------+-------------------+-------------------+
+| Beat of a pass                 | Release 1.2 masks | Release 1.3 masks | Release 2.0 (RTL) |
+|                                |                   | (ECO 1, metal)    |                   |
++================================+===================+===================+===================+
+| Last beat of row N - 1         | 1                 | 1                 | 1                 |
++--------------------------------+-------------------+-------------------+-------------------+
+| Last beat of any other row     | 0                 | 0 or 1            | 0 or 1            |
++--------------------------------+-------------------+-------------------+-------------------+
+| Any other beat                 | 0                 | 0                 | 0                 |
++--------------------------------+-------------------+-------------------+-------------------+
+
+In release 2.0 a row end with ``adj_tlast`` costs the slice no cycle, because
+the front end reads on past it into the next row. In release 1.3 each such
+row end cost the adjacency decoder a cycle. With ``adj_tlast`` at every row
+end, sign-off's workload run on release 1.3 gave 3.236 nonzeros per core
+cycle at 0.909 ns, against 3.360 with ``adj_tlast`` once per pass (run r16,
+and LINTEL-AGG Specification, Section 7.4).
 
 The following table gives the fields of a row message.
 
@@ -162,11 +171,12 @@ The following table gives the fields of a row message.
 An index beat holds the next min(8, remaining) column indices of the row in
 f0 upward. The fields after them are pad fields, which are 0 and not checked.
 The following table shows the beats of a pass for N = 3 and row lengths 2, 0
-and 9, with ``adj_tlast`` for each mask set.
+and 9, with ``adj_tlast`` for each release.
 
 +--------+------------------------+------------------------------------+-------------+-------------+
 | Beat   | Kind                   | Fields                             | adj_tlast,  | adj_tlast,  |
-|        |                        |                                    | release 1.2 | ECO 1       |
+|        |                        |                                    | release 1.2 | releases    |
+|        |                        |                                    |             | 1.3 and 2.0 |
 +========+========================+====================================+=============+=============+
 | 0      | row message, row 0     | f0 = 0, f1 = 2, f2 and f3 scales,  | 0           | 0           |
 |        |                        | f7 = 0x2000                        |             |             |

@@ -212,8 +212,8 @@ A tile is in progress from the acceptance of its configuration packet until
 |              | the row. Pad fields are not checked.                                   |
 +--------------+------------------------------------------------------------------------+
 | Adjacency    | adj_tlast missing on the last beat of row N - 1 (the pass ends late),  |
-|              | or on another beat of the pass that the part's masks do not allow (the |
-|              | pass ends early, see below).                                           |
+|              | or set on a beat that is not the last beat of a row (the pass ends     |
+|              | early, see below).                                                     |
 +--------------+------------------------------------------------------------------------+
 | Adjacency    | Any beat outside a tile other than a configuration packet. Packets     |
 |              | discarded after a reset (Section 5.3) are not errors.                  |
@@ -231,21 +231,32 @@ A tile is in progress from the acceptance of its configuration packet until
 |              | packets discarded after a reset are not errors.                        |
 +--------------+------------------------------------------------------------------------+
 
-Parts built from release 1.2's masks take adj_tlast within a pass only on
-the last beat of row N - 1. Parts built from ECO 1's masks also take it on
-the last beat of any other row (LINTEL-AGG Interface, Section 3.2). The
-following table gives the adj_tlast errors of each.
+The router may end an adjacency packet on the last beat of any row, so a
+pass can arrive as several packets, and it must end one on the last beat of
+row N - 1, which ends the pass (LINTEL-AGG Interface, Section 3.2). This is
+the rule of the RTL from release 2.0 on. Parts built from release 1.3's
+masks take the same rule, made there in metal only (Section 9.7), and parts
+built from release 1.2's masks take adj_tlast within a pass only on the last
+beat of row N - 1. The following table gives the adj_tlast errors of each.
 
-+----------------------------------------+-------------------------+-------------------------+
-| Beat of a pass                         | Release 1.2 masks       | ECO 1 masks             |
-+========================================+=========================+=========================+
-| Last beat of row N - 1                 | Error without adj_tlast | Error without adj_tlast |
-+----------------------------------------+-------------------------+-------------------------+
-| Last beat of any other row             | Error with adj_tlast    | No error                |
-+----------------------------------------+-------------------------+-------------------------+
-| Row message of a row with L > 0, or an | Error with adj_tlast    | Error with adj_tlast    |
-| index beat before the last of its row  |                         |                         |
-+----------------------------------------+-------------------------+-------------------------+
++----------------------------------+----------------------+----------------------+----------------------+
+| Beat of a pass                   | Release 1.2 masks    | Release 1.3 masks    | Release 2.0 (RTL)    |
+|                                  |                      | (ECO 1, metal)       |                      |
++==================================+======================+======================+======================+
+| Last beat of row N - 1           | Error without        | Error without        | Error without        |
+|                                  | adj_tlast            | adj_tlast            | adj_tlast            |
++----------------------------------+----------------------+----------------------+----------------------+
+| Last beat of any other row       | Error with adj_tlast | No error             | No error             |
++----------------------------------+----------------------+----------------------+----------------------+
+| Row message of a row with L > 0, | Error with adj_tlast | Error with adj_tlast | Error with adj_tlast |
+| or an index beat before the last |                      |                      |                      |
+| of its row                       |                      |                      |                      |
++----------------------------------+----------------------+----------------------+----------------------+
+
+The last beat of a row is its row message when L = 0 and its last index beat
+otherwise. A row length above N is not an error, as long as every index of
+the row is below N, because the model run of the testbench sends hub rows of
+L = 300 and 1,024 at N = 64.
 
 Each error sets ``sb_error``, which stays 1 until the next reset. After an
 error all processing stops. The write FIFO still sends the whole packets it
@@ -545,6 +556,45 @@ The second case is needed because an engine can be waiting for that index
 while the row messages of the rows behind fill the row-message FIFO, and the
 word would then never fill (LINTEL-AGG Design Review, finding D1).
 
+7.4 Adjacency fetch
+-------------------
+
+A beat buffer of two beats sits between the adjacency FIFO and the decoder
+of the front end and fetches whenever it has room. It stops behind a beat
+with adj_tlast until the decoder has taken that beat, so that the next
+packet stays in the FIFO until the decoder is ready for it. The stop applies
+at the end of a pass (the last beat of row N - 1), after a beat with
+adj_tlast that is not the last beat of a row, which is an error, and in
+every decoder state other than row and index decode, the search for a
+configuration packet included. At the last beat of any other row the
+decoder lets the buffer fetch on, because the next packet is the next row of
+the same pass. A row end with adj_tlast therefore costs the decoder no
+cycle.
+
+Until release 1.3 the buffer stopped behind every beat with adj_tlast, so
+each row end that carried it cost the decoder a cycle. The following table
+gives the workload figure of the slowest engine with adj_tlast at every row
+end and once per pass (release 1.3 from run r16, release 2.0 from
+``make throughput`` at commit 8651509). The project's bench build draws
+another random tile than sign-off's, so its figures are higher.
+
++-------------------------------------+--------------------+--------------------+
+| Build and release                   | adj_tlast at every | adj_tlast once     |
+|                                     | row end            | per pass           |
++=====================================+====================+====================+
+| Sign-off's bench, release 1.3,      | 3.236              | 3.360              |
+| 0.909 ns                            |                    |                    |
++-------------------------------------+--------------------+--------------------+
+| Sign-off's bench, release 1.3,      | 3.235              | 3.359              |
+| 0.833 ns                            |                    |                    |
++-------------------------------------+--------------------+--------------------+
+| Project's bench, release 1.3, both  | 3.262              | 3.375              |
+| periods                             |                    |                    |
++-------------------------------------+--------------------+--------------------+
+| Project's bench, release 2.0, both  | 3.375              | 3.375              |
+| periods                             |                    |                    |
++-------------------------------------+--------------------+--------------------+
+
 8. Engine structure
 ===================
 
@@ -811,6 +861,16 @@ from M5 would reach a rail. A V4 blockage strip along the pin edge of each
 macro therefore keeps via cuts off the pins, and the router enters every pin
 on M4.
 
+Global placement aims at a cell density of 0.75 (0.62 until release 1.3),
+which shortens the switched wires of the data and of the gated clock trees.
+In run r18 this cut the standard-cell power of the workload by 1.45 mW at
+0.833 ns on the netlist with merged clock gates (Section 10), and a density
+of 0.80 gave part of it back with a deeper tree. The core is still the one
+fixed at RTL freeze. Release 2.0's netlist, whose merged gates take 488 um2
+less, fills 50.7% of it at the floorplan, against 52.0% for release 1.x, and
+the floorplan check holds the starting utilization within half a
+percentage point of the figure that the flow settings list.
+
 9.3 Power grid
 --------------
 
@@ -835,6 +895,30 @@ synthesis and joined to the register tree after it. A macro clock pin is
 25 fF, and the clock slew at it must stay within 60 ps. A gate that drives a
 macro clock pin is therefore an ICGx5, and its delay counts in the macro hold
 budget.
+
+Each clock gate that synthesis infers drives up to 128 registers (Section 10),
+and the tree builder builds a tree behind it, which toggles only while the
+gate's enable is on. The free-running tree thus drives the clock pins of 866
+gates in release 2.0, against 2,819 in release 1.3.
+
+Chips balance their clocks against the insertion delays that release 1.1's
+1.1 GHz grade published, the mean register arrival at SS of 335.1 ps on
+core_clk and 190.2 ps on noc_clk. A tree that comes in early is delayed at
+its root by BUFx4_ASAP7_75t_L buffers, which move every register of that
+clock alike. Release 2.0 takes one such buffer on noc_clk and none on
+core_clk. The following table gives the mean register arrival at SS in run
+r18, on the trial layout with merged gates at a density of 0.75. The
+release run's read-back gives the published figures (LINTEL-AGG Integration
+Notes, Section 3).
+
++-----------+--------------+-------------------+-------------------+
+| Clock     | Target (ps)  | No root delay     | As built (ps)     |
+|           |              | (ps)              |                   |
++===========+==============+===================+===================+
+| core_clk  | 335.1        | 340.3             | 339.8             |
++-----------+--------------+-------------------+-------------------+
+| noc_clk   | 190.2        | 162.9             | 184.7             |
++-----------+--------------+-------------------+-------------------+
 
 9.5 Repair margins
 ------------------
@@ -918,51 +1002,34 @@ whose setup slack at SS lies below that cost are listed with each release,
 by unit, since a metal-only change cannot resize a cell or change its Vt to
 win the time back.
 
-9.7 Metal-only change, ECO 1
-----------------------------
+9.7 Metal-only change
+---------------------
 
-ECO 1 is the adj_tlast rule of Section 4.1 for parts built from its masks,
-made in metal only on the layout of release 1.2. The cells, their places,
-the fill, the pins, the outline, the clock trees and every shape from V4 to
-M9 stay as released. Only M1 to M4 and V1 to V3 change.
-
-The row check and the index check of the adjacency decoder share one term,
-the mismatch of head_last and row_is_last, which release 1.2 raises as an
-error at the last beat of a row. ECO 1 gates that term with the inverted
-head_last, which leaves an error only where row_is_last is 1 and head_last
-is 0. The following table gives the edits, in the base's net names.
-
-+--------------------+------+------------------------+----------------------------------------------+
-| Instance           | Pin  | Net after the change   | Note                                         |
-+====================+======+========================+==============================================+
-| spare_5_5_and2     | A    | _026497_               | Mismatch term, driven by OAI22 _076661_      |
-+--------------------+------+------------------------+----------------------------------------------+
-| spare_5_5_and2     | B    | _002585_               | QN of u_front_end.u_adj_buffer.last_0, the   |
-|                    |      |                        | inverted head_last                           |
-+--------------------+------+------------------------+----------------------------------------------+
-| spare_5_5_and2     | Y    | eco1_row_end_fault     | New net                                      |
-+--------------------+------+------------------------+----------------------------------------------+
-| _100693_           | B    | eco1_row_end_fault     | Load of the term, moved                      |
-+--------------------+------+------------------------+----------------------------------------------+
-| _101037_           | A1,  | eco1_row_end_fault     | Loads of the term, moved                     |
-|                    | B1   |                        |                                              |
-+--------------------+------+------------------------+----------------------------------------------+
-
-No gate is replaced. Replacing the OAI22 by a spare would take its inputs
-off _026342_ and net687, which are routed on M5. The spare is the unused
-AND2 nearest to the mean place of the cells that it joins (16.8 um from it).
-The edit stage checks that choice, times the patch on estimated wire before
-anything is routed, and removes the wiring of the four nets that gained or
-lost a pin. Those nets are then routed on M2 to M4 in a session in which
-every other net's wiring is held as fixed shapes, and only their wiring is
-written back into the base's DEF.
+A functional fix to released masks can be made in metal only, with the
+spares of Section 9.6. The cells, their places, the fill, the pins, the
+outline, the clock trees and every shape from V4 to M9 stay as released, and
+only M1 to M4 and V1 to V3 change. The fix is given as an edit list of the
+spares used, the gates replaced and the pins moved, in the base's net names.
+A scripted stage applies the list to the base's final database, checks each
+chosen spare, times the patch on estimated wire before anything is routed,
+and removes the wiring of every net that gains or loses a pin. Those nets
+are then routed on M2 to M4 in a session in which every other net's wiring
+is held as fixed shapes, and only their wiring is written back into the
+base's DEF.
 
 The patched layout must keep the base's margins at its patched endpoint
 (setup of 20 ps at SS at 0.833 ns, hold of 10 ps at FF). Every other
 endpoint must stay within 5 ps of its base slack at SS and FF, or be listed
 with its cause. The RTL change is proved against the patched netlist by
 sign-off's equivalence check, with the patched RTL synthesized by the base's
-synthesis script.
+synthesis script. The stage and its checks stay in the flow for a fix to
+release 2.0's masks.
+
+Release 1.3 was such a fix, ECO 1, made on release 1.2's layout for the
+adj_tlast rule of Section 4.1. One spare AND2 gated the term that the row
+and index checks share (the mismatch of head_last and row_is_last) with the
+inverted head_last, and four nets were routed again. Its edits and figures are recorded with release 1.3 (run r16, and LINTEL-AGG
+Integration Notes, Section 13). Release 2.0 carries the rule in its RTL.
 
 10. Clock gating and scan
 =========================
@@ -983,10 +1050,18 @@ the following gates:
 - Gates on the storage of the crossing FIFOs, the row-message FIFOs and the
   prefetch buffers.
 
-Synthesis also infers an ICGx1_ASAP7_75t_R gate for every register enable of
-eight bits or more. The inferred gates come with their test enable tied low,
-so the scan swap joins the test enable of every gate to ``scan_en``, and every
-gated register shifts.
+Synthesis also infers ICGx1_ASAP7_75t_R gates for every register enable of
+eight bits or more, with up to 128 registers behind one gate. The inferred
+gates come with their test enable tied low, so the scan swap joins the test
+enable of every gate to ``scan_en``, and every gated register shifts.
+
+Without a register limit, synthesis sized the gates by their drive and split
+each enable over gates of five to eight registers. Release 1.3 had 2,734 inferred gates on 828 enables, and a gate's clock pin (2.19 fF,
+against 0.47 fF for a flip-flop) made those gates the largest load on the
+free-running tree (run r18). With the limit, release 2.0 has 866 clock
+gates in all, the instantiated ones included, against 2,819. The clock tree
+builder puts a tree behind each gate (Section 9.4), and the synthesized cell
+area falls from 16,412 to 15,925 um2.
 
 Scan is inserted after synthesis. Every flip-flop becomes an SDFH scan
 flip-flop. Chains 0 to 13 hold core_clk flip-flops and chains 14 and 15 hold
@@ -1062,9 +1137,18 @@ each one. Each result is recorded in runs/ with the run that made it.
 |                            | and streams empty at most 15% of the       |                                |
 |                            | workload figure.                           |                                |
 +----------------------------+--------------------------------------------+--------------------------------+
-| Outline                    | Aspect 1.2, long side north, 52% starting  | Floorplan check script and     |
-|                            | utilization, fixed at RTL freeze to a die  | sign-off (die_area_um2).       |
-|                            | of 36,200 to 36,400 um2 (Section 9.1).     |                                |
+| Energy, release 2.0        | Standard-cell energy of the workload run   | Power breakdown of sign-off's  |
+|                            | at least 10% below release 1.3's at each   | run at each grade, against     |
+|                            | grade (278.1 nJ at 0.909 ns, 277.3 nJ at   | release 1.3's in run r18.      |
+|                            | 0.833 ns), and the total with the register |                                |
+|                            | files below release 1.3's (1,132.0 and     |                                |
+|                            | 1,107.4 nJ).                               |                                |
++----------------------------+--------------------------------------------+--------------------------------+
+| Outline                    | Aspect 1.2, long side north, fixed at RTL  | Floorplan check script and     |
+|                            | freeze to a die of 36,200 to 36,400 um2    | sign-off (die_area_um2).       |
+|                            | (Section 9.1). The starting utilization is |                                |
+|                            | listed with each netlist (52.0% in release |                                |
+|                            | 1.x, 50.7% in release 2.0).                |                                |
 +----------------------------+--------------------------------------------+--------------------------------+
 | Routing layers             | Signals on M1 to M7, power on M8 and M9.   | Floorplan check script and     |
 |                            |                                            | sign-off.                      |
@@ -1090,27 +1174,45 @@ each one. Each result is recorded in runs/ with the run that made it.
 |                            | flip-flop; 50 gates and 8 flip-flops       |                                |
 |                            | within reach of every unit.                |                                |
 +----------------------------+--------------------------------------------+--------------------------------+
+| Endpoints below a spare    | At most 1,996 setup endpoints at 0.833 ns  | Spare-stage estimate on the    |
+| stage                      | with less slack at SS than one spare stage | final layout.                  |
+|                            | costs (Section 9.6), which is release      |                                |
+|                            | 1.3's count against 151.7 ps.              |                                |
++----------------------------+--------------------------------------------+--------------------------------+
 | Clock insertion delay      | Mean arrival at the port registers at SS   | Read-back of the hand-off      |
 |                            | within 10 ps of release 1.1's 1.1 GHz      | views.                         |
-|                            | grade (core_clk 335.1 ps, noc_clk          |                                |
-|                            | 190.2 ps), else published as a changed     |                                |
-|                            | value.                                     |                                |
+|                            | grade, which is 335.1 ps on core_clk and   |                                |
+|                            | 190.2 ps on noc_clk.                       |                                |
 +----------------------------+--------------------------------------------+--------------------------------+
 | Reset                      | No control output unknown after reset.     | Four-state reset simulation.   |
 +----------------------------+--------------------------------------------+--------------------------------+
-| ECO 1 masks                | Cells, places, fill, pins, outline, clock  | Sign-off frozen check of both  |
-|                            | trees and V4 to M9 as in release 1.2.      | ECO configurations, and the    |
+| Metal fix masks            | Cells, places, fill, pins, outline, clock  | Sign-off frozen check of the   |
+|                            | trees and V4 to M9 as in the base release. | fix's configurations, and the  |
 |                            |                                            | patch report.                  |
 +----------------------------+--------------------------------------------+--------------------------------+
-| ECO 1 function             | The patched layout equal to the patched    | Sign-off equivalence check.    |
+| Metal fix function         | The patched layout equal to the patched    | Sign-off equivalence check.    |
 |                            | RTL, synthesized by the base's script.     |                                |
 +----------------------------+--------------------------------------------+--------------------------------+
-| ECO 1 timing               | The patched endpoint at least +20 ps setup | Endpoint slack comparison of   |
-|                            | at SS at 0.833 ns and +10 ps hold at FF;   | the two layouts.               |
-|                            | every other endpoint within 5 ps of its    |                                |
+| Metal fix timing           | The patched endpoint at least +20 ps setup | Endpoint slack comparison of   |
+|                            | at SS at 0.833 ns and +10 ps hold at FF.   | the two layouts.               |
+|                            | Every other endpoint within 5 ps of its    |                                |
 |                            | base slack, or listed with its cause.      |                                |
 +----------------------------+--------------------------------------------+--------------------------------+
-| ECO 1 spares               | Exactly the spares and gates of the edit   | Spare, scan and floorplan      |
-|                            | list used or replaced; used spare          | checks with the ECO's spare    |
+| Metal fix spares           | Exactly the spares and gates of the edit   | Spare, scan and floorplan      |
+|                            | list used or replaced, and used spare      | checks with the fix's spare    |
 |                            | flip-flops in a chain.                     | map.                           |
 +----------------------------+--------------------------------------------+--------------------------------+
+
+The energy of a class is its power in sign-off's workload window times the
+window. The power breakdown takes sign-off's power of each instance and puts
+it in one class: clock buffers (buffers and inverters that drive only clock
+pins, found by connectivity), clock gates, flip-flops, hold buffers (HB delay
+cells included), other combinational cells, spares, fill, tap and decap cells,
+and the register files. A register file counts its Liberty power and the fixed
+figure that sign-off's drop analysis adds (1.0 mW for a 64x64 macro, 1.5 mW
+for a 128x64 one). The standard cells are every class but the register files,
+and the classes must add up to sign-off's total within 0.5%. The breakdown
+also gives each class by region (the three engine stripes and the thirds of
+the north band), the flip-flops' clock-pin share from the project's own power
+run with their data, scan and output pins held, and each register file's read
+and write energy from its rclk and wclk toggles at 1.345 pJ an edge.
