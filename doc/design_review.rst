@@ -17,7 +17,10 @@ G6 come from the review of the plan for the 1.2 GHz speed grade (LINTEL-AGG
 Specification, Section 6), and H1 to H5 from the review of the plan for the
 tape-out base with spare cells (LINTEL-AGG Specification, Section 9.6). I1 to
 I5 come from the review of the plan for ECO 1, the metal-only change of the
-adj_tlast rule (LINTEL-AGG Specification, Section 9.7). Each row of the following table is a fault shown with a
+adj_tlast rule (LINTEL-AGG Specification, Section 9.7), and J1 to J4 from the
+review of the plan for release 2.0, the full-mask revision that carries that
+rule in its RTL and recovers standard-cell power (LINTEL-AGG Specification,
+Sections 7.4 and 12). Each row of the following table is a fault shown with a
 concrete failing case, with its severity, the fix now in the design and the
 LINTEL-AGG Specification or the reason for none, and the test or run that
 covers it. Testbench runs are named by their ``+test`` argument, and results
@@ -327,4 +330,33 @@ are recorded in runs/.
 |      | decoder a cycle a row, while the locked  |          | meets the goal, so the fetch stop is         | throughput with both tlast |
 |      | workload run sends adj_tlast once per    |          | unchanged.                                   | placements (r16)           |
 |      | pass.                                    |          |                                              |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| J1   | The lock held the RTL and the base       | high     | ECO 1's RTL, model and bench changes are     | CI's lock, design and      |
+|      | bench, so ECO 1's rule in rtl/ and the   |          | folded in by one commit, which also retires  | bench steps; the release   |
+|      | patched bench in tb/ fail the lock check |          | the ECO 1 configurations, design files,      | run's lock comparison      |
+|      | on every landing, and a new lock breaks  |          | targets and CI steps; the generic metal-fix  | (r19)                      |
+|      | the rebuild of releases 1.2 and 1.3.     |          | stage stays. Releases 1.2 and 1.3 rebuild    |                            |
+|      |                                          |          | from commit 153bf8a with the lock as it      |                            |
+|      |                                          |          | stood at release 1.3 beside the clone.       |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| J2   | Sign-off's per-instance power table has  | medium   | Classes by cell kind with clock buffers      | make power-breakdown;      |
+|      | no per-pin split and most logic cells    |          | found by connectivity, units by placement    | release 1.3 in r18,        |
+|      | carry no unit in their names, so a       |          | region, the register clock-pin share from    | release 2.0 in r19; power- |
+|      | ranking by unit and by register clock    |          | the project's power run with the data side   | breakdown-selftest         |
+|      | pin would rest on a quarter of the       |          | held, and register-file energy by port from  |                            |
+|      | cells.                                   |          | clock toggles and the Liberty energy per     |                            |
+|      |                                          |          | edge (Section 12).                           |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| J3   | The register and datapath levers of the  | medium   | No RTL change for power: the breakdown shows | The breakdown before and   |
+|      | plan are already gated in the RTL, and   |          | no register or register file loading without | after, with each trial's   |
+|      | isolating the row-end multiplier would   |          | use. The clock gates that synthesis infers   | figure (r18, r19)          |
+|      | add a stage to the worst path at 0.833   |          | are merged to up to 128 registers, and       |                            |
+|      | ns.                                      |          | placement is packed to a density of 0.75     |                            |
+|      |                                          |          | (Sections 9.2 and 10).                       |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| J4   | Downsizing and a higher Vt on paths with | medium   | No cell is downsized and no Vt raised for    | make spare-stage on        |
+|      | slack push more endpoints below the cost |          | power; the levers are the clock gates and    | release 1.3 (r18) and on   |
+|      | of one spare stage, so the next metal    |          | the placement density. The count of          | release 2.0 (r19)          |
+|      | fix would need new masks.                |          | endpoints below 151.7 ps at 0.833 ns is held |                            |
+|      |                                          |          | to release 1.3's 1,996.                      |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+

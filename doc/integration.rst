@@ -12,11 +12,14 @@ in two speed grades: core_clk at 1.1 GHz and at 1.2 GHz. From release 1.2
 on, both grades are speed bins of one layout, closed at 1.2 GHz and signed
 off at each grade's period, with spare cells for a functional fix in metal
 only (Section 12). Release 1.3 is ECO 1, a change of one adjacency rule
-made in metal only on that layout (Section 13). The outline, pins, macro
-sites and supply straps are release 1.0's, so a chip floorplan takes either
-grade, and any release, without a change to its geometry; Section 11 gives
-each grade's timing, clocks, power and drop side by side. Figures without a named run come from
-run r14, the sign-off and read-back of that layout at both periods.
+made in metal only on that layout (Section 13). Release 2.0 is a new layout
+on new masks, with ECO 1's rule in its RTL, no cycle lost at a row end, and
+less standard-cell power (Section 14). The outline, pins, macro sites and
+supply straps are release 1.0's, so a chip floorplan takes either grade,
+and any release, without a change to its geometry; Section 11 gives each
+grade's timing, clocks, power and drop side by side. Figures without a
+named run come from run r19, the release run of 2.0, with the sign-off and
+read-back of its layout at both periods.
 Figures that rest on the register files' typical-only timing view or on
 their specified power are estimates.
 
@@ -97,11 +100,12 @@ shift mode both clocks run at 5.0 ns.
 
 The following table gives the insertion delay of each tree, taken as the mean
 arrival at the registers that face the ports, and the spread of those
-arrivals (port skew), from sign-off run r14. Both grades share these trees.
-They changed from release 1.1's 1.1 GHz grade (core_clk 335.1 ps, noc_clk
-190.2 ps at SS) by +2.4 and +4.0 ps at SS, and from release 1.1's 1.2 GHz
-grade (343.1 and 222.5 ps) by -5.6 and -28.3 ps, so a chip balanced to
-either must take the new values. The chip tree must deliver each
+arrivals (port skew), from sign-off run r19. Both grades share these trees.
+They differ from release 1.1's 1.1 GHz grade (core_clk 335.1 ps, noc_clk
+190.2 ps at SS) by +4.7 and -5.5 ps at SS, within the 10 ps that chips
+balanced to it allow, and from releases 1.2 and 1.3 (337.5 or 337.7 ps and
+194.2 ps) by about +2 and -9.5 ps, so a chip balanced to those must take
+the new values (Section 14). The chip tree must deliver each
 clock to its pin so that the slice's port registers and the router's
 registers see the same edge, which means the router's registers are balanced
 against the pin arrival plus this insertion delay. The Liberty models carry
@@ -110,21 +114,25 @@ the range of each tree's insertion delay over all its registers (Section 8).
 +-----------+--------+------------------------+-----------------+
 | Clock     | Corner | Insertion delay (ps)   | Port skew (ps)  |
 +===========+========+========================+=================+
-| core_clk  | SS     | 337.5                  | 7.6             |
+| core_clk  | SS     | 339.8                  | 17.3            |
 +-----------+--------+------------------------+-----------------+
-| core_clk  | TT     | 249.9                  | 6.4             |
+| core_clk  | TT     | 248.8                  | 13.3            |
 +-----------+--------+------------------------+-----------------+
-| core_clk  | FF     | 200.0                  | 7.1             |
+| core_clk  | FF     | 197.3                  | 11.2            |
 +-----------+--------+------------------------+-----------------+
-| noc_clk   | SS     | 194.2                  | 4.4             |
+| noc_clk   | SS     | 184.7                  | 5.0             |
 +-----------+--------+------------------------+-----------------+
-| noc_clk   | TT     | 142.0                  | 2.6             |
+| noc_clk   | TT     | 135.9                  | 4.3             |
 +-----------+--------+------------------------+-----------------+
-| noc_clk   | FF     | 112.3                  | 3.0             |
+| noc_clk   | FF     | 108.1                  | 3.7             |
 +-----------+--------+------------------------+-----------------+
 
-The skew over all 20,800 clock pins is 24.9 ps, and the clock slew at the
-register and macro clock pins is at most 31.8 ps at TT (limit 60 ps). The
+The skew over all 20,800 clock pins is 30.8 ps, and the clock slew at the
+register and macro clock pins is at most 31.2 ps at TT (limit 60 ps). The
+core_clk port skew is 17.3 ps at SS, against 7.7 ps in release 1.3, on trees
+that were built again behind the merged clock gates of release 2.0
+(Section 14); the stand-alone constraints carry each port register's own
+arrival, and every port slack is positive in them. The
 spare flip-flops and clock gates have their clock pins tied low and are on
 no tree.
 
@@ -231,9 +239,12 @@ run r09.
 
 The 3% limit covers the drop inside the slice from its M9 straps to every cell
 and macro. The chip grid and package up to those straps must fit in what
-remains of the chip's budget. The slice draws 126.4 mW in the workload
-window at TT, of which 95.3 mW is the register files' specified power
-(an estimate).
+remains of the chip's budget. The drop table above is release 1.0's; on
+release 2.0's layout the drop is 1.63% (VDD) and 1.75% (VSS) in the 1.1 GHz
+grade and 1.74% and 1.87% in the 1.2 GHz grade (Section 11). The slice draws
+122.4 mW in the workload window at TT in the 1.1 GHz grade, of which
+95.4 mW is the register files' specified power (an estimate), and 130.6 mW
+in the 1.2 GHz grade (101.2 mW).
 
 7. Scan
 =======
@@ -245,32 +256,33 @@ flip-flops of one clock, so no chain needs a lockup latch. Each scan
 flip-flop passes its QN to the next, and the chains also pass through
 inverting buffers, so a chain inverts its data when the count of inversions
 along it is odd. The following table gives each chain as stitched in run
-r09, with that polarity.
+r19, with that polarity.
 
 =====  ========  ===========  ========
 Chain  Clock     Flip-flops   Inverts
 =====  ========  ===========  ========
 0      core_clk  1,406        no
-1      core_clk  1,412        no
-2      core_clk  1,407        yes
+1      core_clk  1,406        no
+2      core_clk  1,406        no
 3      core_clk  1,407        yes
-4      core_clk  1,406        no
+4      core_clk  1,413        yes
 5      core_clk  1,406        no
-6      core_clk  1,407        yes
-7      core_clk  1,406        no
-8      core_clk  1,415        yes
+6      core_clk  1,408        no
+7      core_clk  1,414        no
+8      core_clk  1,406        no
 9      core_clk  1,415        yes
 10     core_clk  1,414        no
 11     core_clk  1,406        no
 12     core_clk  1,406        no
 13     core_clk  1,407        yes
-14     noc_clk   540          no
-15     noc_clk   519          yes
+14     noc_clk   542          no
+15     noc_clk   517          yes
 =====  ========  ===========  ========
 
 Shift mode runs both clocks at 5.0 ns with ``scan_en`` at 1, and every scan
-port has 30% of the period as its budget. The scan shift simulation of run r09
-shifted a pattern through all 16 chains of the final netlist at that period.
+port has 30% of the period as its budget. The scan shift simulation of run r19
+shifted 64 bits through each of the 16 chains of the final netlist at that
+period, with the polarity of the table.
 
 8. Hand-off views
 =================
@@ -326,13 +338,13 @@ reads each view back once. What the read-back saw is recorded in runs/.
 +-------------------------------+------------------------------------------------------+----------------------------------+
 
 The read-back of the 1.1 GHz grade's views saw the following figures (run
-r14). The 1.2 GHz grade's saw the same layout views, and its timing figures
+r19). The 1.2 GHz grade's saw the same layout views, and its timing figures
 are in Section 11.
 
 +-------------------+-----------------------------------------------------------------------+
 | View              | Seen on read-back                                                     |
 +===================+=======================================================================+
-| GDS               | Top cell lintel_agg with 348 cells below it, 2 of them empty (the     |
+| GDS               | Top cell lintel_agg with 347 cells below it, 2 of them empty (the     |
 |                   | register files), 43 layers, outline 208.656 x 173.880 um, equal to    |
 |                   | the LEF's SIZE, with every shape inside it.                           |
 +-------------------+-----------------------------------------------------------------------+
@@ -341,35 +353,36 @@ are in Section 11.
 |                   | obstructed with no opening away from the pins. Outline, every pin     |
 |                   | shape and every strap equal to release 1.1's abstract.                |
 +-------------------+-----------------------------------------------------------------------+
-| Netlist and SPEF  | 92,700 nets read, no loaded net unannotated. 1,374 drivers have no    |
+| Netlist and SPEF  | 92,449 nets read, no loaded net unannotated. 1,359 drivers have no    |
 |                   | load and so no wire: the spares' open outputs, unused full-adder      |
 |                   | carry outputs and register-file read bits.                            |
 +-------------------+-----------------------------------------------------------------------+
 | Stand-alone SDC   | Read with no warning. At SS its worst slack per clock equals the      |
-|                   | flow's constraints' in both modes (func: core_clk setup +119.2 ps,    |
-|                   | hold +29.3 ps), and every port slack agrees within 0.001 ps.          |
+|                   | flow's constraints' in both modes (func: core_clk setup +112.0 ps,    |
+|                   | hold +29.9 ps), and every port slack agrees within 0.001 ps.          |
 +-------------------+-----------------------------------------------------------------------+
 | Liberty and LEF   | A top that holds the block once, timed through the model with the     |
-| in a top          | stand-alone SDC, against the flat block: col_tvalid setup +186.6 ps   |
-|                   | flat and +186.4 ps through the model at SS. Over 854 clocked port     |
-|                   | slacks the largest difference is 5.2 ps at SS and at FF, on input     |
-|                   | hold of scan_in[6], with the model on the safe side; the shift        |
-|                   | models against flat shift timing differ by at most 5.3 ps. The top    |
+| in a top          | stand-alone SDC, against the flat block: wr_tready setup +171.5 ps    |
+|                   | flat and +171.4 ps through the model at SS. Over 854 clocked port     |
+|                   | slacks the largest difference is 4.6 ps at SS and 3.6 ps at FF, on    |
+|                   | input hold of col_tvalid, with the model on the safe side; the shift  |
+|                   | models against flat shift timing differ by at most 2.5 ps. The top    |
 |                   | reads the SDC's current_design line with one warning.                 |
 +-------------------+-----------------------------------------------------------------------+
 | Liberty           | 432 pins with 281 setup, 277 hold and 300 clock-to-output arcs.       |
-|                   | Insertion delay of core_clk 305 to 425 ps at SS, 227 to 314 ps at TT  |
-|                   | and 182 to 251 ps at FF; of noc_clk 174 to 266 ps at SS, 129 to 191   |
-|                   | ps at TT and 102 to 149 ps at FF. The shift models carry the same     |
-|                   | arcs (Section 10).                                                    |
+|                   | Insertion delay of core_clk 287 to 459 ps at SS, 213 to 332 ps at TT  |
+|                   | and 170 to 260 ps at FF; of noc_clk 168 to 254 ps at SS, 125 to 184   |
+|                   | ps at TT and 100 to 144 ps at FF. The shift models carry the same     |
+|                   | arcs (Section 10). Each model is written in a session of its own mode |
+|                   | and corner.                                                           |
 +-------------------+-----------------------------------------------------------------------+
-| Clock arrival     | At SS the port-budget reference registers see core_clk at 337.6 ps    |
-|                   | and noc_clk at 194.4 ps, 2.5 and 4.2 ps after release 1.1's 1.1 GHz   |
-|                   | grade (limit 10 ps).                                                  |
+| Clock arrival     | At SS the port-budget reference registers see core_clk at 339.9 ps    |
+|                   | and noc_clk at 184.9 ps, 4.8 ps after and 5.3 ps before release 1.1's |
+|                   | 1.1 GHz grade (limit 10 ps).                                          |
 +-------------------+-----------------------------------------------------------------------+
 
-The flat block with the hand-off SPEF reads +119.2 ps of setup at SS at
-0.909 ns, +43.2 ps at 0.833 ns and +10.5 ps of hold at FF, equal to
+The flat block with the hand-off SPEF reads +112.0 ps of setup at SS at
+0.909 ns, +36.0 ps at 0.833 ns and +12.4 ps of hold at FF, equal to
 sign-off: the SPEF is sign-off's own extraction. The read-back fails on any
 negative flat slack at SS (setup and hold), at FF (hold) and in shift mode.
 
@@ -424,23 +437,24 @@ back each grade's timing views beside the one set of layout views (Section
 grades, and so are the clock trees and their arrivals (Section 3). Only the
 Liberty models and the stand-alone SDC differ, by the core_clk period.
 
-The following tables come from the release run r15 (runs/), sign-off and
-read-back of the one layout at both periods from a clean checkout of the
-release commit; r14 gave the same figures. They are generated by
-``make grade-table``.
+The following tables come from the release run r19 (runs/), sign-off and
+read-back of release 2.0's layout at both periods from a clean checkout of
+the release commit. They are generated by ``make grade-table``. The verdict
+of both grades is OPEN, for four runs of the locked testbench that stop on
+the testbench's own tile guard (Section 14).
 
 .. include:: integration_grades.rst
 
 What changed for the chip since release 1.1:
 
-- One layout replaces the two. Its cells differ from both of release 1.1's
-  layouts: 1,360 spare cells (Section 12), new hold buffers and a new
-  placement. The netlist, DEF, GDS and SPEF are new for both grades.
-- The clock arrivals at the port registers are 337.5 ps on core_clk and
-  194.2 ps on noc_clk at SS, against 335.1 and 190.2 ps in release 1.1's
+- From release 1.2 on, one layout replaces the two, with 1,360 spare cells
+  (Section 12); release 2.0's layout is new again (Section 14). The
+  netlist, DEF, GDS and SPEF are new for both grades.
+- The clock arrivals at the port registers are 339.8 ps on core_clk and
+  184.7 ps on noc_clk at SS, against 335.1 and 190.2 ps in release 1.1's
   1.1 GHz grade and 343.1 and 222.5 ps in its 1.2 GHz grade.
-- Each grade now has shift-mode Liberty models beside the func-mode ones,
-  and the views sit in one folder (Section 8).
+- Each grade has shift-mode Liberty models beside the func-mode ones, and
+  the views sit in one folder (Section 8).
 - The outline, pins, macro sites, supply straps and LEF abstract are
   release 1.1's, compared shape by shape in the read-back.
 
@@ -449,11 +463,11 @@ What changed for the chip since release 1.1:
 
 The slice carries 80 clusters of spare cells on a grid of 10 by 8 over the
 core, for a functional fix made in metal only. Every logic cell lies within
-20 um of a spare of each gate type (17.8 um at most in r14) and within 30 um
-of a spare flip-flop (17.2 um). The spare map, build/lintel_agg/handoff/
+20 um of a spare of each gate type (17.78 um at most in r19) and within 30 um
+of a spare flip-flop (17.12 um). The spare map, build/lintel_agg/handoff/
 lintel_agg.spares.csv, gives each spare's instance, cell, centre and
 cluster, generated from the final DEF. The following table gives the spares
-by type (run r14).
+by type (run r19).
 
 +-------------+-------+-----------------------------------------+
 | Type        | Count | Cell                                    |
@@ -484,7 +498,7 @@ by type (run r14).
 +-------------+-------+-----------------------------------------+
 | Tie         | 160   | TIELOx1_ASAP7_75t_R, TIEHIx1_ASAP7_75t_R|
 +-------------+-------+-----------------------------------------+
-| Total       | 1,360 | 1.50% of 90,479 logic instances,        |
+| Total       | 1,360 | 1.51% of 90,327 logic instances,        |
 |             |       | 164.5 um2, 1.44 uW leakage at TT        |
 +-------------+-------+-----------------------------------------+
 
@@ -494,11 +508,11 @@ the spare flip-flops and clock gates are in no scan chain and on no clock
 tree. They count in the placed area, the leakage and the cell-list audit.
 
 A fix through a spare adds a stage and up to 40 um of wire. At SS that cost
-is up to 151.7 ps (90th percentile of the slowest spare gate on the 50 worst
-paths, r14), and 1,996 setup endpoints at 0.833 ns (324 at 0.909 ns) have
-less slack than that, all on core_clk and most in the engines and
-u_combine. A fix at such an endpoint needs a cell change, not a metal-only
-one.
+is up to 151.9 ps (90th percentile of the slowest spare gate on the 50 worst
+paths, r19), and 1,632 setup endpoints at 0.833 ns (291 at 0.909 ns) have
+less slack than that, against 1,997 and 324 in release 1.3, all on core_clk
+and most in the engines and u_combine. A fix at such an endpoint needs a
+cell change, not a metal-only one.
 
 13. ECO 1
 =========
@@ -547,7 +561,7 @@ Section 9.7).
 13.2 Views
 ----------
 
-ECO 1's views are built and read back from release 1.3 (tag v1.3), under
+ECO 1's views are built and read back from release 1.3 (commit 153bf8a), under
 the names of Section 8. The following table gives what changes against
 release 1.2.
 
@@ -589,3 +603,91 @@ ECO 1 uses one spare, spare_5_5_and2 (AND2x2_ASAP7_75t_L), and replaces no
 gate. 1,359 spares stay unused, 79 of them AND2. Around the used one, 6
 logic cells now lie more than 20 um from an unused AND2, the farthest
 20.4 um. Every other reach of Section 12 still holds.
+
+14. Release 2.0
+===============
+
+Release 2.0 is a full-mask revision of the slice. It takes the place of
+release 1.3 in the chip with the same outline, pins, macro sites, supply
+straps, grades and set of views. Figures in this section come from run
+r19, the release run of 2.0, against release 1.3's runs r17 and r18.
+
+14.1 What changes
+-----------------
+
++-----------------------------+------------------------------------------------------------------+
+| Item                        | Change against release 1.3                                       |
++=============================+==================================================================+
+| Masks                       | All of them. The netlist, placement, clock trees, wiring, fill,  |
+|                             | GDS, DEF and SPEF are new, for both grades.                      |
++-----------------------------+------------------------------------------------------------------+
+| Function                    | The adjacency rule is release 1.3's (adj_tlast may end a packet  |
+|                             | at any row end, and must end one at row N - 1), now in the RTL   |
+|                             | (LINTEL-AGG Interface, Section 3.2). A row end with adj_tlast no |
+|                             | longer costs the decoder a cycle, so the workload run with       |
+|                             | adj_tlast at every row end gives 3.36 nonzeros per core cycle at |
+|                             | 0.909 ns and 3.359 at 0.833 ns, against 3.236 and 3.235. Every   |
+|                             | stream that release 1.3 accepts is accepted, with the same       |
+|                             | output values and the same error rules.                          |
++-----------------------------+------------------------------------------------------------------+
+| Clock arrivals at the port  | core_clk 339.8 ps and noc_clk 184.7 ps at SS, against 337.7 and  |
+| registers                   | 194.2 ps, within 10 ps of release 1.1's 1.1 GHz grade (335.1 and |
+|                             | 190.2 ps). A chip balanced to release 1.3's arrivals must take   |
+|                             | the new values (Section 3).                                      |
++-----------------------------+------------------------------------------------------------------+
+| Port budgets                | Unchanged as budgets (Section 4). The stand-alone SDC counts the |
+|                             | new arrivals: core_clk from u_engine_0.g_lane[5].u_lane.sum[37]  |
+|                             | (312.7 to 367.1 ps at SS), noc_clk from u_col_fifo.write_ptr[0]  |
+|                             | (172.0 to 197.8 ps).                                             |
++-----------------------------+------------------------------------------------------------------+
+| Power and energy            | Standard cells 27.05 mW at 0.909 ns and 29.39 mW at 0.833 ns in  |
+|                             | the workload run at TT, against 30.37 and 33.04 mW; with the     |
+|                             | shorter window their energy falls by 14.2% and 14.3%. The slice  |
+|                             | draws 122.4 and 130.6 mW with the register files' estimate,      |
+|                             | against 123.7 and 132.0 mW.                                      |
++-----------------------------+------------------------------------------------------------------+
+| Scan chains                 | Same 16 chains and ports, with new lengths and polarity          |
+|                             | (Section 7).                                                     |
++-----------------------------+------------------------------------------------------------------+
+| Spare map                   | The same 80 clusters of 17 spare cells, placed by the same rule  |
+|                             | and written again from the new DEF; no spare is used. 1,632      |
+|                             | setup endpoints at 0.833 ns lie below one spare stage's cost,    |
+|                             | against 1,997 (Section 12).                                      |
++-----------------------------+------------------------------------------------------------------+
+| Liberty and SDC             | New figures from the new layout, in the same files and modes.    |
++-----------------------------+------------------------------------------------------------------+
+
+The following table gives the standard cells' workload energy by class at
+0.833 ns (run r19, against r18). At 0.909 ns each class moves by the same
+share within a point.
+
+=========================  ==========  ==========  ==========
+Class                      2.0 (nJ)    1.3 (nJ)    Change
+=========================  ==========  ==========  ==========
+Clock buffers              52.60       72.55       -27.5%
+Clock gates                17.40       32.27       -46.1%
+Flip-flops                 98.67       100.27      -1.6%
+Hold buffers               8.35        8.13        +2.7%
+Other combinational        60.56       64.06       -5.5%
+Standard cells             237.60      277.29      -14.3%
+=========================  ==========  ==========  ==========
+
+14.2 What stays
+---------------
+
+The outline, pins and their places, macro sites, the M8 and M9 straps and
+the LEF abstract (equal to release 1.1's, shape by shape, in the
+read-back), the ports, stream formats, resets, scan ports, the two speed
+grades and their periods, the names and kinds of the hand-off views, the
+approved cell list and the spare plan.
+
+14.3 Open
+---------
+
+Neither grade is signed off: sign-off gives SIGNOFF OPEN at both periods.
+Four runs of the locked testbench stop on the testbench's own check that
+the random tile of its row-end test has a non-empty row N - 1, before the
+design's output is judged: the bench and mutant control runs at 0.833 ns,
+and the line-coverage build and the synthesized netlist's gate simulation
+at 0.909 ns. The same test passes in the other runs of each check, and
+every other check passes at both periods (runs/ record r19).

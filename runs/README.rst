@@ -43,6 +43,9 @@ r16    7d19b38   ECO 1, 1.1G      +119.2     0        +10.5     n/a             
 r17    153bf8a   ECO 1, 1.2G      +43.2      0        +10.5     n/a               0      14,047
 r17    153bf8a   ECO 1, 1.1G      +119.2     0        +10.5     n/a               0      14,047
 r17    153bf8a   sign-off, 1.2G   +43.2      0        +10.5     n/a               0      14,047
+r18    e34ed26   GDS (trials)     +35.6      0        +12.4     4 gcell edges     0      13,707
+r19    49eec9b   sign-off, 1.2G   +36.0      0        +12.4     n/a               0      13,707
+r19    49eec9b   sign-off         +112.0     0        +12.4     n/a               0      13,707
 =====  ========  ===============  =========  =======  ========  ================  =====  =============
 
 Area marked (fp) is the floorplan's standard-cell area with flip-flops at
@@ -52,7 +55,9 @@ extracted layout, with WNS at SS in func mode. The trials ran its slack and
 electrical checks only (c3 also a whole run without the bench checks), and
 c2 is the c3 flow without the ECO's hold margin. DRC counts router markers; the sign-off deck found no marker beyond a
 stock block's on r05, r07 and r08. Overflow is given where the global router
-reported edges over capacity; r05 had 2, each with free tracks.
+reported edges over capacity; r05 had 2, each with free tracks, and the
+chosen layout of r18 (release 2.0's) 4, each one track over, which the
+detailed router cleared with no marker.
 
 The records are r01_first_placement.rst (size and floorplan method),
 r02_trial_route.rst (markers at the register-file pins), r03_six_lanes.rst
@@ -75,9 +80,14 @@ a partial sign-off run of slack, clocks and electrical, and b2, the flow
 to GDS, set the spare grid and the ECO stage's setup repair; the layout
 of commit fa6d1e0, built before that commit from the same files) and
 r15_release_1_2.rst (the release run of release 1.2 from one clean
-checkout, both grades on the one layout).
+checkout, both grades on the one layout), r16_eco1.rst and
+r17_release_1_3.rst (ECO 1, release 1.3), r18_power.rst (release 1.3's
+power breakdown and the trial layouts of release 2.0's power levers; the
+row gives the chosen layout's flow figures) and r19_release_2_0.rst (the
+release run of release 2.0, both grades SIGNOFF OPEN on one layout, with
+the power comparison against release 1.3).
 
-The pictures are place.png (placed design) and layout.png (routed design,
-supply wires hidden), both from the base's final layout of r14, which both
-grades share, and layout_1200.png (release 1.1's 1.2 GHz routed design,
-r13).
+The pictures are place_2_0.png and layout_2_0.png (release 2.0's placed
+and routed design, supply wires hidden, r19), place.png and layout.png (the
+base's final layout of r14, releases 1.2 and 1.3), and layout_1200.png
+(release 1.1's 1.2 GHz routed design, r13).

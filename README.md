@@ -17,12 +17,13 @@ runs its engines on core_clk, at 1.1 GHz or, in the faster speed grade, at
 under a cell list that drops every xp33 cell and every SLVT sequential cell.
 Both speed grades are one layout, closed at 1.2 GHz and signed off at each
 grade's period, with 1,360 spare cells for a functional fix in metal only.
-Release 1.3 is the first such fix, ECO 1: the adjacency stream may end a
+Release 1.3 was the first such fix, ECO 1: the adjacency stream may end a
 packet at any row boundary, made on release 1.2's layout with one spare
-gate and new wiring on M1 to M4. The sources now hold ECO 1's rule for
-release 2.0, a full-mask revision.
+gate and new wiring on M1 to M4. Release 2.0 is a full-mask revision with
+that rule in the RTL, no cycle lost at a row end, and 14% less
+standard-cell energy in the workload run.
 
-![Placed LINTEL-AGG: north band with the three crossing FIFOs, three engine stripes below with their vector-bank and queue macros](runs/place.png)
+![Placed LINTEL-AGG release 2.0: north band with the three crossing FIFOs, three engine stripes below with their vector-bank and queue macros](runs/place_2_0.png)
 
 The specification is in `doc/specification.rst`, the ports and packet
 formats in `doc/interface.rst`, the integration notes in
@@ -30,97 +31,96 @@ formats in `doc/interface.rst`, the integration notes in
 
 ## Status
 
-Release 1.3 is ECO 1 on the tape-out base of release 1.2. It changes one
-rule of the adjacency stream: `adj_tlast` may also be 1 on the last beat of
-any row, and is still required on the last beat of row N - 1. In release
-1.3 the RTL, model and bench changes were patches in `eco/` that make
-applied to a copy of the released sources, and the layout change was a
-scripted stage on the base's final DEF: one spare AND2 gates the term of
-the row and index checks, and four nets are routed again on M1 to M4 with
-every other wire held. Run r16 (`runs/r16_eco1.rst`) signed the patched
-layout off at both periods:
+Release 2.0 is commit 49eec9b, built and checked from a clean clone in the
+release run r19 (`runs/r19_release_2_0.rst`). It is a new layout on new
+masks that takes release 1.3's place in the chip with the same outline,
+pins, macro sites, supply straps, grades and views:
 
-- 1.2 GHz grade (`lintel_agg_eco1_1200`): every check passed but `record`,
-  which had no row for the new configuration until its figures were
-  recorded; setup +43.2 ps at SS and hold +10.5 ps at FF, the patched
-  endpoint at +182.3 ps setup and +22.3 ps hold, every project check
-  passing.
-- 1.1 GHz grade (`lintel_agg_eco1`): **SIGNOFF PASS** with `--record` on the
-  same netlist, DEF and GDS, setup +119.2 ps at SS, every project check
-  passing.
+- ECO 1's adjacency rule is part of `rtl/front_end_adjacency.sv`, and its
+  model and bench changes are part of `model/` and `tb/`.
+- The beat buffer of the front end stops fetching only at the end of a
+  pass, so a row end with `adj_tlast` costs no cycle: the workload run with
+  `adj_tlast` at every row end gives 3.36 nonzeros per cycle at 0.909 ns
+  and 3.359 at 0.833 ns (release 1.3: 3.236 and 3.235).
+- Clock gates inferred by synthesis drive up to 128 registers (866 gates
+  against 2,819), and placement packs cells to a density of 0.75. The
+  standard cells' workload energy falls by 13.9% at both periods by the
+  project's power check (239.7 nJ against 278.2 nJ at 0.909 ns, 238.8 nJ
+  against 277.5 nJ at 0.833 ns), and by 14.2% and 14.3% in sign-off's
+  power table.
 
-The release run r17 (`runs/r17_release_1_3.rst`) rebuilt release 1.3 from a
-clean checkout of commit 153bf8a: **SIGNOFF PASS** for `lintel_agg_eco1_1200`
-and `lintel_agg_eco1`, every project check passing, a patched DEF byte for
-byte r16's on a base DEF byte for byte r15's, and every view of both grades
-read back without a miss.
-
-Sign-off's frozen check finds the base's cells, places, fill, pins, outline
-and clock trees, and V4 to M9 unchanged, and its equivalence check proves
-the patched layout equal to the resynthesized patched RTL. The workload run
-with `adj_tlast` at every row end gives 3.236 nonzeros per cycle (goal 3.2;
-3.36 with `adj_tlast` once per pass). Release 1.2's two configurations are
-unchanged in release 1.3 and still build and pass from its commit.
-
-For release 2.0, ECO 1's rule is part of `rtl/front_end_adjacency.sv`, and
-its model and bench changes are part of `model/` and `tb/`. ECO 1's patches,
-design files, sign-off configurations, targets and CI step are retired, and
-release 1.3 rebuilds from its tag. The metal-fix stage and its checks stay
-for the next fix on release 2.0's layout, which is not yet built or signed
-off. The checks of the sources alone are given under Targets and results.
+**Neither grade is signed off.** Sign-off gives **SIGNOFF OPEN** for
+`lintel_agg` and `lintel_agg_1200`: 26 checks pass at each period, and four
+items stay open on the pending list (`tb/pending`), all with one cause in
+the locked testbench. Its row-end test draws a random tile and stops with
+'row N-1 of 0' when that tile's last row is empty, before it judges any
+output of the design. The tile comes from the random stream that the
+stream sources and the write sink also draw from, so it follows the
+design's cycle timing; with the fetch stop, test=small,seed=1 draws such a
+tile in the bench and mutant control runs at 0.833 ns and in the
+line-coverage build and the synthesized netlist's gate simulation at
+0.909 ns. The same test passes in the other runs of each of those checks:
+bench at 0.909 ns, coverage at 0.833 ns (99.5% of lines, 99.2% of
+branches), mutants at 0.909 ns (28 of 30, 19 of 20) and the final netlist
+at both periods. Every project check passes at both periods. The fix is a
+testbench change (draw that tile again until row N-1 is non-empty); the
+design was not changed to move the draw.
 
 ## Targets and results
 
-The table gives each target of the specification against release 1.3's
-patched layout at each grade's period in run r16, rebuilt with the same
-figures in r17, beside release 1.2's base in run r14. Register-file paths rest on the kit's typical-only fakeregfile
-views, derated by 10%, so their slacks, power and drop are estimates.
+The table gives each target of the specification for release 2.0 in the
+release run r19, beside release 1.3's patched layout in run r17 (its power
+by class in r18). Both grades of a release are one layout. Register-file
+paths rest on the kit's typical-only fakeregfile views, derated by 10%, so
+their slacks, power and drop are estimates.
 
-| Target | Limit | 1.3, 1.1 GHz | 1.3, 1.2 GHz | 1.2, 1.1 GHz | 1.2, 1.2 GHz |
+| Target | Limit | 2.0, 1.1 GHz | 2.0, 1.2 GHz | 1.3, 1.1 GHz | 1.3, 1.2 GHz |
 |---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | OPEN: coverage and gatesim, testbench guard | OPEN: bench and mutants, testbench guard | PASS | PASS |
 | core_clk period, func | as the grade | 0.909 ns | 0.833 ns | 0.909 ns | 0.833 ns |
-| Function, bench at the grade's period | 12 runs pass | 12 of 12, patched bench | 12 of 12, patched bench | 12 of 12 | 12 of 12 |
-| Sustained gather rate, slowest engine | at least 3.2 nonzeros per cycle | 3.236, `adj_tlast` at every row end | 3.235, the same | 3.36, once per pass | 3.359, once per pass |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | at least 0; at least +20 ps at 0.833 ns for a metal fix | +119.2 ps | +43.2 ps | +119.2 ps | +43.2 ps |
-| Setup at SS, flat with the hand-off SPEF | at least 0 | +119.2 ps | +43.2 ps | +119.2 ps | +43.2 ps |
-| Hold at SS and FF | at least 0; at least +10 ps at FF | +29.3 ps SS, +10.5 ps FF | the same | +29.3 ps SS, +10.5 ps FF | the same |
-| Patched endpoint (u_front_end.error_q) | setup at least +20 ps at SS at 0.833 ns, hold at least +10 ps at FF | the layout of 1.2 GHz | +182.3 ps, +22.3 ps | n/a | n/a |
-| Other endpoints against the base | within 5 ps at SS and FF, or listed with the cause | the layout of 1.2 GHz | 31 listed: 30 core_clk port paths (5.3 ps, another reference register), 1 scan path (51.8 ps at 484 ps) | n/a | n/a |
-| Masks against release 1.2 | only M1 to M4 and V1 to V3; cells, places, fill, pins, clock trees unchanged | frozen: 17 of 17 | frozen: 17 of 17 | n/a | n/a |
-| Equivalence | the final netlist proved equal to the synthesized RTL | patched RTL, proved | patched RTL, proved | proved | proved |
-| Port budgets, clocks, slew, capacitance | as specified | pass; clock slew 31.8 ps, port skew 7.7 ps | pass, the same trees | pass; 31.8 ps, 7.6 ps | pass, the same trees |
-| Clock arrival at port registers, SS | within 10 ps of release 1.1's 1.1 GHz grade (335.1, 190.2 ps) | core_clk 337.7 ps, noc_clk 194.2 ps | the same | core_clk 337.5 ps, noc_clk 194.2 ps | the same |
+| Function, bench at the grade's period | 12 runs pass | 12 of 12 | 11 of 12; small stops on the testbench guard | 12 of 12 | 12 of 12 |
+| Gate simulation, synthesized and final netlists | 24 runs pass | 23 of 24; small on the synthesized netlist stops on the guard | 24 of 24 | 24 of 24 | 24 of 24 |
+| Sustained gather rate, slowest engine, `adj_tlast` at every row end | at least 3.2 nonzeros per cycle | 3.36 | 3.359 | 3.236 | 3.235 |
+| The same, `adj_tlast` once per pass, project bench | reported | 3.375 (3.375 at every row end) | 3.375 (3.375) | 3.375 (3.262) | 3.375 (3.262) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | at least 0; at least +20 ps at 0.833 ns | +112.0 ps | +36.0 ps | +119.2 ps | +43.2 ps |
+| Setup at SS, flat with the hand-off SPEF | at least 0 | +112.0 ps | +36.0 ps | +119.2 ps | +43.2 ps |
+| Hold at SS and FF | at least 0; at least +10 ps at FF | +29.9 ps SS, +12.4 ps FF | the same | +29.3 ps SS, +10.5 ps FF | the same |
+| Equivalence | the final netlist proved equal to the synthesized RTL | proved | proved | proved | proved |
+| Port budgets, clocks, slew, capacitance | as specified | pass; clock slew 31.2 ps, port skew 17.3 ps | pass, the same trees | pass; 31.8 ps, 7.7 ps | the same trees |
+| Clock arrival at port registers, SS | within 10 ps of release 1.1's 1.1 GHz grade (335.1, 190.2 ps) | core_clk 339.8 ps, noc_clk 184.7 ps | the same | core_clk 337.7 ps, noc_clk 194.2 ps | the same |
 | Unapproved instances in every saved netlist | 0 | 0 | 0 | 0 | 0 |
-| SLVT share of instances | at most 28% | 8.4% of logic instances | the same | 8.4% | the same |
-| Idle against workload standard-cell power | at most 15% | 1.99 mW against 30.39 mW, 6.6% at TT | 2.13 mW against 33.07 mW, 6.4% at TT | 6.5% | 6.3% |
-| Spare cells | about 1.5 to 2% of logic instances; every logic cell within 20 um of each gate type, 30 um of a flip-flop | 1 used, 1,359 unused; 6 cells 20.0 to 20.4 um from an unused AND2, reported | the same layout | 1,360 (1.50%), worst 17.8 and 17.2 um | the same layout |
-| Outline and pins | aspect 1.2, long side north, die area 36,200 to 36,400 um2; abstract equal to release 1.1's | 208.66 x 173.88 um, 36,281 um2, equal to 1.1's and 1.2's | the same | 36,281 um2, equal | the same |
-| Routing layers | signals M1 to M7, power M8 and M9 | pass; the patch on M1 to M4 | pass | pass | pass |
-| Static drop per rail | under 3% | VDD 1.61%, VSS 1.76% | VDD 1.72%, VSS 1.88% | VDD 1.64%, VSS 1.80% | VDD 1.75%, VSS 1.92% |
-| Power at TT, workload | none | 123.7 mW | 132.0 mW | 126.2 mW | 134.7 mW |
+| SLVT share of instances | at most 28% | 8.3% of logic instances | the same | 8.4% | the same |
+| Standard-cell energy, workload at TT (power check) | at least 10% below release 1.3 | 239.7 nJ (27.158 mW over 8,825 ns), -13.9% | 238.8 nJ (29.530 mW over 8,088 ns), -13.9% | 278.2 nJ (30.39 mW over 9,155 ns) | 277.5 nJ (33.07 mW over 8,392 ns) |
+| Standard-cell energy, sign-off's power table | the same | 238.5 nJ, -14.2% | 237.6 nJ, -14.3% | 278.1 nJ | 277.3 nJ |
+| Total energy with the register files' estimate | below release 1.3 | 1,079.5 nJ | 1,055.6 nJ | 1,132.0 nJ | 1,107.4 nJ |
+| Energy per nonzero gathered, standard cells (total) | reported | 2.44 pJ (11.04 pJ) | 2.43 pJ (10.80 pJ) | 2.84 pJ (11.58 pJ) | 2.84 pJ (11.33 pJ) |
+| Power at TT, workload | none | 122.4 mW | 130.6 mW | 123.7 mW | 132.0 mW |
+| Idle against workload standard-cell power | at most 15% | 1.792 mW, 6.6% | 1.911 mW, 6.5% | 6.6% | 6.4% |
+| Endpoints below one spare stage's cost (`make spare-stage`) | at most 1,996 at 0.833 ns | 291 (151.9 ps) | 1,632 (151.9 ps) | 324 (151.7 ps) | 1,997 (151.7 ps) |
+| Spare cells | about 1.5 to 2% of logic instances; every logic cell within 20 um of each gate type, 30 um of a flip-flop | 1,360 (1.51%), worst 17.78 and 17.12 um | the same layout | 1 used, 1,359 unused; 6 cells 20.0 to 20.4 um from an unused AND2 | the same layout |
+| Outline and pins | aspect 1.2, long side north, die area 36,200 to 36,400 um2; abstract equal to release 1.1's | 208.66 x 173.88 um, 36,281 um2, equal to 1.1's | the same | the same, equal | the same |
+| Starting utilization | 52% +/- 0.5% for the new netlist, or listed with its cause | 50.7% at the floorplan (55.8% placed), listed below | the same layout | 52.0% | the same |
+| Routing layers | signals M1 to M7, power M8 and M9 | pass | pass | pass | pass |
+| Static drop per rail | under 3% | VDD 1.63%, VSS 1.75% | VDD 1.74%, VSS 1.87% | VDD 1.61%, VSS 1.76% | VDD 1.72%, VSS 1.88% |
 | DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass |
-| Coverage | 90% of lines and branches | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; 23 of 23 on the changed lines | the same | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| Scan shift through every chain | 16 chains, unused spares exempt | 16 of 16 at 5 ns, 160 unused spare flip-flops exempt | the same | 16 of 16, 160 spare flip-flops exempt | the same |
-| No unknown control output after reset | four-state | all 6 known, netlist and RTL | the same | all 6 known | all 6 known |
+| Coverage | 90% of lines and branches | open: the build stops on the guard | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | open: the control run stops on the guard | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| Mutants of the changed lines (`make changed-mutants`) | every one killed | 66 of 66 (ECO 1's rule and the fetch stop), control passing | the same run | 23 of 23 | the same |
+| Scan shift through every chain | 16 chains, unused spares exempt | 16 of 16 at 5 ns | the same | 16 of 16 | the same |
+| No unknown control output after reset | four-state | all 6 known, netlist and RTL | the same | all 6 known | the same |
 | Floorplan check of the final layout | utilization, outline, pins, macros, keep-outs, chains, scan_en tree, layers | all pass | the same | all pass | the same |
-| Size | about 50,000 placed instances planned | 90,479 placed logic cells, release 1.2's | the same | 90,479 (1,360 spares), 72,006 synthesized | the same |
+| Correlation, flow and hand-off against sign-off | within 5 ps on the 50 worst endpoints | flow -3.2 to +0.1 ps, hand-off 0.0 ps | the same | flow -1.0 to +0.1 ps | flow -1.1 to +0.1 ps |
+| Size | about 50,000 placed instances planned | 90,327 placed logic cells (1,360 spares), 70,679 synthesized | the same | 90,479, 72,006 synthesized | the same |
 
-The mutant survivors are 1 and 106 in every configuration (they fail
-`make check-bound`); mutant 25 is proved equivalent by `make equiv-mutant25`.
-The 23 mutants of the changed lines (`tests/cases/changed_mutants.txt`) run
-in `make changed-mutants`, and each one fails the bench's model, small,
-errors or reset_core run.
-
-On the sources of release 2.0, as first committed with ECO 1 folded in,
-`make ci-signoff` and `make ci-signoff-1200` passed lock, design and bench
-at both periods (workload 3.236 at 0.909 ns and 3.235 at 0.833 ns) and
-coverage and mutants (28 of 30, 19 of 20, survivors 1 and 106). In the same
-check, `make changed-mutants` killed 23 of 23 with its control passing, and
-`make throughput` gave 3.262 nonzeros per cycle with `adj_tlast` at every
-row end and 3.375 once per pass, at both periods. The project's bench build
-draws another random tile than sign-off's (16,380 nonzeros against 16,294),
-so its figures sit above sign-off's, as in run r16.
+The mutant survivors are 1 and 106 (they fail `make check-bound`);
+mutant 25 is proved equivalent by `make equiv-mutant25`. Energy per nonzero
+counts the 97,764 nonzeros that the three engines gather in sign-off's
+workload window (two features of the 16,294-nonzero tile each). The fetch
+stop alone was measured at 0.833 ns only, on a trial layout with release
+1.2's flow in run r18: 276.6 nJ by the power check, -0.3% against release
+1.3, since that layout's clock power rose by about what the 3.7% shorter
+window saved. The merged clock gates and the placement density give the
+rest of the cut (clock buffers -27.5%, clock gates -46.1%, r19).
 
 ## Building
 
@@ -147,21 +147,27 @@ folder (`build/checks`, `build/checks_1200`) and the grade's timing views.
 | `make spare-map`, `make spare-stage` | The spare map and report from the final DEF; the cost of one added spare stage at SS and the endpoints below it, by unit, at both periods |
 | `make pin-table`, `make grade-table RUN=NAME` | Write the pin table and the grades' tables of the integration notes from the hand-off views and sign-off reports |
 | `make throughput` | The bench's workload run at each grade's core period with `adj_tlast` at every row end and once per pass (table in `build/lintel_agg/bench/throughput.txt`); fails when the row-end figure is under the goal in `signoff/lintel_agg.limits.toml` |
+| `make power-breakdown` | The workload power of sign-off's run by cell class, placement region, flip-flop clock pins and register-file port, with the energy over sign-off's window (`build/checks*/breakdown/breakdown.txt`) |
+| `make check-fetch` | The fetch-stop checks of the front end's beat buffer on the bench |
 | `make changed-mutants` | Every mutant of `tests/cases/changed_mutants.txt` and the unmutated RTL, built and run on the model, small, errors and reset_core runs; fails on a surviving mutant or a failing control |
 | `make eco-layout eco-gds eco-extract ECO_EDITS=eco/NAME_edits.txt` | A metal-only fix on the final DEF from its edit list (touched nets routed with every other wire held), its GDS and parasitics, in `build/lintel_agg_NAME/`; the name comes from the list or from `ECO_NAME` |
 | `make eco-report`, `make eco-picture` | The patch report and mask change list from the two DEFs and the patch's timing, and the picture of the patch area |
 | `make eco-check-spares`, `eco-check-scan`, `eco-check-floorplan`, `eco-compare-slack` | The spare check by edit list, the scan and floorplan checks with the fix's spare map, and endpoint slacks against the base (`ECO_PATCHED=PIN`, causes in `eco/NAME_slack_exceptions.txt`), each with a `-selftest` target |
 
 `.ci/run` installs what it needs and calls `make ci`. CI also runs the
-self-tests of the metal fix's spare, scan, floorplan and slack checks, 28
-steps in all. A fix's layout and checks, the throughput and the mutants of
-the changed lines run on request, not in CI, so that CI stays under its
-20-minute aim. Release 1.3's 29 steps, which also checked ECO 1's lock,
-design and patched bench (40 s), ran in 17.5 minutes from a fresh clone of
-commit a49ac24 with an empty HOME on an otherwise idle machine (sign-off of
-lock, design, bench, coverage and mutants 274 s, clock trees to the ECO
-stage 115 s, the read-back self-test 230 s). The 28 steps were not timed as
-a whole. Build results go to `build/`, which is never committed.
+fetch-stop checks, the self-tests of the throughput comparison, the
+changed-line mutants and the power breakdown, and the self-tests of the
+metal fix's spare, scan, floorplan and slack checks, 33 steps in all. Its
+function steps pass on SIGNOFF PARTIAL with the rows of the pending list
+open. A fix's layout and checks, the throughput, the power breakdown and
+the mutants of the changed lines (about 16 minutes) run on request or in
+`make signoff`, not in CI, so that CI stays under its 20-minute aim. At
+release 2.0 the 33 steps passed in 980 s (16.3 minutes) from a fresh clone
+of commit 49eec9b with an empty HOME, beside the first sign-off run of r19
+(sign-off of lock, design, bench, coverage and mutants 207 s, the 1.2 GHz
+grade's lock, design and bench 25 s, the layout to the ECO stage 98 s, the
+read-back self-test 272 s); on an idle machine it was not timed. Build
+results go to `build/`, which is never committed.
 
 ## Hand-off views
 
@@ -179,99 +185,113 @@ than 10 ps from flat timing. The integration notes (`doc/integration.rst`)
 give the pins, clocks, budgets, supplies, scan chains, spares, each grade's
 figures and the limits of each view.
 
-At release 1.3 (tag `v1.3`), `make eco1-handoff` builds the same views of
-ECO 1's patched layout into `build/lintel_agg_eco1/handoff/`, with the spare
-map marking the used spare and the mask change list beside them. Its
-read-back also compares the abstract with release 1.2's and the mean clock
-arrival at the port registers with release 1.2's (within 1 ps). Section 13 of the integration
-notes gives what changes against release 1.2.
+At release 1.3 (commit 153bf8a), `make eco1-handoff` builds the same views
+of ECO 1's patched layout into `build/lintel_agg_eco1/handoff/`, with the
+spare map marking the used spare and the mask change list beside them.
+Section 13 of the integration notes gives what changed in release 1.3
+against release 1.2, and Section 14 what changes in release 2.0 against
+release 1.3.
 
 ## RTL freeze
 
-The RTL was frozen at commit dcd92d6, whose last RTL change is commit
-402e09a; the 1.2 GHz grade and the tape-out base closed without an RTL
-change. In releases 1.2 and 1.3, the RTL, flow scripts, constraints, design
-files, sign-off configurations and bench of the base stayed as released, and
-ECO 1 was made as patches applied to a copy. Release 2.0 is a full-mask
-revision, so its sources take ECO 1's RTL, model and bench changes
-directly. A later fix in metal only on release 2.0's layout is made with the
-`eco-*` targets from its own edit list, on the final database of the build
-folder.
+Release 2.0's RTL is frozen at commit 8651509 (the pass-end fetch stop),
+its last RTL change; commit 414c91e before it folded in ECO 1's rule. No
+RTL change was made for power, since the breakdown showed no register or
+register file loading without use. Releases 1.0 to 1.3 were frozen at
+commit dcd92d6, whose last RTL change is commit 402e09a; in releases 1.2
+and 1.3 the base's sources stayed as released, and ECO 1 was made as
+patches applied to a copy. A later fix in metal only on release 2.0's
+layout is made with the `eco-*` targets from its own edit list, on the
+final database of the build folder.
 
 ## Release
 
-Release 1.3 is the commit tagged `v1.3`: ECO 1 on the tape-out base, one
-patched layout signed off as `lintel_agg_eco1` and `lintel_agg_eco1_1200`
-from one commit. From a clean checkout of that tag,
-`make signoff GRADE=1200` rebuilds the base's database, `make spare-stage`
-its spare-stage estimate, and `make eco1-signoff` and
-`make eco1-signoff GRADE=1200`, then
-`make handoff handoff-readback` and `make eco1-handoff eco1-handoff-readback`
-for each grade and `make eco1-correlate` for each, rebuild every result of
-release 1.3 and every one of its views from committed files.
-`runs/signoff.csv` holds both ECO configurations' figures (written by
-`--record` in r16). Release 1.3 is commit 153bf8a: run r17 did all of the
-above from a clean clone in 2 hours 23 minutes, with the lock comparison
-(the ECO's views again in 11 minutes beside its last step), and its `--record` runs rewrote runs/signoff.csv unchanged. Run
-the read-back's self-test (`make eco1-handoff-readback-selftest`) after the
-read-back, not in the same `make -j`, since it copies the views that the
-read-back builds. Commit 604990a adds the run record r17 and changes no
-design, flow or check; the commits after it start release 2.0.
+The repository holds no tags; each release is named by its commit and the
+run that rebuilt it.
 
-Release 1.2 is commit 66a2c14, tagged `v1.2`: the tape-out base, one
-layout for both speed grades with spare cells, signed off as `lintel_agg`
-and `lintel_agg_1200` from one commit and rebuilt in run r15
-(`runs/r15_release_1_2.rst`) in 67 minutes, with a final DEF byte for byte
-that of r14. Its configurations, RTL, flow, constraints, design files and
-bench are unchanged in release 1.3, so `make signoff` and
-`make signoff GRADE=1200` at `v1.3` still rebuild and sign off the base.
+Release 2.0 is commit 49eec9b: the full-mask revision, one layout signed
+off as `lintel_agg` and `lintel_agg_1200` from one commit, both with
+SIGNOFF OPEN (Status). From a clean checkout of that commit with the lock
+beside it, `make signoff GRADE=1200 SIGNOFF_FLAGS=--record`,
+`make spare-stage`, `make handoff handoff-readback` for each grade,
+`make signoff SIGNOFF_FLAGS=--record`, `make correlate` and
+`make power-breakdown` for each grade, `make throughput` and
+`make changed-mutants` rebuild every result of release 2.0 and every one
+of its views from committed files. Run r19 (`runs/r19_release_2_0.rst`)
+did all of that from a clean clone in 1 hour 45 minutes; its `--record` runs wrote
+both configurations' figures into `runs/signoff.csv`, and
+`make grade-table RUN=r19` rewrote the grades' tables of the integration
+notes, both committed after the release commit with the run record. Run
+r18 (`runs/r18_power.rst`) holds release 1.3's power breakdown and the
+trial layouts that chose release 2.0's levers.
 
-Release 1.1 is commit 5e7d1fd, tagged `v1.1`: one layout per grade and no
-spare cells, rebuilt in run r13 (`runs/r13_release_1_1.rst`). Release 1.0 is
-commit d267bdd, tagged `v1.0`: the 1.1 GHz grade, signed off in run r09 and
-rebuilt in run r10 (`runs/r10_release.rst`). Both stay buildable from their
-own commits; release 1.1's two layouts come from `make signoff` and
-`make signoff GRADE=1200` at 5e7d1fd.
+Release 1.3 is commit 153bf8a: ECO 1 on the tape-out base, one patched
+layout signed off as `lintel_agg_eco1` and `lintel_agg_eco1_1200`, rebuilt
+in run r17 (`runs/r17_release_1_3.rst`). Release 1.2 is commit 66a2c14: the
+tape-out base, signed off as `lintel_agg` and `lintel_agg_1200` and rebuilt
+in run r15 (`runs/r15_release_1_2.rst`); its configurations are unchanged
+at 153bf8a. Both rebuild from a clean checkout of 153bf8a with the lock as it stood at
+release 1.3 beside the clone, since the lock of release 2.0 holds the
+patched bench and no RTL: `make signoff GRADE=1200` and `make signoff` for
+release 1.2, and the `eco1-*` targets of that commit's README for release
+1.3. Run r19 rebuilt release 1.3's layout that way for its spare-stage
+count.
 
-Open in release 1.3, each with its best figure and cause:
+Release 1.1 is commit 5e7d1fd: one layout per grade and no spare cells,
+rebuilt in run r13 (`runs/r13_release_1_1.rst`); its two layouts come from
+`make signoff` and `make signoff GRADE=1200` at that commit. Release 1.0 is
+commit d267bdd: the 1.1 GHz grade, signed off in run r09 and rebuilt in run
+r10 (`runs/r10_release.rst`).
 
-- The ECO's func SDCs count core_clk port delays from another register than
-  release 1.2's (u_nzq_0.row_array[414] at 365.6 ps at SS, against
-  u_wr_fifo.last_bits[1] at 360.2 ps), because the new wiring's coupling
-  moves the clock arrivals by up to 0.17 ps and two registers lie almost
-  equally near the mean. Every core_clk port budget moves by 5.2 to 5.4 ps;
-  the mean arrival moves by 0.1 ps. These 30 port endpoints and one scan
-  path behind the loaded head_last (51.8 ps, at 484 ps of slack) are listed
-  in release 1.3's `eco/eco1_slack_exceptions.txt`; no fix was made.
-- Around the used spare, 6 logic cells lie 20.0 to 20.4 um from an unused
-  AND2, over the 20 um reach that the base holds; the spare check reports it
-  as a figure on a patched layout.
-- The workload figure with `adj_tlast` at every row end is 3.236, 0.036
-  above the goal; each row end costs the decoder a cycle, since the beat
-  buffer's fetch stop was left as released.
-- A fix through a spare costs up to 151.7 ps of setup at SS by release
-  1.2's estimate (the slowest spare gate, XOR2xp5, with 20 um of wire each
-  way); ECO 1's AND2 stage cost 116.3 ps as routed. 1,996 setup endpoints
-  at 0.833 ns and 324 at 0.909 ns have less slack than the estimate, all on
-  core_clk, mostly in the engines and u_combine; a fix there needs a cell
-  change.
-- Hold at FF is +10.5 ps, 0.5 ps above the base's 10 ps margin, because the
-  ECO stage repairs hold to exactly that margin on sign-off's extraction.
+Open in release 2.0, each with its best figure and cause:
+
+- Both grades are SIGNOFF OPEN, not PASS: four items of the locked
+  testbench stop on its own tile guard (Status, and `tb/pending`). Every
+  bar is met at one of the two periods on the same RTL and bench; the fix
+  is in the testbench.
+- The starting utilization is 50.7% of the core at the floorplan, not
+  52% +/- 0.5%: the core is the one fixed at RTL freeze, and the merged
+  clock gates take 488 um2 less than release 1.3's netlist. Placement packs
+  the cells to a density of 0.75 and reaches 55.8% of the core.
+- The fetch stop alone gave -0.3% of standard-cell energy at 0.833 ns on a
+  trial layout with release 1.2's flow (r18), not the 2% expected from the
+  3.7% shorter window, because that layout's clock power rose by 0.77 mW.
+  At 0.909 ns it was not measured.
+- The core_clk port skew is 17.3 ps at SS, against 7.7 ps in release 1.3;
+  the arrivals at the port registers hold within 10 ps of release 1.1's,
+  and every port budget passes.
+- Hold at FF is +12.4 ps and setup at SS +36.0 ps at 0.833 ns, against
+  +10.5 and +43.2 ps in release 1.3; both keep their margins (10 and
+  20 ps).
+- A fix through a spare costs up to 151.9 ps of setup at SS, and 1,632
+  setup endpoints at 0.833 ns (291 at 0.909 ns) have less slack than that;
+  a fix there needs a cell change. u_col_fifo now has 116 such endpoints,
+  where release 1.3 had none.
 - The shift-mode Liberty models carry the func-mode arcs, because the model
   writer ignores the scan enable's case analysis (integration notes,
   Section 10).
 - Register-file figures are estimates: the kit gives the fakeregfile macros
-  a typical-only timing view (derated by 10%) and no layout, so the GDS holds
-  them as empty cells and LVS takes them at their LEF pins.
-- Mutants 1 and 106 survive the sign-off mutant check in both grades (28 of
-  30, 19 of 20, above the bars of 26 and 14), because the sign-off bench may
-  not bind into the design. They fail `make check-bound`.
+  a typical-only timing view (derated by 10%) and no layout, so the GDS
+  holds them as empty cells and LVS takes them at their LEF pins. Their
+  energy in the power comparison is the kit model's estimate and is given
+  apart from the standard cells.
+- Mutants 1 and 106 survive the sign-off mutant check (28 of 30, 19 of 20,
+  above the bars of 26 and 14), because the sign-off bench may not bind
+  into the design. They fail `make check-bound`.
 - 478 of 65,567 equivalence compare points in u_combine's split multiply
   rest on random simulation in sign-off, not on a proof.
 
 ## Open items
 
-The following weaknesses are known. None fails a check.
+The following weaknesses are known. Apart from the first, none fails a
+check.
+
+- The locked testbench draws its random tiles from the same random stream
+  as the stream sources' gaps and the write sink's stalls, so the content
+  of a random test follows the design's cycle timing and the simulation
+  build, not the seed alone. A design change that moves one cycle can
+  change which tiles a test sends; in release 2.0 it made the row-end
+  test's tile fail the testbench's own guard in four runs (Status).
 
 - The register files have a typical-only Liberty view and no layout in the
   kit, so their timing, power and drop are estimates under a 10% derate and
