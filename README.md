@@ -160,8 +160,8 @@ changed-line mutants and the power breakdown, and the self-tests of the
 metal fix's spare, scan, floorplan and slack checks, 33 steps in all. Its
 function steps pass on SIGNOFF PARTIAL with the rows of the pending list
 open. A fix's layout and checks, the throughput, the power breakdown and
-the mutants of the changed lines (about 16 minutes) run on request or in
-`make signoff`, not in CI, so that CI stays under its 20-minute aim. At
+the mutants of the changed lines (about 14 minutes) run on request, as in
+the release run, not in CI, so that CI stays under its 20-minute aim. At
 release 2.0 the 33 steps passed in 980 s (16.3 minutes) from a fresh clone
 of commit 49eec9b with an empty HOME, beside the first sign-off run of r19
 (sign-off of lock, design, bench, coverage and mutants 207 s, the 1.2 GHz
