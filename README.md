@@ -162,12 +162,13 @@ function steps pass on SIGNOFF PARTIAL with the rows of the pending list
 open. A fix's layout and checks, the throughput, the power breakdown and
 the mutants of the changed lines (about 14 minutes) run on request, as in
 the release run, not in CI, so that CI stays under its 20-minute aim. At
-release 2.0 the 33 steps passed in 980 s (16.3 minutes) from a fresh clone
-of commit 49eec9b with an empty HOME, beside the first sign-off run of r19
-(sign-off of lock, design, bench, coverage and mutants 207 s, the 1.2 GHz
-grade's lock, design and bench 25 s, the layout to the ECO stage 98 s, the
-read-back self-test 272 s); on an idle machine it was not timed. Build
-results go to `build/`, which is never committed.
+release 2.0 the 33 steps passed in 951 s (15.9 minutes) from a fresh clone
+of commit b0319fc with an empty HOME on an otherwise idle machine (sign-off
+of lock, design, bench, coverage and mutants 236 s, the 1.2 GHz grade's
+lock, design and bench 34 s, synthesis 89 s, the early sign-off run 89 s,
+the layout to the ECO stage 97 s, the read-back self-test 213 s), and in
+980 s at commit 49eec9b beside the first sign-off run of r19. Build results
+go to `build/`, which is never committed.
 
 ## Hand-off views
 
