@@ -215,7 +215,13 @@ clean clone of commit 153bf8a, with a copy of the lock as it stood at
 release 1.3 beside that clone as its lock (``signoff lock`` passed on it):
 ``make gds extract GRADE=1200``, ``make spare-stage``, then
 ``make eco1-layout eco1-gds eco1-extract GRADE=1200`` and the spare stage
-on the patched netlist and SPEF. The following table gives the counts.
+on the patched netlist and SPEF. After this run's steps, ``make
+eco1-signoff GRADE=1200`` in the same clone gave SIGNOFF PASS for
+``lintel_agg_eco1_1200`` (30 passed, its record check equal to the figures
+that commit holds, 1,890 s), with every project check passing and the power
+check at 33.067 mW over the workload window, release 1.3's figure. So
+release 1.3 still signs off from its commit with the lock it was released
+under. The following table gives the counts.
 
 ======================================  ===========  ===========  ===========
 Layout                                  Cost         0.833 ns     0.909 ns

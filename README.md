@@ -235,8 +235,9 @@ at 153bf8a. Both rebuild from a clean checkout of 153bf8a with the lock as it st
 release 1.3 beside the clone, since the lock of release 2.0 holds the
 patched bench and no RTL: `make signoff GRADE=1200` and `make signoff` for
 release 1.2, and the `eco1-*` targets of that commit's README for release
-1.3. Run r19 rebuilt release 1.3's layout that way for its spare-stage
-count.
+1.3. Run r19 rebuilt release 1.3 that way: its spare-stage count, and
+`make eco1-signoff GRADE=1200` with SIGNOFF PASS and every project check
+passing.
 
 Release 1.1 is commit 5e7d1fd: one layout per grade and no spare cells,
 rebuilt in run r13 (`runs/r13_release_1_1.rst`); its two layouts come from
