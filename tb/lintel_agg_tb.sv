@@ -97,7 +97,7 @@ module lintel_agg_tb;
   // ---------------------------------------------------------------------------
   // Router model and checkers
   // ---------------------------------------------------------------------------
-  stream_source u_adj_source (
+  stream_source #(.PORT(1)) u_adj_source (
     .clk    (noc_clk),
     .rst_n  (noc_rst_n),
     .tdata  (adj_tdata),
@@ -106,7 +106,7 @@ module lintel_agg_tb;
     .tready (adj_tready)
   );
 
-  stream_source u_col_source (
+  stream_source #(.PORT(2)) u_col_source (
     .clk    (noc_clk),
     .rst_n  (noc_rst_n),
     .tdata  (col_tdata),
@@ -115,7 +115,7 @@ module lintel_agg_tb;
     .tready (col_tready)
   );
 
-  write_sink u_write_sink (
+  write_sink #(.PORT(3)) u_write_sink (
     .clk    (noc_clk),
     .rst_n  (noc_rst_n),
     .tvalid (wr_tvalid),
@@ -615,6 +615,12 @@ module lintel_agg_tb;
     // as a configuration and as a layer-0 column of feature 0 at a packet
     // start, so only the packet trackers keep them out of the next tile.
     sixth = random_tile(48, 2, 4.0, 0, 1);
+    if (sixth.row_length[20] == 0) begin
+      sixth.set_row(20, random_range(1, 8));
+      sixth.degree_scales();
+      sixth.compute();
+      note($sformatf("tile %0d: row 20 given indices, so that its row message ends no packet", sixth.id));
+    end
     u_scoreboard.expect_tile(sixth);
     push_config(sixth);
     push_layer0(sixth, 0);
@@ -668,6 +674,13 @@ module lintel_agg_tb;
     row = 8;
     while (row < cut_tile.nodes - 1 && cut_tile.row_length[row] < 17)
       row++;
+    if (row == cut_tile.nodes - 1) begin
+      row = random_range(8, cut_tile.nodes - 2);
+      cut_tile.set_row(row, random_range(17, 30));
+      cut_tile.degree_scales();
+      cut_tile.compute();
+      note($sformatf("tile %0d: row %0d of 17 or more indices built in", cut_tile.id, row));
+    end
     u_scoreboard.expect_tile(cut_tile);
     push_config(cut_tile);
     push_layer0(cut_tile, 0);
@@ -1129,6 +1142,8 @@ module lintel_agg_tb;
   task automatic run_small();
     tile t;
     int row [$];
+    int nodes;
+    int features;
 
     t = random_tile(40, 1, 4.0, 10, 1);
     start_tile(t);
@@ -1171,7 +1186,11 @@ module lintel_agg_tb;
     u_write_sink.stall_percent = 30;
     u_write_sink.stall_max     = 6;
     repeat (3) begin
-      t = empty_run_tile(random_range(60, 140), random_range(3, 6));
+      // One draw a statement, since the order in which a simulator takes a
+      // call's arguments is not defined
+      nodes    = random_range(60, 140);
+      features = random_range(3, 6);
+      t = empty_run_tile(nodes, features);
       start_tile(t);
       wait_tile(t, 60000.0);
       check_record_counts(t);
@@ -1193,6 +1212,7 @@ module lintel_agg_tb;
     run_model(1);
 
     t = random_tile(96, 4, 12.0, 10, 1);
+    shape_row_ends(t, 0);
     check_row_shapes(t, 0);
     u_scoreboard.expect_tile(t);
     push_config(t);
@@ -1201,9 +1221,7 @@ module lintel_agg_tb;
     wait_tile(t, 40000.0);
 
     t = random_tile(60, 3, 12.0, 10, 1);
-    t.empty_last_row();
-    t.degree_scales();
-    t.compute();
+    shape_row_ends(t, 1);
     check_row_shapes(t, 1);
     u_scoreboard.expect_tile(t);
     push_config(t);
@@ -1211,6 +1229,45 @@ module lintel_agg_tb;
     push_columns_interleaved(t);
     wait_tile(t, 40000.0);
   endtask
+
+  // Builds into a random tile what the row-end test needs where the draw
+  // lacks it: an empty row and a row of 17 or more indices before row N-1,
+  // and row N-1 empty or not. Rows that already serve are kept, and each
+  // change draws from the tile stream.
+  function automatic void shape_row_ends(tile t, bit last_empty);
+    int long_rows [$];
+    int short_rows [$];
+    int empty_rows [$];
+    int pick;
+    for (int i = 0; i < t.nodes - 1; i++)
+      if (t.row_length[i] >= 17)
+        long_rows.push_back(i);
+      else if (t.row_length[i] > 0)
+        short_rows.push_back(i);
+      else
+        empty_rows.push_back(i);
+    if (long_rows.size() == 0 && short_rows.size() > 0) begin
+      pick = random_range(0, short_rows.size() - 1);
+      t.set_row(short_rows[pick], random_range(17, 30));
+      note($sformatf("tile %0d: row %0d of 17 or more indices built in", t.id, short_rows[pick]));
+      long_rows.push_back(short_rows[pick]);
+      short_rows.delete(pick);
+    end
+    if (empty_rows.size() == 0 && short_rows.size() > 0) begin
+      pick = random_range(0, short_rows.size() - 1);
+      t.set_row(short_rows[pick], 0);
+      note($sformatf("tile %0d: row %0d emptied", t.id, short_rows[pick]));
+      empty_rows.push_back(short_rows[pick]);
+    end
+    if (long_rows.size() == 0 || empty_rows.size() == 0)
+      fail($sformatf("tile %0d: no row left to build the row-end shapes from", t.id));
+    if (last_empty)
+      t.empty_last_row();
+    else if (t.row_length[t.nodes - 1] == 0)
+      t.set_row(t.nodes - 1, random_range(1, 12));
+    t.degree_scales();
+    t.compute();
+  endfunction
 
   // Empty rows and rows of three index beats before row N-1, and row N-1
   // empty or not as the case needs
@@ -1526,7 +1583,9 @@ module lintel_agg_tb;
 
   function automatic beat_t junk_beat(logic last);
     beat_t beat;
-    beat = {last, $urandom, $urandom, $urandom, $urandom};
+    beat[128] = last;
+    for (int k = 0; k < 4; k++)
+      beat[32 * k +: 32] = tile_draw();
     if (beat[127:124] inside {4'h1, 4'h3})
       beat[127:124] = 4'h9;
     return beat;
@@ -1785,7 +1844,7 @@ module lintel_agg_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    void'($urandom(seed));
+    tile_stream_start(seed);
     note($sformatf("run %s, seed %0d", test_name, seed));
 
     // Random tiles send adj_tlast at every row end, or with +adj_tlast=pass
@@ -1796,6 +1855,11 @@ module lintel_agg_tb;
         "pass":  adj_tlast_mode = TLAST_PASS;
         default: fail($sformatf("+adj_tlast=%s is neither row nor pass", tlast_name));
       endcase
+
+    // The stimulus that the digests below follow: the test, its seed and
+    // the adj_tlast choice, and nothing of the clock or of the port streams
+    tlast_name = (adj_tlast_mode == TLAST_ROWS) ? "row" : "pass";
+    $display("STIMULUS test=%s seed=%0d adj_tlast=%s", test_name, seed, tlast_name);
 
     startup_reset();
     case (test_name)
@@ -1814,6 +1878,8 @@ module lintel_agg_tb;
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
 
+    $display("DIGEST stream adj %0d %016h", u_adj_source.pushed, u_adj_source.push_digest);
+    $display("DIGEST stream col %0d %016h", u_col_source.pushed, u_col_source.push_digest);
     if (failures == 0)
       $display("BENCH PASS");
     else

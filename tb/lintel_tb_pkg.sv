@@ -99,16 +99,19 @@ package lintel_tb_pkg;
   // ---------------------------------------------------------------------------
   // Random helpers
   // ---------------------------------------------------------------------------
+  // Helpers of the tile stream
   function automatic int random_range(int low, int high);
-    return low + int'($urandom_range(high - low));
+    longint span;
+    span = longint'(high) - longint'(low) + 1;
+    return low + int'(longint'(tile_draw()) % span);
   endfunction
 
   function automatic bit chance(int percent);
-    return int'($urandom_range(99)) < percent;
+    return random_range(0, 99) < percent;
   endfunction
 
   function automatic real random_unit();
-    return (real'($urandom) + 0.5) / 4294967296.0;
+    return (real'(tile_draw()) + 0.5) / 4294967296.0;
   endfunction
 
   function automatic int poisson(real mean);
@@ -125,6 +128,71 @@ package lintel_tb_pkg;
     return count;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Draw streams
+  // ---------------------------------------------------------------------------
+  // The tiles (graph, features, weights, scales, configuration values,
+  // adj_tlast choices and the noise in unused fields) draw from the tile
+  // stream, which the main process starts from the test's seed. The stream
+  // sources' gaps and the write sink's stalls draw from streams of their own,
+  // one for each port, started from the test's seed, +stream_seed (0 unless
+  // given) and the port's number. The simulator's own $urandom is not used:
+  // under Verilator it is one generator for every process, so the tiles that
+  // it gave followed the sources' gaps and the sink's stalls, and sign-off's
+  // build of the bench drew another workload tile from the same seed than
+  // the project's build. Each stream is a SplitMix64 sequence, which gives
+  // the same values in every simulator. A statement takes at most one draw,
+  // since the order in which a simulator evaluates a call's arguments or a
+  // concatenation's operands is not defined.
+  localparam longint unsigned STREAM_STEP = 64'h9E3779B97F4A7C15;
+
+  longint unsigned tile_state = 64'h0;
+
+  function automatic void tile_stream_start(int seed);
+    tile_state = {32'(seed), 32'h0000_0000};
+  endfunction
+
+  function automatic longint unsigned stream_start(int port);
+    int seed;
+    int extra;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("stream_seed=%d", extra))
+      extra = 0;
+    return {32'(seed), 24'(extra), 8'(port)};
+  endfunction
+
+  // Output of a stream whose state the caller has advanced by STREAM_STEP
+  function automatic int unsigned stream_value(longint unsigned state);
+    longint unsigned z;
+    z = (state ^ (state >> 30)) * 64'hBF58476D1CE4E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D049BB133111EB;
+    z = z ^ (z >> 31);
+    return z[63:32];
+  endfunction
+
+  function automatic int unsigned tile_draw();
+    tile_state += STREAM_STEP;
+    return stream_value(tile_state);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Digests
+  // ---------------------------------------------------------------------------
+  // The bench prints a digest of every tile that it builds and of every beat
+  // that each source was given, so that two runs of one test and seed can be
+  // shown to send the same stimulus. The digest is a 64-bit FNV-1a step on
+  // each value, which any single changed value alters.
+  localparam longint unsigned DIGEST_START = 64'hCBF29CE484222325;
+
+  function automatic longint unsigned digest_add(longint unsigned digest, longint unsigned value);
+    return (digest ^ value) * 64'h00000100000001B3;
+  endfunction
+
+  function automatic longint unsigned digest_beat(longint unsigned digest, beat_t beat);
+    return digest_add(digest_add(digest_add(digest, beat[63:0]), beat[127:64]), 64'(beat[128]));
+  endfunction
+
   // Mostly moderate values with a share of full-range and extreme ones
   function automatic shortint random_feature();
     int pick;
@@ -132,7 +200,7 @@ package lintel_tb_pkg;
     if (pick < 70)
       return shortint'(random_range(-8192, 8191));
     if (pick < 90)
-      return shortint'($urandom);
+      return shortint'(tile_draw());
     if (pick < 95)
       return 16'sd32767;
     return -16'sd32768;
@@ -236,6 +304,30 @@ package lintel_tb_pkg;
       nonzeros += indices.size();
     endfunction
 
+    // Row `node` replaced by `length` distinct random columns, every other
+    // row kept
+    function void set_row(int node, int length);
+      int old_column [$];
+      int old_offset [];
+      int old_length [];
+      int indices [$];
+      old_column = column;
+      old_offset = row_offset;
+      old_length = row_length;
+      clear_rows();
+      for (int i = 0; i < nodes; i++) begin
+        if (i == node) begin
+          random_row(i, length);
+        end
+        else begin
+          indices.delete();
+          for (int j = 0; j < old_length[i]; j++)
+            indices.push_back(old_column[old_offset[i] + j]);
+          add_row(i, indices);
+        end
+      end
+    endfunction
+
     // The indices of row N-1 are the last ones held
     function void empty_last_row();
       repeat (row_length[nodes - 1])
@@ -289,8 +381,8 @@ package lintel_tb_pkg;
 
     function void random_scales();
       for (int i = 0; i < nodes; i++) begin
-        scale_a[i] = $urandom_range(65535);
-        scale_b[i] = $urandom_range(65535);
+        scale_a[i] = random_range(0, 65535);
+        scale_b[i] = random_range(0, 65535);
       end
     endfunction
 
@@ -306,8 +398,11 @@ package lintel_tb_pkg;
 
     function void random_weights();
       foreach (weight[k])
-        weight[k] = chance(50) ? shortint'($urandom) : shortint'(random_range(-16384, 16384));
-      slope = $urandom_range(65535);
+        if (chance(50))
+          weight[k] = shortint'(tile_draw());
+        else
+          weight[k] = shortint'(random_range(-16384, 16384));
+      slope = random_range(0, 65535);
     endfunction
 
     // -------------------------------------------------------------------------
@@ -367,6 +462,33 @@ package lintel_tb_pkg;
       expected_records = longint'(layer_total) + longint'(features) * group_count();
       config_seen      = 0;
       complete         = 0;
+      $display("DIGEST tile %0d N %0d F %0d %016h", id, nodes, features, digest());
+    endfunction
+
+    // Everything drawn for the tile that its streams and results follow
+    function longint unsigned digest();
+      longint unsigned value;
+      value = DIGEST_START;
+      value = digest_add(value, 64'(id));
+      value = digest_add(value, 64'(nodes));
+      value = digest_add(value, 64'(features));
+      foreach (weight[k])
+        value = digest_add(value, 64'(weight[k]));
+      value = digest_add(value, 64'(slope));
+      value = digest_add(value, 64'(noisy_spare));
+      value = digest_add(value, 64'(tlast_mode));
+      for (int i = 0; i < nodes; i++) begin
+        value = digest_add(value, 64'(row_length[i]));
+        value = digest_add(value, 64'(scale_a[i]));
+        value = digest_add(value, 64'(scale_b[i]));
+      end
+      foreach (column[j])
+        value = digest_add(value, 64'(column[j]));
+      foreach (layer0[i])
+        value = digest_add(value, 64'(layer0[i]));
+      foreach (comb_input[i])
+        value = digest_add(value, 64'(comb_input[i]));
+      return value;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -380,7 +502,7 @@ package lintel_tb_pkg;
     function beat_t row_beat(int node, logic last);
       logic [15:0] spare [3];
       foreach (spare[k])
-        spare[k] = noisy_spare ? 16'($urandom) : 16'h0000;
+        spare[k] = noisy_spare ? 16'(tile_draw()) : 16'h0000;
       return make_beat(16'(node), 16'(row_length[node]), 16'(scale_a[node]), 16'(scale_b[node]),
                        spare[0], spare[1], spare[2], 16'h2000, last);
     endfunction
@@ -417,7 +539,7 @@ package lintel_tb_pkg;
       for (int b = 0; b < group_count(); b++) begin
         foreach (slot[j]) begin
           node = 8 * b + j;
-          slot[j] = (node < nodes) ? 16'(layer0[g * nodes + node]) : 16'($urandom);
+          slot[j] = (node < nodes) ? 16'(layer0[g * nodes + node]) : 16'(tile_draw());
         end
         beats.push_back(make_beat(slot[0], slot[1], slot[2], slot[3], slot[4], slot[5], slot[6],
                                   slot[7], b == group_count() - 1));
@@ -432,7 +554,7 @@ package lintel_tb_pkg;
         for (int k = 0; k < 4; k++) begin
           foreach (slot[j]) begin
             node = 8 * m + j;
-            slot[j] = (node < nodes) ? 16'(comb_input[(g * nodes + node) * 4 + k]) : 16'($urandom);
+            slot[j] = (node < nodes) ? 16'(comb_input[(g * nodes + node) * 4 + k]) : 16'(tile_draw());
           end
           beats.push_back(make_beat(slot[0], slot[1], slot[2], slot[3], slot[4], slot[5], slot[6],
                                     slot[7], (m == group_count() - 1) && (k == 3)));

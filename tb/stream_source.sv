@@ -3,7 +3,10 @@
 // ---------------------------------------------------------------------------
 `timescale 1ns/1ps
 
-module stream_source (
+// PORT numbers the source's draw stream, which only its gaps take.
+module stream_source #(
+  parameter int PORT = 1
+) (
   input  logic         clk,
   input  logic         rst_n,
   output logic [127:0] tdata,
@@ -29,17 +32,40 @@ module stream_source (
   int     gap_left    = 0;
   bit     in_packet   = 0;
 
+  // Gaps that apply while the test sets none: +gap_percent and +gap_max
+  int     base_percent = 0;
+  int     base_max     = 1;
+  int     percent;
+  int     longest;
+
+  // Own draw stream, and the digest of every beat pushed
+  longint unsigned draw_state;
+  longint unsigned push_digest = DIGEST_START;
+
   initial begin
     tdata  = '0;
     tvalid = 1'b0;
     tlast  = 1'b0;
+    draw_state  = stream_start(PORT);
+    push_digest = DIGEST_START;
+    void'($value$plusargs("gap_percent=%d", base_percent));
+    void'($value$plusargs("gap_max=%d", base_max));
+    if (base_percent > 0)
+      $display("%m: gaps after %0d%% of the beats, of 1 to %0d cycles, where the test sets none",
+               base_percent, base_max);
   end
+
+  function automatic int draw_range(int low, int high);
+    draw_state += STREAM_STEP;
+    return low + int'(stream_value(draw_state) % (high - low + 1));
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Queue access
   // ---------------------------------------------------------------------------
   function automatic void push(beat_t beat);
     pushed++;
+    push_digest = digest_beat(push_digest, beat);
     pending.push_back(beat);
     pending_sequence.push_back(pushed);
   endfunction
@@ -105,8 +131,10 @@ module stream_source (
           {tlast, tdata}     <= pending.pop_front();
           presented_sequence = pending_sequence.pop_front();
           tvalid             <= 1'b1;
-          if (gap_percent > 0 && chance(gap_percent))
-            gap_left = random_range(1, gap_max);
+          percent = (gap_percent > 0) ? gap_percent : base_percent;
+          longest = (gap_percent > 0) ? gap_max : base_max;
+          if (percent > 0 && draw_range(0, 99) < percent)
+            gap_left = draw_range(1, longest);
         end
         else begin
           tvalid <= 1'b0;

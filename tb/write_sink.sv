@@ -3,7 +3,10 @@
 // ---------------------------------------------------------------------------
 `timescale 1ns/1ps
 
-module write_sink (
+// PORT numbers the sink's draw stream, which only its stalls take.
+module write_sink #(
+  parameter int PORT = 3
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic tvalid,
@@ -27,7 +30,29 @@ module write_sink (
   longint stall_at_beats         = -1;
   bit     stall_after_first_beat = 0;
 
-  initial tready = 1'b0;
+  // Stalls that apply while the test sets none: +stall_percent and +stall_max
+  int     base_percent = 0;
+  int     base_max     = 1;
+  int     percent;
+  int     longest;
+
+  // Own draw stream
+  longint unsigned draw_state;
+
+  initial begin
+    tready     = 1'b0;
+    draw_state = stream_start(PORT);
+    void'($value$plusargs("stall_percent=%d", base_percent));
+    void'($value$plusargs("stall_max=%d", base_max));
+    if (base_percent > 0)
+      $display("%m: stalls of 1 to %0d cycles before %0d%% of the ready cycles, where the test sets none",
+               base_max, base_percent);
+  end
+
+  function automatic int draw_range(int low, int high);
+    draw_state += STREAM_STEP;
+    return low + int'(stream_value(draw_state) % (high - low + 1));
+  endfunction
 
   function automatic void release_hold();
     hold = 0;
@@ -60,12 +85,16 @@ module write_sink (
         stall_left--;
         tready <= 1'b0;
       end
-      else if (stall_percent > 0 && chance(stall_percent)) begin
-        stall_left = random_range(0, stall_max - 1);
-        tready <= 1'b0;
-      end
       else begin
-        tready <= 1'b1;
+        percent = (stall_percent > 0) ? stall_percent : base_percent;
+        longest = (stall_percent > 0) ? stall_max : base_max;
+        if (percent > 0 && draw_range(0, 99) < percent) begin
+          stall_left = draw_range(0, longest - 1);
+          tready <= 1'b0;
+        end
+        else begin
+          tready <= 1'b1;
+        end
       end
     end
   end
