@@ -732,7 +732,7 @@ CI_VARS  := BUILD=$(CI_BUILD)/$(TOP) FLOW_BUILD=$(CI_BUILD) CHECKS=$(CI_BUILD)/c
 CI_STEPS := ci-signoff ci-signoff-1200 synth floorplan place equiv early check-floorplan check-flow-gates-selftest \
             check-celllist-selftest check-floorplan-selftest check-xprop-selftest check-scan-selftest \
             check-idle-power-selftest check-ir-selftest check-bound check-bound-selftest check-fetch \
-            check-fetch-selftest throughput-selftest changed-mutants-selftest power-breakdown-selftest \
+            check-fetch-selftest check-digests-selftest ci-check-digests compare-layout-selftest energy-compare-selftest throughput-selftest changed-mutants-selftest power-breakdown-selftest \
             check-correlate-selftest spare-stage-selftest equiv-mutant25 equiv-mutant25-selftest eco check-spares-selftest \
             handoff-readback-selftest eco-check-spares-selftest eco-check-scan-selftest eco-check-floorplan-selftest \
             eco-compare-slack-selftest
@@ -767,6 +767,62 @@ ci-signoff:
 
 ci-signoff-1200:
 	@$(MAKE) --no-print-directory ci-signoff GRADE=1200 CI_SIGNOFF_ONLY=lock,design,bench
+
+# ---------------------------------------------------------------------------
+# Layout kept from a release
+# ---------------------------------------------------------------------------
+# A release that keeps another's masks shows its synthesized netlist and
+# final DEF equal by SHA-256 to the hashes recorded for that release, and its
+# GDS equal to that release's GDS byte for byte, or apart from the dates in
+# its headers with an XOR of every layer that leaves nothing.
+LAYOUT_HASHES  ?= runs/r19_layout.sha256
+LAYOUT_REF_GDS ?=
+LAYOUT_FILES   := synth.v 6_final.def
+
+.PHONY: compare-layout compare-layout-selftest
+
+compare-layout: scripts/gds_compare.py
+	@test -n "$(LAYOUT_REF_GDS)" || { echo "FAIL layout: no reference GDS given as LAYOUT_REF_GDS"; exit 1; }
+	@status=0; for file in $(LAYOUT_FILES); do \
+	  want=$$(awk -v file=$$file '$$1 !~ /^#/ && $$2 == file { print $$1 }' $(LAYOUT_HASHES)); \
+	  got=$$(sha256sum $(BUILD)/$$file 2>/dev/null | cut -d' ' -f1); \
+	  if [ -z "$$want" ]; then echo "FAIL layout: no hash of $$file in $(LAYOUT_HASHES)"; status=1; \
+	  elif [ "$$want" != "$$got" ]; then echo "FAIL layout: $(BUILD)/$$file is $${got:-missing}, $(LAYOUT_HASHES) gives $$want"; \
+	    status=1; \
+	  else echo "layout: $(BUILD)/$$file equals $(LAYOUT_HASHES), $$got"; fi; \
+	done; \
+	$(PYTHON) scripts/gds_compare.py $(LAYOUT_REF_GDS) $(BUILD)/6_final.gds || status=1; \
+	[ $$status -eq 0 ] && echo "PASS layout: $(LAYOUT_FILES) and the GDS of $(BUILD) are the reference layout's"; \
+	exit $$status
+
+# Small files stand in for the layout: the good case has their own hashes
+# and a GDS whose headers alone differ; the bad one a wrong DEF hash and a
+# GDS with one box moved.
+LAYOUT_SELFTEST := $(FLOW_BUILD)/layout_selftest
+
+compare-layout-selftest: scripts/gds_compare.py tests/cases/gds_pair.py
+	@rm -rf $(LAYOUT_SELFTEST) && mkdir -p $(LAYOUT_SELFTEST)/build
+	@$(PYTHON) tests/cases/gds_pair.py $(LAYOUT_SELFTEST) > /dev/null
+	@cp $(LAYOUT_SELFTEST)/base.gds $(LAYOUT_SELFTEST)/build/6_final.gds
+	@echo "module unit; endmodule" > $(LAYOUT_SELFTEST)/build/synth.v
+	@echo "DESIGN unit ;" > $(LAYOUT_SELFTEST)/build/6_final.def
+	@(cd $(LAYOUT_SELFTEST)/build && sha256sum synth.v 6_final.def) > $(LAYOUT_SELFTEST)/good.sha256
+	@sed '/6_final.def/ s/^./0/' $(LAYOUT_SELFTEST)/good.sha256 > $(LAYOUT_SELFTEST)/bad.sha256
+	@cmp -s $(LAYOUT_SELFTEST)/good.sha256 $(LAYOUT_SELFTEST)/bad.sha256 && \
+	  { echo "selftest: the bad hash list equals the good one"; exit 1; } || true
+	@$(MAKE) --no-print-directory compare-layout BUILD=$(LAYOUT_SELFTEST)/build LAYOUT_HASHES=$(LAYOUT_SELFTEST)/good.sha256 \
+	  LAYOUT_REF_GDS=$(LAYOUT_SELFTEST)/later.gds > $(LAYOUT_SELFTEST)/good.log 2>&1 || \
+	  { cat $(LAYOUT_SELFTEST)/good.log; echo "selftest: the layout comparison failed a layout equal to its reference"; exit 1; }
+	@if $(MAKE) --no-print-directory compare-layout BUILD=$(LAYOUT_SELFTEST)/build \
+	    LAYOUT_HASHES=$(LAYOUT_SELFTEST)/bad.sha256 LAYOUT_REF_GDS=$(LAYOUT_SELFTEST)/moved.gds \
+	    > $(LAYOUT_SELFTEST)/bad.log 2>&1; then \
+	  cat $(LAYOUT_SELFTEST)/bad.log; echo "selftest: the layout comparison passed a changed layout"; exit 1; fi
+	@grep -q "^FAIL layout: .*6_final.def is " $(LAYOUT_SELFTEST)/bad.log && \
+	  grep -q "^FAIL gds: 1 layers differ" $(LAYOUT_SELFTEST)/bad.log && \
+	  grep -q "^gds: XOR of 2 layers of top: 19/0 4" $(LAYOUT_SELFTEST)/bad.log || \
+	  { cat $(LAYOUT_SELFTEST)/bad.log; echo "selftest: the changed DEF or the moved box was not reported"; exit 1; }
+	@echo "selftest: the layout comparison failed a DEF of another hash and a GDS with a moved box, and passed" \
+	  "a GDS whose header dates alone differ, as it must"
 
 # ---------------------------------------------------------------------------
 # Full sign-off: every stage to GDS, the ECO included, then the sign-off

@@ -73,3 +73,54 @@ power-breakdown-selftest: scripts/power_breakdown.py scripts/register_clock_powe
 	@grep -q "clock pins: no workload activity" $(BREAKDOWN_TEST)/clock_pins.log
 	@echo "selftest: the breakdown failed on the missing instance, the unparsed row, the short total and the" \
 	  "missing activity, and the clock-pin run on missing activity, as they must"
+
+# ---------------------------------------------------------------------------
+# Workload energy against another release, on this bench
+# ---------------------------------------------------------------------------
+# The other release's tree, a checkout with its layout built, runs its own
+# power check on its layout with this repository's bench files, so that both
+# layouts run the same workload tile. The check of this layout is the one
+# that make signoff ran (check-idle-power). The defaults name release 1.3's
+# patched layout (the ECO 1 configuration of each grade).
+ENERGY_REF_TREE   ?=
+ENERGY_REF_BUILD  ?= build/$(TOP)_eco1
+ENERGY_REF_DESIGN ?= eco/design_eco1$(GRADE_TAG).json
+ENERGY_REF_CONFIG ?= $(TOP)_eco1$(GRADE_TAG)
+ENERGY_REF_CELLS  ?= build/$(TOP)/cell_list
+ENERGY_CUT_PCT    ?= 10
+ENERGY_DIR        := $(abspath $(CHECKS))/energy_ref
+ENERGY_CASE       := tests/cases/energy
+
+.PHONY: energy-compare energy-compare-selftest
+
+energy-compare: scripts/energy_compare.py
+	@test -n "$(ENERGY_REF_TREE)" || { echo "FAIL energy: no reference tree given as ENERGY_REF_TREE"; exit 1; }
+	@test -f $(POWER_DIR)/power.log || { echo "FAIL energy: no power check of this layout in $(POWER_DIR)"; exit 1; }
+	@rm -rf $(ENERGY_DIR) && mkdir -p $(ENERGY_DIR)
+	@$(PYTHON) -c 'import json, os, sys; design = json.load(open(sys.argv[1])); \
+	  design["bench"]["files"] = [os.path.abspath(name) for name in json.load(open(sys.argv[2]))["bench"]["files"]]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=1)' \
+	  $(ENERGY_REF_TREE)/$(ENERGY_REF_DESIGN) $(DESIGN_JSON) $(ENERGY_DIR)/design.json
+	@echo "energy: reference $(ENERGY_REF_TREE) at $$(git -C $(ENERGY_REF_TREE) rev-parse --short HEAD 2>/dev/null), layout" \
+	  "$(ENERGY_REF_BUILD), DEF $$(sha256sum $(ENERGY_REF_TREE)/$(ENERGY_REF_BUILD)/6_final.def | cut -c1-16)"
+	@$(MAKE) --no-print-directory -C $(ENERGY_REF_TREE) check-idle-power GRADE=$(GRADE) BUILD=$(ENERGY_REF_BUILD) \
+	  CHECKS=$(ENERGY_DIR) FLOW_BUILD=$(ENERGY_DIR) DESIGN_JSON=$(ENERGY_DIR)/design.json CONFIG=$(ENERGY_REF_CONFIG) \
+	  CELL_LIST=$(ENERGY_REF_CELLS) > $(ENERGY_DIR)/run.log 2>&1 || \
+	  { tail -5 $(ENERGY_DIR)/run.log; echo "FAIL energy: the reference's power check failed, see $(ENERGY_DIR)/run.log"; \
+	    exit 1; }
+	@$(PYTHON) scripts/energy_compare.py --this $(POWER_DIR) --ref $(ENERGY_DIR)/power --cut-pct $(ENERGY_CUT_PCT) \
+	  --label $(CORE_PERIOD_NS)
+
+# A reference 12.9% above passes; one 6.9% above and one that drew another
+# workload tile must fail.
+energy-compare-selftest: scripts/energy_compare.py
+	@mkdir -p $(FLOW_BUILD)
+	@$(PYTHON) scripts/energy_compare.py --this $(ENERGY_CASE)/this --ref $(ENERGY_CASE)/ref_far --cut-pct 10 \
+	  > $(FLOW_BUILD)/energy_far.log || { cat $(FLOW_BUILD)/energy_far.log; echo "selftest: a cut of 12.9% failed"; exit 1; }
+	@for case in near other; do \
+	  if $(PYTHON) scripts/energy_compare.py --this $(ENERGY_CASE)/this --ref $(ENERGY_CASE)/ref_$$case --cut-pct 10 \
+	      > $(FLOW_BUILD)/energy_$$case.log; then \
+	    cat $(FLOW_BUILD)/energy_$$case.log; echo "selftest: the energy comparison passed the $$case case"; exit 1; fi; done
+	@grep -q "^FAIL energy: -6.9% against the reference, needs at most -10%" $(FLOW_BUILD)/energy_near.log
+	@grep -q "^FAIL energy: the two workload runs drew different stimulus" $(FLOW_BUILD)/energy_other.log
+	@echo "selftest: the energy comparison failed a cut of 6.9% and a reference with another tile, as it must"

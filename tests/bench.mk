@@ -130,7 +130,7 @@ throughput: $(THROUGHPUT_BENCH)/obj/bench
 	  "equal to once per pass, at $(BENCH_PERIODS) ns"; \
 	exit $$status
 
-# A goal of 3.4 lies above the equal figures of both placements, so only the
+# A goal of 3.5 lies above the equal figures of both placements, so only the
 # goal of the row ends must fail, at both periods. The goal must also be
 # found. A buffer that stops at every packet end, as before the decoder
 # marked the row ends, meets the goal of 3.2 but must fail the comparison at
@@ -144,11 +144,11 @@ $(THROUGHPUT_FAULT)/obj/bench: $(BENCH_DIR)/sources.txt $(BENCH_DIR)/clock_gates
 
 throughput-selftest: $(BENCH_DIR)/obj/bench $(THROUGHPUT_FAULT)/obj/bench
 	@mkdir -p $(THROUGHPUT_SELFTEST)
-	@if $(MAKE) --no-print-directory throughput BENCH_NNZ_GOAL=3.4 BENCH_THROUGHPUT=$(THROUGHPUT_SELFTEST)/goal.txt \
+	@if $(MAKE) --no-print-directory throughput BENCH_NNZ_GOAL=3.5 BENCH_THROUGHPUT=$(THROUGHPUT_SELFTEST)/goal.txt \
 	    > $(THROUGHPUT_SELFTEST)/goal.log 2>&1; then \
-	  cat $(THROUGHPUT_SELFTEST)/goal.log; echo "selftest: the throughput passed under a goal of 3.4"; exit 1; fi
+	  cat $(THROUGHPUT_SELFTEST)/goal.log; echo "selftest: the throughput passed under a goal of 3.5"; exit 1; fi
 	@for period in $(BENCH_PERIODS); do \
-	  grep -q "^FAIL throughput: .* at $$period ns with adj_tlast at every row end, goal 3.4$$" \
+	  grep -q "^FAIL throughput: .* at $$period ns with adj_tlast at every row end, goal 3.5$$" \
 	    $(THROUGHPUT_SELFTEST)/goal.log || { cat $(THROUGHPUT_SELFTEST)/goal.log; \
 	    echo "selftest: the row ends at $$period ns did not fail"; exit 1; }; done
 	@test "$$(grep -c '^FAIL throughput: ' $(THROUGHPUT_SELFTEST)/goal.log)" -eq $(words $(BENCH_PERIODS)) || \
@@ -166,7 +166,7 @@ throughput-selftest: $(BENCH_DIR)/obj/bench $(THROUGHPUT_FAULT)/obj/bench
 	    { cat $(THROUGHPUT_SELFTEST)/row_stop.log; echo "selftest: the row ends at $$period ns cost no cycle"; exit 1; }; done
 	@test "$$(grep -c '^FAIL throughput: ' $(THROUGHPUT_SELFTEST)/row_stop.log)" -eq $(words $(BENCH_PERIODS)) || \
 	  { cat $(THROUGHPUT_SELFTEST)/row_stop.log; echo "selftest: the stopping buffer failed more than the comparison"; exit 1; }
-	@echo "selftest: the throughput failed the row ends under a goal of 3.4, a missing goal and a buffer that" \
+	@echo "selftest: the throughput failed the row ends under a goal of 3.5, a missing goal and a buffer that" \
 	  "stops at every row end, as it must"
 
 # ---------------------------------------------------------------------------
@@ -331,3 +331,89 @@ changed-mutants-selftest: scripts/changed_mutants.py $(MUTANT_TABLE)
 	@grep -q "^FAIL mutants: .*unparsed.txt line [0-9]*: unparsed line 'bad_row " $(MUTANT_SELFTEST)/unparsed.log
 	@echo "selftest: the mutants stopped on a text not found, a text found twice, a file outside the design and" \
 	  "an unparsed row, before any build, as they must"
+
+# ---------------------------------------------------------------------------
+# Stimulus digests
+# ---------------------------------------------------------------------------
+# A test and seed must send the same tiles and beats at both periods, on the
+# RTL and on both netlists, in the coverage and mutant builds and under other
+# gaps and stalls. The bench prints a digest of each tile and of each
+# source's beats; the check compares every log of one stimulus. Sets are
+# sign-off's runs of each grade (after make signoff at both grades) and the
+# bench's own runs with gaps and stalls where the test sets none and other
+# port streams, at the first design file's period.
+DIGEST_DIR      := $(BENCH_DIR)/digests
+DIGEST_STREAMS  := +gap_percent=20 +gap_max=4 +stall_percent=20 +stall_max=4 +stream_seed=5
+DIGEST_PLUSARGS := $(shell $(PYTHON) -c 'import json, sys; \
+                     print(*[entry.replace(" ", ",") for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]])' \
+                     $(BENCH_JSON))
+DIGEST_EXPECT    = $(foreach entry,$(DIGEST_PLUSARGS),--expect "$(subst +,,$(subst $(comma), ,$(entry))) adj_tlast=row")
+comma := ,
+
+# Sign-off's folders of each grade, and the sets taken from each
+DIGEST_SIGNOFF_1100 ?= build/signoff/$(TOP)
+DIGEST_SIGNOFF_1200 ?= build/signoff/$(TOP)_1200
+DIGEST_GROUPS_1100  ?= bench gatesim/synth gatesim/final coverage mutants
+DIGEST_GROUPS_1200  ?= $(DIGEST_GROUPS_1100)
+DIGEST_PATTERN_bench         = run.*.log
+DIGEST_PATTERN_gatesim/synth = run.*.log
+DIGEST_PATTERN_gatesim/final = run.*.log
+DIGEST_PATTERN_coverage      = */test=*.log
+DIGEST_PATTERN_mutants       = bench0/test=*.log
+DIGEST_SETS = $(foreach grade,1100 1200,$(foreach group,$(DIGEST_GROUPS_$(grade)),\
+  --set $(group)_$(grade) '$(DIGEST_SIGNOFF_$(grade))/$(group)/$(DIGEST_PATTERN_$(group))')) \
+  --set gaps_streams '$(DIGEST_DIR)/gaps/*.log'
+
+.PHONY: digest-runs check-digests check-digests-selftest ci-check-digests
+
+# A run that fails here is not the check's failure: the check compares the
+# stimulus, and a run cut short shows as missing digests.
+digest-runs: $(BENCH_DIR)/obj/bench
+	@rm -rf $(DIGEST_DIR)/gaps && mkdir -p $(DIGEST_DIR)/gaps
+	@for entry in $(DIGEST_PLUSARGS); do \
+	  plusargs="$$(echo $$entry | tr , ' ')"; log=$(DIGEST_DIR)/gaps/$$entry.log; \
+	  timeout $(BENCH_SECONDS) $(BENCH_DIR)/obj/bench +verilator+seed+1 $$plusargs $(DIGEST_STREAMS) \
+	    +period_ns=$(firstword $(BENCH_PERIODS)) > $$log 2>&1; \
+	  grep -q '^BENCH PASS' $$log && result=pass || result=FAIL; \
+	  echo "digest run $$entry with $(DIGEST_STREAMS): $$result"; \
+	done
+
+check-digests: digest-runs scripts/check_digests.py
+	@$(PYTHON) scripts/check_digests.py $(DIGEST_SETS) $(DIGEST_EXPECT) > $(DIGEST_DIR)/report.txt 2>&1; \
+	  status=$$?; cat $(DIGEST_DIR)/report.txt; exit $$status
+
+# In CI, on the function checks' runs: the bench at both periods, and the
+# coverage and mutant builds at the first
+ci-check-digests:
+	@$(MAKE) --no-print-directory check-digests DIGEST_SIGNOFF_1100=$(FLOW_BUILD)/signoff \
+	  DIGEST_SIGNOFF_1200=$(FLOW_BUILD)/signoff_1200 DIGEST_GROUPS_1100="bench coverage mutants" DIGEST_GROUPS_1200=bench
+
+# Each case must fail with its message: two logs whose digests differ, a log
+# without its STIMULUS line, a set without a run of an expected stimulus and
+# a stimulus with one log. The good pair must pass.
+DIGEST_CASES    := tests/cases/digests
+DIGEST_SELFTEST := $(DIGEST_DIR)/selftest
+DIGEST_GOOD     := --expect "test=small seed=1 adj_tlast=row"
+
+# $(1) case, $(2) arguments, $(3) message that it must print
+DIGEST_EXPECT_FAIL = if $(PYTHON) scripts/check_digests.py $(2) > $(DIGEST_SELFTEST)/$(1).log 2>&1; then \
+    cat $(DIGEST_SELFTEST)/$(1).log; echo "selftest: the digest check passed the $(1) case"; exit 1; fi; \
+  grep -q "$(3)" $(DIGEST_SELFTEST)/$(1).log || \
+    { cat $(DIGEST_SELFTEST)/$(1).log; echo "selftest: no '$(3)' in the $(1) case"; exit 1; }
+
+check-digests-selftest: scripts/check_digests.py
+	@mkdir -p $(DIGEST_SELFTEST)
+	@$(PYTHON) scripts/check_digests.py --set a $(DIGEST_CASES)/small_a.log --set b $(DIGEST_CASES)/small_b.log \
+	  $(DIGEST_GOOD) > $(DIGEST_SELFTEST)/good.log 2>&1 || \
+	  { cat $(DIGEST_SELFTEST)/good.log; echo "selftest: the digest check failed two equal logs"; exit 1; }
+	@$(call DIGEST_EXPECT_FAIL,differ,--set a $(DIGEST_CASES)/small_a.log --set b $(DIGEST_CASES)/small_differ.log \
+	  $(DIGEST_GOOD),^FAIL digests: test=small seed=1 adj_tlast=row: .*small_differ.log differs from .*small_a.log at digest 11)
+	@$(call DIGEST_EXPECT_FAIL,short,--set a $(DIGEST_CASES)/small_a.log --set b $(DIGEST_CASES)/small_short.log \
+	  $(DIGEST_GOOD),^FAIL digests: test=small seed=1 adj_tlast=row: .*small_short.log has 10 digests)
+	@$(call DIGEST_EXPECT_FAIL,unstated,--set a $(DIGEST_CASES)/small_a.log --set b $(DIGEST_CASES)/small_unstated.log \
+	  $(DIGEST_GOOD),^FAIL digests: .*small_unstated.log: 0 STIMULUS lines)
+	@$(call DIGEST_EXPECT_FAIL,missing,--set a $(DIGEST_CASES)/small_a.log --set b $(DIGEST_CASES)/small_b.log \
+	  $(DIGEST_GOOD) --expect "test=idle seed=1 adj_tlast=row",^FAIL digests: set a: no log of test=idle)
+	@$(call DIGEST_EXPECT_FAIL,alone,--set a $(DIGEST_CASES)/small_a.log $(DIGEST_GOOD),^FAIL digests: .*one log$(comma) compared with nothing)
+	@echo "selftest: the digest check failed two logs whose digests differ, a log cut short, a log without its" \
+	  "stimulus, a set without an expected run and a run with nothing to compare, as it must"
