@@ -732,7 +732,7 @@ CI_VARS  := BUILD=$(CI_BUILD)/$(TOP) FLOW_BUILD=$(CI_BUILD) CHECKS=$(CI_BUILD)/c
 CI_STEPS := ci-signoff ci-signoff-1200 synth floorplan place equiv early check-floorplan check-flow-gates-selftest \
             check-celllist-selftest check-floorplan-selftest check-xprop-selftest check-scan-selftest \
             check-idle-power-selftest check-ir-selftest check-bound check-bound-selftest check-fetch \
-            check-fetch-selftest check-digests-selftest ci-check-digests compare-layout-selftest energy-compare-selftest throughput-selftest changed-mutants-selftest power-breakdown-selftest \
+            check-fetch-selftest check-digests-selftest ci-check-digests compare-layout-selftest compare-views-selftest energy-compare-selftest throughput-selftest changed-mutants-selftest power-breakdown-selftest \
             check-correlate-selftest spare-stage-selftest equiv-mutant25 equiv-mutant25-selftest eco check-spares-selftest \
             handoff-readback-selftest eco-check-spares-selftest eco-check-scan-selftest eco-check-floorplan-selftest \
             eco-compare-slack-selftest
@@ -823,6 +823,53 @@ compare-layout-selftest: scripts/gds_compare.py tests/cases/gds_pair.py
 	  { cat $(LAYOUT_SELFTEST)/bad.log; echo "selftest: the changed DEF or the moved box was not reported"; exit 1; }
 	@echo "selftest: the layout comparison failed a DEF of another hash and a GDS with a moved box, and passed" \
 	  "a GDS whose header dates alone differ, as it must"
+
+# The hand-off views of this build against a reference build's
+# (VIEWS_REF, a hand-off folder): each file equal, or equal apart from the
+# date that it was written, or listed as different.
+VIEWS_REF   ?=
+VIEW_GRADES := $(TOP) $(TOP)_1200
+VIEW_FILES  := $(TOP).v $(TOP).pg.v $(TOP).def $(TOP).spef $(TOP).lef $(TOP).gds $(TOP).gds_cells.txt \
+               $(TOP).spares.csv cell_list_audit.txt \
+               $(foreach grade,$(VIEW_GRADES),$(foreach mode,func shift,$(foreach corner,ss tt ff,\
+                 $(grade)/$(TOP)_$(mode)_$(corner).lib $(grade)/$(TOP)_$(mode)_$(corner).sdc)))
+
+.PHONY: compare-views compare-views-selftest
+
+compare-views: scripts/compare_views.py scripts/gds_compare.py
+	@test -n "$(VIEWS_REF)" || { echo "FAIL views: no reference hand-off folder given as VIEWS_REF"; exit 1; }
+	@$(PYTHON) scripts/compare_views.py --ref $(VIEWS_REF) --this $(BUILD)/handoff $(VIEW_FILES)
+
+# A reference folder of small views, a copy with only its dates changed,
+# which must pass, and one with a changed value, a moved GDS box and a
+# missing file, which must fail.
+VIEWS_SELFTEST := $(FLOW_BUILD)/views_selftest
+
+compare-views-selftest: scripts/compare_views.py scripts/gds_compare.py tests/cases/gds_pair.py
+	@rm -rf $(VIEWS_SELFTEST) && mkdir -p $(VIEWS_SELFTEST)/ref $(VIEWS_SELFTEST)/dates $(VIEWS_SELFTEST)/bad
+	@$(PYTHON) tests/cases/gds_pair.py $(VIEWS_SELFTEST) > /dev/null
+	@printf '*SPEF "ieee 1481-1999"\n*DATE "14:00:28 Tuesday December 22, 2026"\n*D_NET n1 0.5\n' \
+	  > $(VIEWS_SELFTEST)/ref/a.spef
+	@printf '# Created by write_sdc\n# Tue Dec 22 14:44:31 2026\ncreate_clock -period 0.833 core_clk\n' \
+	  > $(VIEWS_SELFTEST)/ref/a.sdc
+	@cp $(VIEWS_SELFTEST)/base.gds $(VIEWS_SELFTEST)/ref/a.gds
+	@sed 's/14:00:28 Tuesday/18:10:02 Tuesday/' $(VIEWS_SELFTEST)/ref/a.spef > $(VIEWS_SELFTEST)/dates/a.spef
+	@sed 's/14:44:31/18:12:09/' $(VIEWS_SELFTEST)/ref/a.sdc > $(VIEWS_SELFTEST)/dates/a.sdc
+	@cp $(VIEWS_SELFTEST)/later.gds $(VIEWS_SELFTEST)/dates/a.gds
+	@sed 's/0.5/0.6/' $(VIEWS_SELFTEST)/ref/a.spef > $(VIEWS_SELFTEST)/bad/a.spef
+	@cp $(VIEWS_SELFTEST)/moved.gds $(VIEWS_SELFTEST)/bad/a.gds
+	@$(PYTHON) scripts/compare_views.py --ref $(VIEWS_SELFTEST)/ref --this $(VIEWS_SELFTEST)/dates a.spef a.sdc a.gds \
+	  > $(VIEWS_SELFTEST)/dates.log 2>&1 || \
+	  { cat $(VIEWS_SELFTEST)/dates.log; echo "selftest: the view comparison failed views whose dates alone differ"; exit 1; }
+	@if $(PYTHON) scripts/compare_views.py --ref $(VIEWS_SELFTEST)/ref --this $(VIEWS_SELFTEST)/bad a.spef a.sdc a.gds \
+	    > $(VIEWS_SELFTEST)/bad.log 2>&1; then \
+	  cat $(VIEWS_SELFTEST)/bad.log; echo "selftest: the view comparison passed changed views"; exit 1; fi
+	@grep -q "^FAIL views: a.spef: differs (2 lines added or removed)" $(VIEWS_SELFTEST)/bad.log && \
+	  grep -q "^FAIL views: a.sdc: missing" $(VIEWS_SELFTEST)/bad.log && \
+	  grep -q "^FAIL views: a.gds: differs (4 shapes left by the XOR)" $(VIEWS_SELFTEST)/bad.log || \
+	  { cat $(VIEWS_SELFTEST)/bad.log; echo "selftest: a changed, missing or moved view was not reported"; exit 1; }
+	@echo "selftest: the view comparison passed views whose dates alone differ and failed a changed SPEF, a" \
+	  "missing SDC and a GDS with a moved box, as it must"
 
 # ---------------------------------------------------------------------------
 # Full sign-off: every stage to GDS, the ECO included, then the sign-off
