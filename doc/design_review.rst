@@ -20,7 +20,9 @@ I5 come from the review of the plan for ECO 1, the metal-only change of the
 adj_tlast rule (LINTEL-AGG Specification, Section 9.7), and J1 to J4 from the
 review of the plan for release 2.0, the full-mask revision that carries that
 rule in its RTL and recovers standard-cell power (LINTEL-AGG Specification,
-Sections 7.4 and 12). Each row of the following table is a fault shown with a
+Sections 7.4 and 12). K1 and K2 are faults of the testbench found after
+release 2.0, when its row-end test stopped on its own guard, and fixed or
+listed in release 2.0.1, which keeps release 2.0's layout. Each row of the following table is a fault shown with a
 concrete failing case, with its severity, the fix now in the design and the
 LINTEL-AGG Specification or the reason for none, and the test or run that
 covers it. Testbench runs are named by their ``+test`` argument, and results
@@ -359,4 +361,26 @@ are recorded in runs/.
 |      | of one spare stage, so the next metal    |          | the placement density. The count of          | release 2.0 (r19)          |
 |      | fix would need new masks.                |          | endpoints below 151.7 ps at 0.833 ns is held |                            |
 |      |                                          |          | to release 1.3's 1,996.                      |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| K1   | test=small,seed=1 draws tile 10 (N = 96) | high     | The tiles draw from a stream of the bench's  | make check-digests over    |
+|      | with row N-1 empty at 0.833 ns in the    |          | own (SplitMix64 from the seed), and each     | sign-off's bench, gate     |
+|      | bench and mutant control and at 0.909 ns |          | source's gaps and the sink's stalls from     | runs on both netlists,     |
+|      | in the coverage build and on the         |          | their own; a statement takes one draw. The   | coverage and mutant        |
+|      | synthesized netlist (6 and 8 empty rows  |          | row-end tiles are built with an empty row, a | control at both periods,   |
+|      | in the two draws of the same tile id):   |          | row of 17 or more and row N-1 as each case   | and the bench's runs with  |
+|      | $urandom was one stream shared with the  |          | needs, as are the long row of reset_in_row   | other gaps and stalls;     |
+|      | sources' gaps and the sink's stalls, so  |          | and row 20 of reset_core. The bench prints a | check-digests-selftest     |
+|      | the tile followed the design's timing,   |          | digest of every tile and of each source's    | (r20)                      |
+|      | and the test stopped on its guard before |          | beats.                                       |                            |
+|      | judging the design.                      |          |                                              |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| K2   | With gaps and stalls where a test sets   | medium   | None in release 2.0.1, whose RTL and layout  | make digest-runs (the      |
+|      | none (20% of 1 to 4 cycles, port stream  |          | are release 2.0's. The run stops no check of | reset_core run fails); the |
+|      | seed 5), reset_core seed 1 sees sb_error |          | sign-off. The bench's router sends a whole   | decoder's fault was read   |
+|      | rise at 558.6 ns: the core reset waits   |          | pass after the reset, which with adj_tlast   | in an uncommitted debug    |
+|      | for a stalled write packet, and the row  |          | at every row end starts at row 0 where the   | copy of the RTL            |
+|      | decoder meanwhile reads the restarted    |          | old pass would go on at row 68; whether the  |                            |
+|      | pass that the port took before it        |          | decoder should stop at the reset request or  |                            |
+|      | closed.                                  |          | the bench's router go on with the pass is    |                            |
+|      |                                          |          | open (README, open items).                   |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+

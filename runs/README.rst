@@ -46,6 +46,8 @@ r17    153bf8a   sign-off, 1.2G   +43.2      0        +10.5     n/a             
 r18    e34ed26   GDS (trials)     +35.6      0        +12.4     4 gcell edges     0      13,707
 r19    49eec9b   sign-off, 1.2G   +36.0      0        +12.4     n/a               0      13,707
 r19    49eec9b   sign-off         +112.0     0        +12.4     n/a               0      13,707
+r20    41fe1e3   sign-off, 1.2G   +36.0      0        +12.4     n/a               0      13,707
+r20    41fe1e3   sign-off         +112.0     0        +12.4     n/a               0      13,707
 =====  ========  ===============  =========  =======  ========  ================  =====  =============
 
 Area marked (fp) is the floorplan's standard-cell area with flip-flops at
@@ -85,9 +87,14 @@ r17_release_1_3.rst (ECO 1, release 1.3), r18_power.rst (release 1.3's
 power breakdown and the trial layouts of release 2.0's power levers; the
 row gives the chosen layout's flow figures) and r19_release_2_0.rst (the
 release run of release 2.0, both grades SIGNOFF OPEN on one layout, with
-the power comparison against release 1.3).
+the power comparison against release 1.3) and r20_release_2_0_1.rst (the
+release run of release 2.0.1: release 2.0's layout, equal by hash and XOR,
+signed off at both grades with the corrected testbench, the stimulus
+digests and the energy against release 1.3 measured again on the new
+workload tile).
 
 The pictures are place_2_0.png and layout_2_0.png (release 2.0's placed
-and routed design, supply wires hidden, r19), place.png and layout.png (the
+and routed design, supply wires hidden, r19; release 2.0.1's layout is the
+same, r20), place.png and layout.png (the
 base's final layout of r14, releases 1.2 and 1.3), and layout_1200.png
 (release 1.1's 1.2 GHz routed design, r13).

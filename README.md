@@ -21,7 +21,9 @@ Release 1.3 was the first such fix, ECO 1: the adjacency stream may end a
 packet at any row boundary, made on release 1.2's layout with one spare
 gate and new wiring on M1 to M4. Release 2.0 is a full-mask revision with
 that rule in the RTL, no cycle lost at a row end, and 14% less
-standard-cell energy in the workload run.
+standard-cell energy in the workload run. Release 2.0.1 signs release 2.0's
+layout off unchanged, on the same masks, with a testbench whose stimulus
+for a seed no longer follows the design's timing.
 
 ![Placed LINTEL-AGG release 2.0: north band with the three crossing FIFOs, three engine stripes below with their vector-bank and queue macros](runs/place_2_0.png)
 
@@ -31,57 +33,64 @@ formats in `doc/interface.rst`, the integration notes in
 
 ## Status
 
-Release 2.0 is commit 49eec9b, built and checked from a clean clone in the
-release run r19 (`runs/r19_release_2_0.rst`). It is a new layout on new
-masks that takes release 1.3's place in the chip with the same outline,
-pins, macro sites, supply straps, grades and views:
+Release 2.0.1 is commit 41fe1e3, built and checked from a clean clone in
+the release run r20 (`runs/r20_release_2_0_1.rst`). **Both grades are
+signed off: sign-off gives SIGNOFF PASS for `lintel_agg` (1.1 GHz) and
+`lintel_agg_1200` (1.2 GHz)**, 28 checks passing at each period with an
+empty pending list, and every project check passes.
 
-- ECO 1's adjacency rule is part of `rtl/front_end_adjacency.sv`, and its
-  model and bench changes are part of `model/` and `tb/`.
-- The beat buffer of the front end stops fetching only at the end of a
-  pass, so a row end with `adj_tlast` costs no cycle: the workload run with
-  `adj_tlast` at every row end gives 3.36 nonzeros per cycle at 0.909 ns
-  and 3.359 at 0.833 ns (release 1.3: 3.236 and 3.235).
-- Clock gates inferred by synthesis drive up to 128 registers (866 gates
-  against 2,819), and placement packs cells to a density of 0.75. The
-  standard cells' workload energy falls by 13.9% at both periods by the
-  project's power check (239.7 nJ against 278.2 nJ at 0.909 ns, 238.8 nJ
-  against 277.5 nJ at 0.833 ns), and by 14.2% and 14.3% in sign-off's
-  power table.
+Release 2.0.1 is release 2.0's layout: in r20 the synthesized netlist and
+the final DEF equal run r19's by SHA-256, and the GDS differs from r19's
+only in the dates of its headers, with nothing left by an XOR of its 43
+layers (`make compare-layout`). Every hand-off view equals release 2.0's,
+byte for byte or apart from the date it was written (`make
+compare-views`). The RTL, the model, the constraints and the flow are
+release 2.0's. What changed is the testbench:
 
-**Neither grade is signed off.** Sign-off gives **SIGNOFF OPEN** for
-`lintel_agg` and `lintel_agg_1200`: 26 checks pass at each period, and four
-items stay open on the pending list (`tb/pending`), all with one cause in
-the locked testbench. Its row-end test draws a random tile and stops with
-'row N-1 of 0' when that tile's last row is empty, before it judges any
-output of the design. The tile comes from the random stream that the
-stream sources and the write sink also draw from, so it follows the
-design's cycle timing; with the fetch stop, test=small,seed=1 draws such a
-tile in the bench and mutant control runs at 0.833 ns and in the
-line-coverage build and the synthesized netlist's gate simulation at
-0.909 ns. The same test passes in the other runs of each of those checks:
-bench at 0.909 ns, coverage at 0.833 ns (99.5% of lines, 99.2% of
-branches), mutants at 0.909 ns (28 of 30, 19 of 20) and the final netlist
-at both periods. Every project check passes at both periods. The fix is a
-testbench change (draw that tile again until row N-1 is non-empty); the
-design was not changed to move the draw.
+- Its tiles draw from a stream of their own, started from the test's seed,
+  and each stream source's gaps and the write sink's stalls from streams
+  of their own. Before, all of them drew from the simulator's one
+  `$urandom` stream, so the tile that a seed named followed the design's
+  cycle timing; with release 2.0's fetch stop, the row-end test of
+  test=small,seed=1 drew a tile with an empty row N-1 in four runs and
+  stopped on its own guard, which left release 2.0 at SIGNOFF OPEN.
+- The row-end test builds its tiles to the shapes that it needs (an empty
+  row, a row of 17 or more indices, row N-1 empty or not), as do two reset
+  tests, instead of hoping that the draw has them.
+- The bench prints a digest of every tile and of each source's beats, and
+  `make check-digests` compares them: in r20, 300 logs of the 12 runs
+  (both periods, the RTL, both netlists, the coverage and mutant builds,
+  and other gaps and stalls) printed the same digests for each run.
+
+The workload tile therefore changed (16,394 nonzeros a pass against
+16,294), and release 1.3 was measured again on it in r20
+(`make energy-compare`): the standard cells' workload energy is 240.3 nJ
+against 278.7 nJ at 0.909 ns (-13.8%) and 239.3 nJ against 277.9 nJ at
+0.833 ns (-13.9%), by the project's power check, with equal stimulus
+digests on both layouts.
+
+Release 2.0 (commit 49eec9b, run r19) has the same masks and was SIGNOFF
+OPEN at both grades on that testbench guard; it is superseded by 2.0.1.
 
 ## Targets and results
 
-The table gives each target of the specification for release 2.0 in the
-release run r19, beside release 1.3's patched layout in run r17 (its power
-by class in r18). Both grades of a release are one layout. Register-file
-paths rest on the kit's typical-only fakeregfile views, derated by 10%, so
-their slacks, power and drop are estimates.
+The table gives each target of the specification for release 2.0.1 in the
+release run r20, beside release 1.3's patched layout: its timing, layout
+and function figures from run r17, its energy measured again in r20 on
+release 2.0.1's bench. Both grades of a release are one layout; release
+2.0.1's is release 2.0's, so its timing and layout figures are r19's.
+Register-file paths rest on the kit's typical-only fakeregfile views,
+derated by 10%, so their slacks, power and drop are estimates.
 
-| Target | Limit | 2.0, 1.1 GHz | 2.0, 1.2 GHz | 1.3, 1.1 GHz | 1.3, 1.2 GHz |
+| Target | Limit | 2.0.1, 1.1 GHz | 2.0.1, 1.2 GHz | 1.3, 1.1 GHz | 1.3, 1.2 GHz |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | OPEN: coverage and gatesim, testbench guard | OPEN: bench and mutants, testbench guard | PASS | PASS |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 | core_clk period, func | as the grade | 0.909 ns | 0.833 ns | 0.909 ns | 0.833 ns |
-| Function, bench at the grade's period | 12 runs pass | 12 of 12 | 11 of 12; small stops on the testbench guard | 12 of 12 | 12 of 12 |
-| Gate simulation, synthesized and final netlists | 24 runs pass | 23 of 24; small on the synthesized netlist stops on the guard | 24 of 24 | 24 of 24 | 24 of 24 |
-| Sustained gather rate, slowest engine, `adj_tlast` at every row end | at least 3.2 nonzeros per cycle | 3.36 | 3.359 | 3.236 | 3.235 |
-| The same, `adj_tlast` once per pass, project bench | reported | 3.375 (3.375 at every row end) | 3.375 (3.375) | 3.375 (3.262) | 3.375 (3.262) |
+| Function, bench at the grade's period | 12 runs pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
+| Gate simulation, synthesized and final netlists | 24 runs pass, 4 starts each | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
+| Stimulus of a seed the same in every run (`make check-digests`) | every log of a run equal | 300 logs of 12 runs, both grades, all equal | the same check | not measured (earlier bench) | the same |
+| Sustained gather rate, slowest engine, `adj_tlast` at every row end | at least 3.2 nonzeros per cycle | 3.397 | 3.400 | 3.236 (r17, release 2.0's tile) | 3.235 (the same) |
+| The same, `adj_tlast` once per pass, project bench | reported, equal to every row end | 3.397 (3.397 at every row end) | 3.400 (3.400) | not measured on this bench | the same |
 | Setup at SS, 0.63 V, 100 C, 5% OCV | at least 0; at least +20 ps at 0.833 ns | +112.0 ps | +36.0 ps | +119.2 ps | +43.2 ps |
 | Setup at SS, flat with the hand-off SPEF | at least 0 | +112.0 ps | +36.0 ps | +119.2 ps | +43.2 ps |
 | Hold at SS and FF | at least 0; at least +10 ps at FF | +29.9 ps SS, +12.4 ps FF | the same | +29.3 ps SS, +10.5 ps FF | the same |
@@ -90,21 +99,21 @@ their slacks, power and drop are estimates.
 | Clock arrival at port registers, SS | within 10 ps of release 1.1's 1.1 GHz grade (335.1, 190.2 ps) | core_clk 339.8 ps, noc_clk 184.7 ps | the same | core_clk 337.7 ps, noc_clk 194.2 ps | the same |
 | Unapproved instances in every saved netlist | 0 | 0 | 0 | 0 | 0 |
 | SLVT share of instances | at most 28% | 8.3% of logic instances | the same | 8.4% | the same |
-| Standard-cell energy, workload at TT (power check) | at least 10% below release 1.3 | 239.7 nJ (27.158 mW over 8,825 ns), -13.9% | 238.8 nJ (29.530 mW over 8,088 ns), -13.9% | 278.2 nJ (30.39 mW over 9,155 ns) | 277.5 nJ (33.07 mW over 8,392 ns) |
-| Standard-cell energy, sign-off's power table | the same | 238.5 nJ, -14.2% | 237.6 nJ, -14.3% | 278.1 nJ | 277.3 nJ |
-| Total energy with the register files' estimate | below release 1.3 | 1,079.5 nJ | 1,055.6 nJ | 1,132.0 nJ | 1,107.4 nJ |
-| Energy per nonzero gathered, standard cells (total) | reported | 2.44 pJ (11.04 pJ) | 2.43 pJ (10.80 pJ) | 2.84 pJ (11.58 pJ) | 2.84 pJ (11.33 pJ) |
-| Power at TT, workload | none | 122.4 mW | 130.6 mW | 123.7 mW | 132.0 mW |
-| Idle against workload standard-cell power | at most 15% | 1.792 mW, 6.6% | 1.911 mW, 6.5% | 6.6% | 6.4% |
+| Standard-cell energy, workload at TT (power check, same tile) | at least 10% below release 1.3 | 240.3 nJ (27.388 mW over 8,775 ns), -13.8% | 239.3 nJ (29.793 mW over 8,033 ns), -13.9% | 278.7 nJ (30.380 mW over 9,173 ns) | 277.9 nJ (33.054 mW over 8,407 ns) |
+| Standard-cell energy, sign-off's power table | reported | 239.1 nJ | 238.1 nJ | not measured on this tile | the same |
+| Total energy with the register files' estimate | below release 1.3 | 1,081.2 nJ | 1,056.9 nJ | not measured on this tile (1,132.0 nJ on release 2.0's, r18) | the same (1,107.4 nJ) |
+| Energy per nonzero gathered, standard cells (total) | reported | 2.44 pJ (10.99 pJ) | 2.43 pJ (10.74 pJ) | 2.83 pJ (power check) | 2.83 pJ |
+| Power at TT, workload | none | 123.2 mW | 131.6 mW | 123.7 mW (r17, earlier tile) | 132.0 mW (r17, earlier tile) |
+| Idle against workload standard-cell power | at most 15% | 1.792 mW, 6.5% | 1.911 mW, 6.4% | 1.992 mW, 6.6% | 2.126 mW, 6.4% |
 | Endpoints below one spare stage's cost (`make spare-stage`) | at most 1,996 at 0.833 ns | 291 (151.9 ps) | 1,632 (151.9 ps) | 324 (151.7 ps) | 1,997 (151.7 ps) |
 | Spare cells | about 1.5 to 2% of logic instances; every logic cell within 20 um of each gate type, 30 um of a flip-flop | 1,360 (1.51%), worst 17.78 and 17.12 um | the same layout | 1 used, 1,359 unused; 6 cells 20.0 to 20.4 um from an unused AND2 | the same layout |
 | Outline and pins | aspect 1.2, long side north, die area 36,200 to 36,400 um2; abstract equal to release 1.1's | 208.66 x 173.88 um, 36,281 um2, equal to 1.1's | the same | the same, equal | the same |
 | Starting utilization | 52% +/- 0.5% for the new netlist, or listed with its cause | 50.7% at the floorplan (55.8% placed), listed below | the same layout | 52.0% | the same |
 | Routing layers | signals M1 to M7, power M8 and M9 | pass | pass | pass | pass |
-| Static drop per rail | under 3% | VDD 1.63%, VSS 1.75% | VDD 1.74%, VSS 1.87% | VDD 1.61%, VSS 1.76% | VDD 1.72%, VSS 1.88% |
+| Static drop per rail | under 3% | VDD 1.64%, VSS 1.77% | VDD 1.76%, VSS 1.89% | VDD 1.61%, VSS 1.76% | VDD 1.72%, VSS 1.88% |
 | DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass |
-| Coverage | 90% of lines and branches | open: the build stops on the guard | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | open: the control run stops on the guard | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| Coverage | 90% of lines and branches | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | Mutants of the changed lines (`make changed-mutants`) | every one killed | 66 of 66 (ECO 1's rule and the fetch stop), control passing | the same run | 23 of 23 | the same |
 | Scan shift through every chain | 16 chains, unused spares exempt | 16 of 16 at 5 ns | the same | 16 of 16 | the same |
 | No unknown control output after reset | four-state | all 6 known, netlist and RTL | the same | all 6 known | the same |
@@ -114,13 +123,15 @@ their slacks, power and drop are estimates.
 
 The mutant survivors are 1 and 106 (they fail `make check-bound`);
 mutant 25 is proved equivalent by `make equiv-mutant25`. Energy per nonzero
-counts the 97,764 nonzeros that the three engines gather in sign-off's
-workload window (two features of the 16,294-nonzero tile each). The fetch
-stop alone was measured at 0.833 ns only, on a trial layout with release
-1.2's flow in run r18: 276.6 nJ by the power check, -0.3% against release
-1.3, since that layout's clock power rose by about what the 3.7% shorter
-window saved. The merged clock gates and the placement density give the
-rest of the cut (clock buffers -27.5%, clock gates -46.1%, r19).
+counts the 98,364 nonzeros that the three engines gather in the workload
+window (two features of the 16,394-nonzero tile each). Release 1.3's
+energy was measured in r20 by its own power check, in a clone of commit
+153bf8a with its patched layout (rebuilt in r19), on release 2.0.1's bench
+files, so both layouts ran the same workload tile; its sign-off power
+table was not run again. The fetch stop alone was measured at 0.833 ns
+only, on a trial layout with release 1.2's flow in run r18 and on release
+2.0's tile: -0.3% against release 1.3. The merged clock gates and the
+placement density give the rest of the cut (r18, r19).
 
 ## Building
 
@@ -149,26 +160,26 @@ folder (`build/checks`, `build/checks_1200`) and the grade's timing views.
 | `make throughput` | The bench's workload run at each grade's core period with `adj_tlast` at every row end and once per pass (table in `build/lintel_agg/bench/throughput.txt`); fails when the row-end figure is under the goal in `signoff/lintel_agg.limits.toml` |
 | `make power-breakdown` | The workload power of sign-off's run by cell class, placement region, flip-flop clock pins and register-file port, with the energy over sign-off's window (`build/checks*/breakdown/breakdown.txt`) |
 | `make check-fetch` | The fetch-stop checks of the front end's beat buffer on the bench |
+| `make digest-runs`, `make check-digests` | The bench's runs with gaps and stalls where a test sets none, then the comparison of every run's STIMULUS and DIGEST lines over sign-off's runs of both grades (bench, gate-level runs, coverage, mutant control) and those runs (`build/lintel_agg/bench/digests/report.txt`); fails on any difference or a missing run |
+| `make compare-layout LAYOUT_REF_GDS=GDS` | The synthesized netlist and final DEF against release 2.0's hashes (`runs/r19_layout.sha256`), and the GDS against a reference GDS by bytes or by an XOR of every layer |
+| `make compare-views VIEWS_REF=DIR` | Every hand-off view against a reference hand-off folder: equal, equal apart from the date written, or listed as different |
+| `make energy-compare ENERGY_REF_TREE=DIR` | Another release's power check (by default release 1.3's patched layout) in its built tree, with this repository's bench, against this layout's; fails unless this layout's workload energy of the standard cells is 10% lower on the same stimulus |
 | `make changed-mutants` | Every mutant of `tests/cases/changed_mutants.txt` and the unmutated RTL, built and run on the model, small, errors and reset_core runs; fails on a surviving mutant or a failing control |
 | `make eco-layout eco-gds eco-extract ECO_EDITS=eco/NAME_edits.txt` | A metal-only fix on the final DEF from its edit list (touched nets routed with every other wire held), its GDS and parasitics, in `build/lintel_agg_NAME/`; the name comes from the list or from `ECO_NAME` |
 | `make eco-report`, `make eco-picture` | The patch report and mask change list from the two DEFs and the patch's timing, and the picture of the patch area |
 | `make eco-check-spares`, `eco-check-scan`, `eco-check-floorplan`, `eco-compare-slack` | The spare check by edit list, the scan and floorplan checks with the fix's spare map, and endpoint slacks against the base (`ECO_PATCHED=PIN`, causes in `eco/NAME_slack_exceptions.txt`), each with a `-selftest` target |
 
 `.ci/run` installs what it needs and calls `make ci`. CI also runs the
-fetch-stop checks, the self-tests of the throughput comparison, the
-changed-line mutants and the power breakdown, and the self-tests of the
-metal fix's spare, scan, floorplan and slack checks, 33 steps in all. Its
-function steps pass on SIGNOFF PARTIAL with the rows of the pending list
-open. A fix's layout and checks, the throughput, the power breakdown and
-the mutants of the changed lines (about 14 minutes) run on request, as in
-the release run, not in CI, so that CI stays under its 20-minute aim. At
-release 2.0 the 33 steps passed in 951 s (15.9 minutes) from a fresh clone
-of commit b0319fc with an empty HOME on an otherwise idle machine (sign-off
-of lock, design, bench, coverage and mutants 236 s, the 1.2 GHz grade's
-lock, design and bench 34 s, synthesis 89 s, the early sign-off run 89 s,
-the layout to the ECO stage 97 s, the read-back self-test 213 s), and in
-980 s at commit 49eec9b beside the first sign-off run of r19. Build results
-go to `build/`, which is never committed.
+fetch-stop checks, the digest check on the function checks' runs and its
+self-test, the self-tests of the throughput comparison, the changed-line
+mutants, the power breakdown, the layout, view and energy comparisons, and
+the self-tests of the metal fix's spare, scan, floorplan and slack checks,
+38 steps in all. Its function steps pass on SIGNOFF PARTIAL. A fix's
+layout and checks, the throughput, the power breakdown, the energy
+comparison and the mutants of the changed lines (about 14 minutes) run on
+request, as in the release run, not in CI, so that CI stays under its
+20-minute aim. At release 2.0.1's commit 41fe1e3, the 37 steps before the view comparison's self-test passed in 1,054 s (17.6 minutes) from a fresh clone with an empty HOME, beside the mutants of the changed lines. Build results go to `build/`, which is never
+committed.
 
 ## Hand-off views
 
@@ -190,12 +201,14 @@ At release 1.3 (commit 153bf8a), `make eco1-handoff` builds the same views
 of ECO 1's patched layout into `build/lintel_agg_eco1/handoff/`, with the
 spare map marking the used spare and the mask change list beside them.
 Section 13 of the integration notes gives what changed in release 1.3
-against release 1.2, and Section 14 what changes in release 2.0 against
-release 1.3.
+against release 1.2, Section 14 what changes in release 2.0 against
+release 1.3, and Section 15 that release 2.0.1's views equal release
+2.0's.
 
 ## RTL freeze
 
-Release 2.0's RTL is frozen at commit 8651509 (the pass-end fetch stop),
+Release 2.0.1 changes no RTL: its RTL is release 2.0's. Release 2.0's RTL
+is frozen at commit 8651509 (the pass-end fetch stop),
 its last RTL change; commit 414c91e before it folded in ECO 1's rule. No
 RTL change was made for power, since the breakdown showed no register or
 register file loading without use. Releases 1.0 to 1.3 were frozen at
@@ -210,21 +223,32 @@ final database of the build folder.
 The repository holds no tags; each release is named by its commit and the
 run that rebuilt it.
 
-Release 2.0 is commit 49eec9b: the full-mask revision, one layout signed
-off as `lintel_agg` and `lintel_agg_1200` from one commit, both with
-SIGNOFF OPEN (Status). From a clean checkout of that commit with the lock
-beside it, `make signoff GRADE=1200 SIGNOFF_FLAGS=--record`,
+Release 2.0.1 is commit 41fe1e3: release 2.0's layout and masks, signed
+off as `lintel_agg` and `lintel_agg_1200` with SIGNOFF PASS at both grades
+from one commit, with the corrected testbench (Status). From a clean
+checkout of that commit with the lock beside it, `make signoff GRADE=1200
+SIGNOFF_FLAGS=--record`, `make compare-layout` against release 2.0's GDS,
 `make spare-stage`, `make handoff handoff-readback` for each grade,
-`make signoff SIGNOFF_FLAGS=--record`, `make correlate` and
-`make power-breakdown` for each grade, `make throughput` and
-`make changed-mutants` rebuild every result of release 2.0 and every one
-of its views from committed files. Run r19 (`runs/r19_release_2_0.rst`)
-did all of that from a clean clone in 1 hour 45 minutes; its `--record` runs wrote
+`make signoff SIGNOFF_FLAGS=--record`, `make check-digests`,
+`make correlate`, `make power-breakdown` and `make energy-compare` (with a
+built release 1.3 tree) for each grade, `make throughput` and
+`make changed-mutants` rebuild every result of release 2.0.1 and every one
+of its views from committed files. Run r20 (`runs/r20_release_2_0_1.rst`)
+did all of that from a clean clone in 1 hour 53 minutes; its `--record` runs wrote
 both configurations' figures into `runs/signoff.csv`, and
-`make grade-table RUN=r19` rewrote the grades' tables of the integration
-notes, both committed after the release commit with the run record. Run
-r18 (`runs/r18_power.rst`) holds release 1.3's power breakdown and the
-trial layouts that chose release 2.0's levers.
+`make grade-table RUN=r20` rewrote the grades' tables of the integration
+notes, both committed with the run record. `make compare-views`, added
+after the release commit, showed every hand-off view of r20 equal to
+r19's, 14 of 33 files apart from the date written.
+
+Release 2.0 is commit 49eec9b, run r19 (`runs/r19_release_2_0.rst`): the
+full-mask revision, the same masks as 2.0.1, SIGNOFF OPEN at both grades on
+four runs of the row-end test's tile guard, superseded by release 2.0.1.
+Its figures were taken on the earlier bench's workload tile. It rebuilds
+from a clean checkout of 49eec9b with the lock as it stood at release 2.0,
+which held that testbench, beside the clone. Run r18
+(`runs/r18_power.rst`) holds release 1.3's power breakdown and the trial
+layouts that chose release 2.0's levers.
 
 Release 1.3 is commit 153bf8a: ECO 1 on the tape-out base, one patched
 layout signed off as `lintel_agg_eco1` and `lintel_agg_eco1_1200`, rebuilt
@@ -245,12 +269,8 @@ rebuilt in run r13 (`runs/r13_release_1_1.rst`); its two layouts come from
 commit d267bdd: the 1.1 GHz grade, signed off in run r09 and rebuilt in run
 r10 (`runs/r10_release.rst`).
 
-Open in release 2.0, each with its best figure and cause:
+Open in release 2.0.1, each with its best figure and cause:
 
-- Both grades are SIGNOFF OPEN, not PASS: four items of the locked
-  testbench stop on its own tile guard (Status, and `tb/pending`). Every
-  bar is met at one of the two periods on the same RTL and bench; the fix
-  is in the testbench.
 - The starting utilization is 50.7% of the core at the floorplan, not
   52% +/- 0.5%: the core is the one fixed at RTL freeze, and the merged
   clock gates take 488 um2 less than release 1.3's netlist. Placement packs
@@ -258,7 +278,8 @@ Open in release 2.0, each with its best figure and cause:
 - The fetch stop alone gave -0.3% of standard-cell energy at 0.833 ns on a
   trial layout with release 1.2's flow (r18), not the 2% expected from the
   3.7% shorter window, because that layout's clock power rose by 0.77 mW.
-  At 0.909 ns it was not measured.
+  At 0.909 ns it was not measured, and it was measured on release 2.0's
+  workload tile.
 - The core_clk port skew is 17.3 ps at SS, against 7.7 ps in release 1.3;
   the arrivals at the port registers hold within 10 ps of release 1.1's,
   and every port budget passes.
@@ -276,7 +297,9 @@ Open in release 2.0, each with its best figure and cause:
   a typical-only timing view (derated by 10%) and no layout, so the GDS
   holds them as empty cells and LVS takes them at their LEF pins. Their
   energy in the power comparison is the kit model's estimate and is given
-  apart from the standard cells.
+  apart from the standard cells. Release 1.3's sign-off power table, and so
+  its total with the register files, was not measured on release 2.0.1's
+  workload tile.
 - Mutants 1 and 106 survive the sign-off mutant check (28 of 30, 19 of 20,
   above the bars of 26 and 14), because the sign-off bench may not bind
   into the design. They fail `make check-bound`.
@@ -285,16 +308,22 @@ Open in release 2.0, each with its best figure and cause:
 
 ## Open items
 
-The following weaknesses are known. Apart from the first, none fails a
-check.
+The following weaknesses are known. None fails a check of the release.
 
-- The locked testbench draws its random tiles from the same random stream
-  as the stream sources' gaps and the write sink's stalls, so the content
-  of a random test follows the design's cycle timing and the simulation
-  build, not the seed alone. A design change that moves one cycle can
-  change which tiles a test sends; in release 2.0 it made the row-end
-  test's tile fail the testbench's own guard in four runs (Status).
-
+- With gaps and stalls where a test sets none (`make digest-runs`: 20% of
+  1 to 4 cycles on each port, port stream seed 5), the reset_core run
+  fails: sb_error rises at 558.6 ns while a core reset waits for a stalled
+  write packet, because the row decoder reads the pass that the bench's
+  router restarts after the reset and the input port took before it
+  closed (row 0 where row 68 was due). With `adj_tlast` at every row end
+  the router model restarts the pass at row 0 where a router would go on
+  with the old pass; whether the decoder should stop at the reset request
+  is open (design review, K2). Every run of sign-off passes, and the run's
+  digests equal the others'.
+- The bench's tiles come from a stream of its own since release 2.0.1, so
+  its workload tile is not release 2.0's: release 2.0's figures (r19) and
+  release 2.0.1's differ in the workload rate, window and energy, and the
+  energy against release 1.3 was measured again on the new tile.
 - The register files have a typical-only Liberty view and no layout in the
   kit, so their timing, power and drop are estimates under a 10% derate and
   the GDS holds them as empty cells.
@@ -314,7 +343,7 @@ check.
   sign-off's; the flow therefore extracts with sign-off's rules, before the
   ECO stage and after it. Which of the two is physically closer was not
   decided (no field solver or measurement).
-- The locked testbench holds 0.909 ns as its default core period; every run
+- The testbench holds 0.909 ns as its default core period; every run
   of the project passes the grade's period from its design file.
 - The spare-stage cost is derived from the 50 worst core_clk paths with the
   kit's per-um wire values and a fixed 20 um each way, with no routed fix,
