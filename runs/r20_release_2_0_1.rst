@@ -181,4 +181,6 @@ No new picture is committed: the layout is release 2.0's, whose pictures
 are place_2_0.png and layout_2_0.png in this folder. The CI steps did not
 run in this clone; a clone of commit 41fe1e3 ran 37 of 37 in 1,054 s with
 an empty HOME before this run, while the mutants of the changed lines ran
-beside it.
+beside it, and a clone of commit 360bfe0, which adds the view comparison's
+self-test and this record, ran 38 of 38 in 907 s on an otherwise idle
+machine after it.
