@@ -180,10 +180,10 @@ comparison and the mutants of the changed lines (about 14 minutes) run on
 request, as in the release run, not in CI, so that CI stays under its
 20-minute aim. At release 2.0.1 the 38 steps passed in 907 s (15.1 minutes) from a
 fresh clone of commit 360bfe0 with an empty HOME on an otherwise idle
-machine (sign-off of lock, design, bench, coverage and mutants 225 s, the
-1.2 GHz grade's lock, design and bench 35 s, synthesis 80 s, the early
-sign-off run 88 s, the digest check on the function runs 12 s, the
-read-back self-test 202 s); the 37 steps before the view comparison's
+machine (sign-off of lock, design, bench, coverage and mutants 216 s, the
+1.2 GHz grade's lock, design and bench 29 s, synthesis 75 s, the early
+sign-off run 88 s, the digest check on the function runs 10 s, the
+read-back self-test 184 s); the 37 steps before the view comparison's
 self-test took 1,054 s at commit 41fe1e3 beside the mutants of the changed
 lines. Build results go to `build/`, which is never
 committed.
