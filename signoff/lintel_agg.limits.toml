@@ -88,8 +88,8 @@ macro_mw.fakeregfile_64x64 = 1.0
 figure = "bench_engine_nnz_per_cycle"
 min = 3.2
 
-# Outline at RTL freeze: aspect 1.2, long side north, 52% starting utilization
+# Outline: aspect 1.2, long side north, 52% starting utilization of the frozen netlist
 [[goal]]
 figure = "die_area_um2"
-min = 36200
-max = 36400
+min = 35200
+max = 35500
