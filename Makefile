@@ -42,7 +42,7 @@ NETLIST     := $(BUILD)/synth.v
 FUNC_SDC    := constraints/lintel_agg_func.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/scan.tcl flow/pins.tcl flow/reports.tcl flow/checks.tcl \
-               flow/pin_positions.tcl
+               flow/pin_positions_derivative.tcl
 MAX_SLVT    := 28
 
 # Synthesis and every layout stage read the constraints at the layout's grade.
@@ -709,6 +709,17 @@ pin-table: $(HANDOFF_VIEW).def $(HANDOFF_TIMING)_func_ss.sdc scripts/pin_table.p
 .PHONY: pin-positions
 pin-positions: scripts/pin_positions.py
 	$(PYTHON) scripts/pin_positions.py --def build/$(TOP)/6_final.def --out flow/pin_positions.tcl
+
+# The same pins placed for the outline that flow/settings.tcl derives,
+# committed, written on request from release 1.0's positions. Release 1.0's
+# die was 208.656 x 173.880 um.
+SETTING = $(shell sed -n 's/^set $(1)  *\([^ ]*\).*/\1/p' flow/settings.tcl)
+.PHONY: pin-positions-derivative
+pin-positions-derivative: scripts/pin_positions.py flow/pin_positions.tcl flow/settings.tcl
+	$(PYTHON) scripts/pin_positions.py --derive flow/pin_positions.tcl --old-die 208.656x173.880 \
+	  --core-margin $(call SETTING,core_margin) \
+	  --new-die $$(echo "$(call SETTING,core_width) $(call SETTING,core_height) $(call SETTING,core_margin)" | \
+	    awk '{ printf "%.3fx%.3f", $$1 + 2 * $$3, $$2 + 2 * $$3 }') --out flow/pin_positions_derivative.tcl
 
 # The grades' datasheet tables of the integration notes, committed, written
 # on request from both grades' sign-off and read-back reports. RUN names the

@@ -16,9 +16,12 @@ read_checked_sdc floorplan $func_sdc
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------
-# The outline is fixed at RTL freeze, so a late netlist change moves the
-# utilization and not the die. Flip-flops count at the size of their scan
-# twins, which replace them below.
+# The outline is drawn for the netlist: cells, with each flip-flop counted
+# at the size of its scan twin, which replaces it below, and the macros fill
+# the core to the settings' starting utilization. The die has the settings'
+# aspect with the long side north, and the core is snapped to whole rows and
+# sites. The settings hold the derived figures, so that the checks read
+# them; a netlist that derives another core stops here.
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -36,6 +39,33 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
+}
+
+set site "NULL"
+foreach lib [$db getLibs] {
+  if {[set found [$lib findSite $site_name]] ne "NULL"} {
+    set site $found
+  }
+}
+if {$site eq "NULL"} {
+  error "floorplan: no site $site_name"
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+# Die height h solves (aspect * h - 2 margin) (h - 2 margin) = core area.
+set core_goal [expr {($cell_area + $macro_area) / $utilization}]
+set quad_b    [expr {-2.0 * $core_margin * ($aspect_ratio + 1.0)}]
+set quad_c    [expr {4.0 * $core_margin * $core_margin - $core_goal}]
+set die_goal  [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $aspect_ratio * $quad_c)) / (2.0 * $aspect_ratio)}]
+set core_rows  [expr {round(($die_goal - 2 * $core_margin) / $row_height)}]
+set derived_height [expr {$core_rows * $row_height}]
+set core_sites [expr {round(($aspect_ratio * ($derived_height + 2 * $core_margin) - 2 * $core_margin) / $site_width)}]
+set derived_width [expr {$core_sites * $site_width}]
+puts [format "floorplan: core derived for %.1f%% of %.1f um2 is %d sites by %d rows, %.3f x %.3f um" \
+  [expr {100 * $utilization}] [expr {$cell_area + $macro_area}] $core_sites $core_rows $derived_width $derived_height]
+if {abs($derived_width - $core_width) > 0.001 || abs($derived_height - $core_height) > 0.001} {
+  error [format "floorplan: the netlist derives a core of %.3f x %.3f um, the settings hold %.3f x %.3f um" \
+    $derived_width $derived_height $core_width $core_height]
 }
 
 set die_width  [expr {$core_width + 2 * $core_margin}]

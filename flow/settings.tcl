@@ -32,13 +32,14 @@ set corners           {ss SS ff FF}
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# The core is fixed at RTL freeze (specification, Floorplan): 3,784 sites by
-# 628 rows. Release 1.x's netlist filled it to 52%; with its clock gates
-# merged the netlist of release 2.0 fills 50.7% of the same core.
-set core_width        204.336
-set core_height       169.560
+# The core is drawn for the netlist (floorplan.tcl derives it and stops if
+# the figures below differ): cells and macros fill it to 52% at the
+# floorplan, with a die of aspect 1.2 and the long side north, snapped to
+# 3,736 sites by 620 rows (specification, Sizes).
+set core_width        201.744
+set core_height       167.400
 set core_margin       2.16
-set utilization       0.507
+set utilization       0.52
 set max_utilization   0.62
 set aspect_ratio      1.2
 set band_depth        34.0
@@ -62,10 +63,11 @@ set pin_cut_inside    0.100
 # ---------------------------------------------------------------------------
 set pin_hor_layer     M4
 set pin_ver_layer     M5
-# Every signal pin stays where release 1.0 put it (pins.tcl placed them by
-# interface and edge then), so that the abstract of every release is equal.
-# Empty: pins placed by interface and edge again.
-set pin_positions     $flow_dir/pin_positions.tcl
+# Every signal pin keeps the name, layer, size, edge and order along its
+# edge that release 1.0 gave it (pins.tcl placed them by interface and edge
+# then), placed for this outline by scripts/pin_positions.py from release
+# 1.0's positions. Empty: pins placed by interface and edge again.
+set pin_positions     $flow_dir/pin_positions_derivative.tcl
 
 # ---------------------------------------------------------------------------
 # Taps and power grid
