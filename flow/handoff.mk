@@ -100,11 +100,15 @@ $(HANDOFF_TIMING)_%.lib: $(HANDOFF_TIMING)_%.sdc $(HANDOFF_VIEW).spef flow/hando
 # ---------------------------------------------------------------------------
 # Reference abstract
 # ---------------------------------------------------------------------------
-# Every release keeps release 1.1's outline, pins and supply straps, so that
-# a chip floorplan takes any of them. The summary of that abstract is
-# committed and written only on request, from the release's built LEF.
+# Every release is compared with release 1.1's outline, pins and supply
+# straps, so that a chip floorplan takes any of them. The summary of that
+# abstract is committed and written only on request, from the release's
+# built LEF.
 ABSTRACT_REFERENCE := flow/abstract_release_1.1.txt
-ABSTRACT_RELEASE   := release 1.1 (tag v1.1, commit 5e7d1fd)
+ABSTRACT_RELEASE   := release 1.1 (commit 5e7d1fd)
+# The derivative outline keeps release 1.1's pins by name, direction, layer,
+# width, edge and order, and moves their positions.
+ABSTRACT_COMPARE   := --derivative
 
 abstract-reference: scripts/compare_lef.py
 	@test -n "$(RELEASE_LEF)" || { echo "FAIL abstract-reference: give RELEASE_LEF=PATH of the release's abstract"; exit 1; }
@@ -203,9 +207,9 @@ handoff-readback: handoff $(READBACK_FIGURES) $(ABSTRACT_REFERENCE) scripts/hand
 	  READBACK_MODEL=$(HANDOFF_TIMING)_func_$(READBACK_CORNER).lib \
 	  $(HANDOFF_LAYOUT) scripts/handoff_abstract.tcl > $(READBACK)/lef.log 2>&1; \
 	  $(call READBACK_STEP,lef); grep "readback lef\|^PASS\|^FAIL" $(READBACK)/lef.log >> $(READBACK_REPORT); \
-	$(PYTHON) scripts/compare_lef.py compare --label "lef release" $(ABSTRACT_REFERENCE) $(HANDOFF_VIEW).lef \
-	  > $(READBACK)/lef_release.log 2>&1; $(call READBACK_STEP,lef release); \
-	  grep "lef release" $(READBACK)/lef_release.log >> $(READBACK_REPORT); \
+	$(PYTHON) scripts/compare_lef.py compare $(ABSTRACT_COMPARE) --label "lef release" $(ABSTRACT_REFERENCE) \
+	  $(HANDOFF_VIEW).lef > $(READBACK)/lef_release.log 2>&1; $(call READBACK_STEP,lef release); \
+	  grep "lef release" $(READBACK)/lef_release.log | grep -v "^lef release: pin .* offset dx" >> $(READBACK_REPORT); \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  $(READBACK_COMPARE) --label "liberty $$mode $$corner" liberty \
 	    --lib $(HANDOFF_TIMING)_$${mode}_$$corner.lib > /dev/null; \
@@ -233,7 +237,11 @@ handoff-readback: handoff $(READBACK_FIGURES) $(ABSTRACT_REFERENCE) scripts/hand
 	cat $(READBACK_REPORT); [ -z "$$failed" ]
 
 # The bad views are copies of the built ones: an abstract 8 um narrower
-# with M3 left open, another with one pin moved by 0.96 um, stand-alone
+# with M3 left open, another with one pin moved by 0.96 um, and for the
+# derivative comparison abstracts with one pin on another edge, two
+# neighbouring pins swapped along their edge and one pin on another layer.
+# A derivative abstract 2.592 x 2.16 um smaller, with its pins moved 0.96 um
+# along their edges and its straps cut to fit, must pass. Stand-alone
 # figures with a warning, a slack 67 ps off and three unannotated nets, flat
 # figures with a negative setup slack and with the core_clk arrival 15 ps
 # late, a path 20 ps off through each mode's model (the path's own model
@@ -249,8 +257,8 @@ handoff-readback-selftest: $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).gds $(HANDOFF_TIM
                            scripts/handoff_readback.py
 	@rm -rf $(READBACK_SELFTEST)
 	@mkdir -p $(READBACK_SELFTEST)
-	@sed -e 's/^  SIZE [0-9.]* BY/  SIZE 200.656 BY/' -e '/^    LAYER M3 ;/{n;d}' $(HANDOFF_VIEW).lef \
-	  > $(READBACK_SELFTEST)/bad.lef
+	@awk '$$1 == "SIZE" && !sized { $$2 = sprintf("%.3f", $$2 - 8); $$0 = "  " $$0; sized = 1 } 1' \
+	  $(HANDOFF_VIEW).lef | sed '/^    LAYER M3 ;/{n;d}' > $(READBACK_SELFTEST)/bad.lef
 	@awk '$$1 == "PIN" { pin = $$2 } !moved && pin == "adj_tdata[0]" && $$1 == "RECT" { \
 	    $$2 += 0.96; $$4 += 0.96; moved = 1; $$0 = "        " $$0 } 1' $(HANDOFF_VIEW).lef \
 	  > $(READBACK_SELFTEST)/moved.lef
@@ -282,12 +290,79 @@ handoff-readback-selftest: $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).gds $(HANDOFF_TIM
 	@if $(PYTHON) scripts/compare_lef.py compare --label "lef release" $(READBACK_SELFTEST)/abstract.txt \
 	    $(READBACK_SELFTEST)/bad.lef > $(READBACK_SELFTEST)/lef_size.log 2>&1; then \
 	  echo "selftest: the abstract comparison passed another size"; exit 1; fi
-	@grep -q "^lef release: size 208.656 x 173.88 against 200.656 x 173.88" $(READBACK_SELFTEST)/lef_size.log
+	@size=$$(awk '$$1 == "size" { print $$2 " x " $$3 }' $(READBACK_SELFTEST)/abstract.txt); \
+	  narrow=$$(awk 'function um(v) { v = sprintf("%.4f", v); sub(/\.?0+$$/, "", v); return v } \
+	    $$1 == "SIZE" { print um($$2) " x " um($$4); exit }' $(READBACK_SELFTEST)/bad.lef); \
+	  grep -q "^lef release: size $$size against $$narrow$$" $(READBACK_SELFTEST)/lef_size.log
 	@if $(PYTHON) scripts/compare_lef.py compare --label "lef release" $(READBACK_SELFTEST)/abstract.txt \
 	    $(READBACK_SELFTEST)/moved.lef > $(READBACK_SELFTEST)/lef_moved.log 2>&1; then \
 	  echo "selftest: the abstract comparison passed a moved pin"; exit 1; fi
 	@grep -q "^lef release: pin adj_tdata\[0\] M5 .* against M5 " $(READBACK_SELFTEST)/lef_moved.log
 	@grep -q "^FAIL lef release: 1 differences" $(READBACK_SELFTEST)/lef_moved.log
+	@$(PYTHON) scripts/compare_lef.py compare --derivative --label "lef release" $(READBACK_SELFTEST)/abstract.txt \
+	  $(HANDOFF_VIEW).lef > $(READBACK_SELFTEST)/derivative_same.log 2>&1 || { \
+	  cat $(READBACK_SELFTEST)/derivative_same.log; \
+	  echo "selftest: the derivative comparison failed the abstract against its own summary"; exit 1; }
+	@awk 'function um(v) { return sprintf("%.4f", v) } \
+	  $$1 == "SIZE" && !sized { W = $$2 + 0; H = $$4 + 0; $$2 = um(W - 2.592); $$4 = um(H - 2.16); \
+	    $$0 = "  " $$0; sized = 1 } \
+	  $$1 == "USE" { use = $$2 } $$1 == "OBS" { use = "" } \
+	  use == "SIGNAL" && $$1 == "RECT" { \
+	    if ($$5 == H) { $$2 = um($$2 - 0.96); $$4 = um($$4 - 0.96); $$3 = um($$3 - 2.16); $$5 = um($$5 - 2.16) } \
+	    else if ($$4 == W) { $$2 = um($$2 - 2.592); $$4 = um($$4 - 2.592); $$3 = um($$3 - 0.96); $$5 = um($$5 - 0.96) } \
+	    else if ($$3 == 0) { $$2 = um($$2 - 0.96); $$4 = um($$4 - 0.96) } \
+	    else if ($$2 == 0) { $$3 = um($$3 - 0.96); $$5 = um($$5 - 0.96) } \
+	    $$0 = "        " $$0 } \
+	  (use == "POWER" || use == "GROUND") && $$1 == "RECT" { \
+	    if ($$4 - $$2 >= $$5 - $$3) $$4 = um($$4 - 2.592); else $$5 = um($$5 - 2.16); $$0 = "        " $$0 } 1' \
+	  $(HANDOFF_VIEW).lef > $(READBACK_SELFTEST)/derivative.lef
+	@$(PYTHON) scripts/compare_lef.py compare --derivative --label "lef release" $(READBACK_SELFTEST)/abstract.txt \
+	  $(READBACK_SELFTEST)/derivative.lef > $(READBACK_SELFTEST)/derivative.log 2>&1 || { \
+	  cat $(READBACK_SELFTEST)/derivative.log; \
+	  echo "selftest: the derivative comparison failed a derivative abstract"; exit 1; }
+	@size=$$(awk '$$1 == "size" { print $$2 " x " $$3 }' $(READBACK_SELFTEST)/abstract.txt); \
+	  grep -q "^lef release: size [0-9.]* x [0-9.]* um against the reference's $$size um, change -2.592 x -2.16 um$$" \
+	    $(READBACK_SELFTEST)/derivative.log || { echo "selftest: the derivative comparison gave no size change"; exit 1; }; \
+	  pins=$$(awk '$$1 == "shape" && $$4 == "SIGNAL" { print $$2 }' $(READBACK_SELFTEST)/abstract.txt | sort -u | wc -l); \
+	  test "$$(grep -c '^lef release: pin .* offset dx' $(READBACK_SELFTEST)/derivative.log)" -eq $$pins || { \
+	    echo "selftest: the derivative comparison did not give the offset of each of $$pins signal pins"; exit 1; }; \
+	  ! grep '^lef release: pin .* offset dx' $(READBACK_SELFTEST)/derivative.log | grep -v \
+	    -e ' north [^ ]* at .* offset dx -0.96 dy -2.16$$' -e ' east [^ ]* at .* offset dx -2.592 dy -0.96$$' \
+	    -e ' south [^ ]* at .* offset dx -0.96 dy 0$$' -e ' west [^ ]* at .* offset dx 0 dy -0.96$$' || { \
+	    echo "selftest: the derivative comparison gave the offsets above, not those of the derivative"; exit 1; }
+	@awk '$$1 == "SIZE" { W = $$2 + 0; H = $$4 + 0 } $$1 == "PIN" { pin = $$2 } $$1 == "END" && $$2 == pin { pin = "" } \
+	  pin == "adj_tdata[0]" && $$1 == "RECT" && !moved { w = $$4 - $$2; h = $$5 - $$3; \
+	    if ($$5 == H || $$3 == 0) { $$2 = 0; $$3 = sprintf("%.4f", H / 2) } else { $$2 = sprintf("%.4f", W / 2); $$3 = 0 } \
+	    $$4 = sprintf("%.4f", $$2 + w); $$5 = sprintf("%.4f", $$3 + h); moved = 1; $$0 = "        " $$0 } 1' \
+	  $(HANDOFF_VIEW).lef > $(READBACK_SELFTEST)/edge.lef
+	@awk 'NR == FNR { if ($$1 == "SIZE") { W = $$2 + 0; H = $$4 + 0 } if ($$1 == "PIN") pin = $$2; \
+	    if ($$1 == "USE") use = $$2; if ($$1 == "OBS") use = ""; \
+	    if (use == "SIGNAL" && $$1 == "RECT" && !(pin in edge)) { \
+	      edge[pin] = $$5 == H ? "north" : $$3 == 0 ? "south" : $$4 == W ? "east" : $$2 == 0 ? "west" : "none"; \
+	      at[pin] = edge[pin] == "north" || edge[pin] == "south" ? $$2 + 0 : $$3 + 0 } next } \
+	  FNR == 1 { a = "adj_tdata[0]"; for (p in edge) if (edge[p] == edge[a] && at[p] > at[a] && (b == "" || at[p] < at[b])) b = p; \
+	    for (p in edge) if (b == "" && edge[p] == edge[a] && at[p] < at[a] && (c == "" || at[p] > at[c])) c = p; \
+	    if (b == "") b = c; i = edge[a] == "north" || edge[a] == "south" ? 2 : 3 } \
+	  $$1 == "PIN" { pin = $$2 } $$1 == "END" && $$2 == pin { pin = "" } \
+	  $$1 == "RECT" && (pin == a || pin == b) && !(pin in swapped) { to = pin == a ? at[b] : at[a]; \
+	    $$(i + 2) = sprintf("%.4f", $$(i + 2) - $$i + to); $$i = sprintf("%.4f", to); swapped[pin] = 1; \
+	    $$0 = "        " $$0 } 1' $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).lef > $(READBACK_SELFTEST)/swapped.lef
+	@awk '$$1 == "PIN" { pin = $$2 } pin == "adj_tdata[0]" && $$1 == "LAYER" && !changed { \
+	    $$2 = $$2 == "M5" ? "M7" : "M5"; $$0 = "      " $$0; changed = 1 } 1' \
+	  $(HANDOFF_VIEW).lef > $(READBACK_SELFTEST)/layer.lef
+	@for case in edge swapped layer; do \
+	  if $(PYTHON) scripts/compare_lef.py compare --derivative --label "lef release" $(READBACK_SELFTEST)/abstract.txt \
+	      $(READBACK_SELFTEST)/$$case.lef > $(READBACK_SELFTEST)/derivative_$$case.log 2>&1; then \
+	    echo "selftest: the derivative comparison passed the $$case case"; exit 1; fi; \
+	  grep -q "^FAIL lef release: 1 differences" $(READBACK_SELFTEST)/derivative_$$case.log || { \
+	    cat $(READBACK_SELFTEST)/derivative_$$case.log; \
+	    echo "selftest: the derivative comparison did not find one difference in the $$case case"; exit 1; }; done
+	@grep -q "^lef release: pin adj_tdata\[0\] on the [a-z]* edge against the [a-z]* edge$$" \
+	  $(READBACK_SELFTEST)/derivative_edge.log
+	@grep -q "^lef release: pin .* out of order on the [a-z]* edge: between .* in .*, between .* in " \
+	  $(READBACK_SELFTEST)/derivative_swapped.log
+	@grep -q "^lef release: pin adj_tdata\[0\] shape M[0-9]* [0-9.]* x [0-9.]* against M[0-9]* [0-9.]* x [0-9.]* (1 of " \
+	  $(READBACK_SELFTEST)/derivative_layer.log
 	@if $(PYTHON) scripts/handoff_readback.py --out $(READBACK_SELFTEST)/report.txt --label sdc --port-limit 1 sdc \
 	    --flow $(READBACK)/flow_func.txt --standalone $(READBACK_SELFTEST)/alone_func.txt > /dev/null; then \
 	  echo "selftest: the constraints comparison passed bad figures"; exit 1; fi

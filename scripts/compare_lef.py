@@ -7,7 +7,18 @@
 # layers and rectangles, supply pins and their straps included. Obstructions
 # may differ. The reference is a LEF or a summary that the summary command
 # wrote. Exit 1 on any difference or an unparsed file.
+#
+# A derivative layout puts the same netlist on another outline. With
+# --derivative, the comparison takes any size and any pin position, and
+# requires each signal pin's name, direction, use, layers, shape sizes and
+# edge, judged against each abstract's own size, and the order of the pins
+# along each edge. It reports each pin's offset and the new size. Supply
+# pins, laid out again for the new die, must keep their layers, strap widths
+# and strap pitch on each layer and direction; their strap counts and
+# extents are reported.
 import argparse
+import bisect
+import collections
 import re
 import sys
 
@@ -43,12 +54,22 @@ def read_lef(path, label):
             elif words[:1] == ["RECT"]:
                 if layer is None:
                     fail(label, f"{path}: pin {name} has a RECT before any LAYER")
-                shapes.append((layer,) + tuple(round(float(value), 4) for value in words[1:5]))
+                try:
+                    if len(words) != 6 or words[5] != ";":
+                        raise ValueError
+                    shapes.append((layer,) + tuple(round(float(value), 4) for value in words[1:5]))
+                except ValueError:
+                    fail(label, f"{path}: pin {name}: unparsed line '{line.strip()}'")
+            elif words[:1] in (["POLYGON"], ["VIA"]):
+                fail(label, f"{path}: pin {name}: unparsed shape '{line.strip()}'")
         if not shapes:
             fail(label, f"{path}: pin {name} has no shape")
         pins[name] = (direction.group(1) if direction else None, use.group(1) if use else None, sorted(shapes))
     if not pins:
         fail(label, f"{path} has no pins")
+    declared = re.findall(r"^\s*PIN (\S+)", body, re.M)
+    if len(declared) != len(pins):
+        fail(label, f"{path}: {len(declared)} PIN statements but {len(pins)} pins read")
     return macro.group(1), (float(size.group(1)), float(size.group(2))), pins
 
 
@@ -112,6 +133,210 @@ def summarize(args):
     return 0
 
 
+def signed(value):
+    value = round(value, 4) or 0.0
+    return ("+" if value > 0 else "") + number(value)
+
+
+def span(values):
+    return f"{signed(min(values))} to {signed(max(values))}" if values else "none"
+
+
+# Derivative comparison
+EDGES = ("north", "east", "south", "west")
+SUPPLY = ("POWER", "GROUND")
+
+
+def edges_touched(shape, size):
+    width, height = round(size[0], 4), round(size[1], 4)
+    layer, x1, y1, x2, y2 = shape
+    return [edge for edge, touches in zip(EDGES, (y2 == height, x2 == width, y1 == 0, x1 == 0)) if touches]
+
+
+# Edge of a pin and its place along it
+def pin_edge(shapes, size):
+    touched = sorted({edge for shape in shapes for edge in edges_touched(shape, size)}, key=EDGES.index)
+    if len(touched) != 1:
+        return None, touched
+    along = 1 if touched[0] in ("north", "south") else 2
+    return touched[0], min(shape[along] for shape in shapes if touched[0] in edges_touched(shape, size))
+
+
+def shape_size(shape):
+    return (shape[0], round(shape[3] - shape[1], 4), round(shape[4] - shape[2], 4))
+
+
+def size_text(size):
+    return f"{size[0]} {number(size[1])} x {number(size[2])}"
+
+
+# Pins in order, as a longest increasing subsequence
+def in_order(ranks):
+    tails, tail_index, previous = [], [], [None] * len(ranks)
+    for index, rank in enumerate(ranks):
+        place = bisect.bisect_left(tails, rank)
+        if place == len(tails):
+            tails.append(rank)
+            tail_index.append(index)
+        else:
+            tails[place] = rank
+            tail_index[place] = index
+        previous[index] = tail_index[place - 1] if place else None
+    keep, index = set(), tail_index[-1] if tail_index else None
+    while index is not None:
+        keep.add(index)
+        index = previous[index]
+    return keep
+
+
+def neighbours(names, index):
+    before = names[index - 1] if index > 0 else "the corner"
+    after = names[index + 1] if index + 1 < len(names) else "the corner"
+    return f"between {before} and {after}"
+
+
+# Straps of one supply pin, layer and direction
+def strap_figures(rects, direction):
+    along, across = ((0, 2), (1, 3)) if direction == "horizontal" else ((1, 3), (0, 2))
+    widths = sorted({round(rect[across[1]] - rect[across[0]], 4) for rect in rects})
+    centres = sorted({round((rect[across[0]] + rect[across[1]]) / 2, 4) for rect in rects})
+    pitches = sorted({round(b - a, 4) for a, b in zip(centres, centres[1:])})
+    return {"count": len(rects), "widths": widths, "pitches": pitches,
+            "along": (min(rect[along[0]] for rect in rects), max(rect[along[1]] for rect in rects)),
+            "across": (min(rect[across[0]] for rect in rects), max(rect[across[1]] for rect in rects))}
+
+
+def strap_groups(shapes):
+    groups = {}
+    for layer, x1, y1, x2, y2 in shapes:
+        direction = "horizontal" if x2 - x1 >= y2 - y1 else "vertical"
+        groups.setdefault((layer, direction), []).append((x1, y1, x2, y2))
+    return {key: strap_figures(rects, key[1]) for key, rects in groups.items()}
+
+
+def edge_count(pins, size, edge):
+    return sum(1 for direction, use, shapes in pins.values() if use not in SUPPLY and pin_edge(shapes, size)[0] == edge)
+
+
+def list_text(values):
+    return ", ".join(number(value) for value in values) if values else "none"
+
+
+def compare_supply(name, shapes_a, shapes_b, faults, lines):
+    groups_a, groups_b = strap_groups(shapes_a), strap_groups(shapes_b)
+    if set(groups_a) != set(groups_b):
+        faults.append(f"supply {name}: straps on {', '.join(' '.join(key) for key in sorted(groups_a))} against "
+                      f"{', '.join(' '.join(key) for key in sorted(groups_b))}")
+    for key in sorted(set(groups_a) & set(groups_b)):
+        a, b = groups_a[key], groups_b[key]
+        head = f"supply {name} {' '.join(key)}"
+        if a["widths"] != b["widths"]:
+            faults.append(f"{head}: strap width {list_text(a['widths'])} um against {list_text(b['widths'])} um")
+        if a["pitches"] != b["pitches"]:
+            faults.append(f"{head}: strap pitch {list_text(a['pitches'])} um against {list_text(b['pitches'])} um")
+        along, across = ("x", "y") if key[1] == "horizontal" else ("y", "x")
+        figures = [f"{a['count']} straps" + ("" if a["count"] == b["count"] else f" against {b['count']}")]
+        for axis, part in ((along, "along"), (across, "across")):
+            text = f"{axis} {number(a[part][0])} to {number(a[part][1])}"
+            if a[part] != b[part]:
+                text += f" against {number(b[part][0])} to {number(b[part][1])}"
+            figures.append(text)
+        changed = a["count"] != b["count"] or a["along"] != b["along"] or a["across"] != b["across"]
+        lines.append(f"{head}: {list_text(a['widths'])} um wide at pitch {list_text(a['pitches'])} um, "
+                     f"{', '.join(figures)}{'' if changed else ', equal'}")
+
+
+def compare_derivative(args):
+    label = args.label
+    name_a, size_a, pins_a = read_abstract(args.reference, label)
+    name_b, size_b, pins_b = read_abstract(args.lef, label)
+    faults, lines = [], []
+    if name_a != name_b:
+        faults.append(f"macro {name_a} against {name_b}")
+    for name in sorted(set(pins_a) ^ set(pins_b)):
+        faults.append(f"pin {name} only in {args.reference if name in pins_a else args.lef}")
+    order_a = {edge: [] for edge in EDGES}
+    order_b = {edge: [] for edge in EDGES}
+    offsets = {edge: [] for edge in EDGES}
+    signal = 0
+    for name in sorted(set(pins_a) & set(pins_b)):
+        use, shapes_a, shapes_b = pins_a[name][1], pins_a[name][2], pins_b[name][2]
+        if pins_a[name][:2] != pins_b[name][:2]:
+            faults.append(f"pin {name}: direction and use {' '.join(map(str, pins_a[name][:2]))} against "
+                          f"{' '.join(map(str, pins_b[name][:2]))}")
+            continue
+        if use in SUPPLY:
+            compare_supply(name, shapes_a, shapes_b, faults, lines)
+            continue
+        signal += 1
+        sizes_a = collections.Counter(shape_size(shape) for shape in shapes_a)
+        sizes_b = collections.Counter(shape_size(shape) for shape in shapes_b)
+        same_shapes = sizes_a == sizes_b
+        if not same_shapes:
+            only_a, only_b = sorted((sizes_a - sizes_b).elements()), sorted((sizes_b - sizes_a).elements())
+            faults.append(f"pin {name} shape {size_text(only_a[0]) if only_a else 'nothing'} against "
+                          f"{size_text(only_b[0]) if only_b else 'nothing'} "
+                          f"({max(len(only_a), len(only_b))} of {len(shapes_a)} shapes differ)")
+        edge_a, along_a = pin_edge(shapes_a, size_a)
+        edge_b, along_b = pin_edge(shapes_b, size_b)
+        for edge, touched, path in ((edge_a, along_a, args.reference), (edge_b, along_b, args.lef)):
+            if edge is None:
+                faults.append(f"pin {name} on no single edge of {path} (touches {', '.join(touched) or 'none'})")
+        if edge_a is None or edge_b is None:
+            continue
+        if edge_a != edge_b:
+            faults.append(f"pin {name} on the {edge_a} edge against the {edge_b} edge")
+            continue
+        order_a[edge_a].append((along_a, name))
+        order_b[edge_b].append((along_b, name))
+        if not same_shapes:
+            continue
+        pairs = zip(sorted(shapes_a, key=lambda shape: (shape_size(shape), shape)),
+                    sorted(shapes_b, key=lambda shape: (shape_size(shape), shape)))
+        moves = sorted({(round(b[1] - a[1], 4), round(b[2] - a[2], 4)) for a, b in pairs})
+        if len(moves) != 1:
+            faults.append(f"pin {name}: its shapes move by {len(moves)} different offsets")
+            continue
+        (dx, dy), first = moves[0], min(shape for shape in shapes_b if edge_b in edges_touched(shape, size_b))
+        offsets[edge_a].append((dx, dy))
+        lines.append(f"pin {name} {edge_a} {','.join(sorted({shape[0] for shape in shapes_b}))} at "
+                     f"{number(first[1])} {number(first[2])}, offset dx {signed(dx)} dy {signed(dy)}")
+    if not signal:
+        faults.append(f"no signal pin in both {args.reference} and {args.lef}")
+    summary = []
+    for edge in EDGES:
+        names_a = [name for along, name in sorted(order_a[edge])]
+        names_b = [name for along, name in sorted(order_b[edge])]
+        rank = {name: index for index, name in enumerate(names_a)}
+        keep = in_order([rank[name] for name in names_b])
+        for index, name in enumerate(names_b):
+            if index not in keep:
+                faults.append(f"pin {name} out of order on the {edge} edge: {neighbours(names_a, rank[name])} in "
+                              f"{args.reference}, {neighbours(names_b, index)} in {args.lef}")
+        count_a, count_b = edge_count(pins_a, size_a, edge), edge_count(pins_b, size_b, edge)
+        if count_a or count_b:
+            summary.append(f"{edge} edge: {count_a} signal pins against {count_b}, offsets dx "
+                           f"{span([dx for dx, dy in offsets[edge]])} dy {span([dy for dx, dy in offsets[edge]])} um")
+    moved = [offset for edge in EDGES for offset in offsets[edge]]
+    summary.append(f"offsets of {len(moved)} of {signal} signal pins: dx {span([dx for dx, dy in moved])} "
+                   f"dy {span([dy for dx, dy in moved])} um")
+    supply = [name for name in pins_a if pins_a[name][1] in SUPPLY]
+    straps = sum(len(pins_a[name][2]) for name in supply)
+    print(f"{label}: reference {name_a} {number(size_a[0])} x {number(size_a[1])} um, {len(pins_a)} pins of which "
+          f"{len(supply)} supply pins with {straps} shapes, in {args.reference}")
+    print(f"{label}: size {number(size_b[0])} x {number(size_b[1])} um against the reference's "
+          f"{number(size_a[0])} x {number(size_a[1])} um, change {signed(size_b[0] - size_a[0])} x "
+          f"{signed(size_b[1] - size_a[1])} um")
+    for line in lines + summary + faults:
+        print(f"{label}: {line}")
+    if faults:
+        print(f"FAIL {label}: {len(faults)} differences between {args.reference} and {args.lef}")
+        return 1
+    print(f"PASS {label}: a derivative of {args.reference}: every signal pin's name, direction, use, layer, shape "
+          f"size, edge and order, and the supply straps' layers, widths and pitch, equal in {args.lef}")
+    return 0
+
+
 def compare(args):
     label = args.label
     name_a, size_a, pins_a = read_abstract(args.reference, label)
@@ -157,10 +382,15 @@ def main():
     summary.add_argument("--out", required=True)
     check = commands.add_parser("compare", help="compare a LEF abstract with a reference LEF or summary")
     check.add_argument("--label", default="lef compare")
+    check.add_argument("--derivative", action="store_true",
+                       help="take another size and pin positions; require each signal pin's layer, shape size, "
+                            "edge and order, and the supply straps' layers, widths and pitch")
     check.add_argument("reference")
     check.add_argument("lef")
     args = parser.parse_args()
-    return summarize(args) if args.action == "summary" else compare(args)
+    if args.action == "summary":
+        return summarize(args)
+    return compare_derivative(args) if args.derivative else compare(args)
 
 
 if __name__ == "__main__":
