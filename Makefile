@@ -710,6 +710,13 @@ pin-table: $(HANDOFF_VIEW).def $(HANDOFF_TIMING)_func_ss.sdc scripts/pin_table.p
 pin-positions: scripts/pin_positions.py
 	$(PYTHON) scripts/pin_positions.py --def build/$(TOP)/6_final.def --out flow/pin_positions.tcl
 
+# Both sign-off configurations' supply feed points at the assumed bump sites,
+# committed, written on request from the final layout's M9 straps.
+.PHONY: power-sources
+power-sources: $(BUILD)/6_final.def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py $(BUILD)/6_final.def --update signoff/lintel_agg.toml \
+	  --update signoff/lintel_agg_1200.toml
+
 # The same pins placed for the outline that flow/settings.tcl derives,
 # committed, written on request from release 1.0's positions. Release 1.0's
 # die was 208.656 x 173.880 um.
