@@ -280,7 +280,7 @@ SPARES_SELFTEST := $(FLOW_BUILD)/spares_selftest
 
 check-spares-selftest: $(BUILD)/6_final.def scripts/check_spares.py tests/cases/spares_bad_def.py tests/cases/spares_units.def
 	@mkdir -p $(SPARES_SELFTEST)
-	@$(PYTHON) tests/cases/spares_bad_def.py --prefix $(SPARE_PREFIX) --radius 1 $(BUILD)/6_final.def \
+	@$(PYTHON) tests/cases/spares_bad_def.py --prefix $(SPARE_PREFIX) --radius 25 $(BUILD)/6_final.def \
 	  $(SPARES_SELFTEST)/bad.def
 	@$(SPARE_CHECK) $(BUILD)/6_final.def > $(SPARES_SELFTEST)/built.log; \
 	  if grep -q "^FAIL spares: input" $(SPARES_SELFTEST)/built.log || \
