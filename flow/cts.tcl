@@ -42,10 +42,15 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------------------
+set cluster_options {}
+if {$cts_cluster_size ne ""} {
+  set cluster_options [list -sink_clustering_size $cts_cluster_size]
+}
 clock_tree_synthesis \
   -buf_list $cts_buffers \
   -root_buf $cts_root \
-  -max_skew $cts_max_skew
+  -max_skew $cts_max_skew \
+  {*}$cluster_options
 
 foreach entry $macro_clocks {
   lassign $entry inst_name pin net_name

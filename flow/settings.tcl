@@ -114,11 +114,14 @@ set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root          BUFx12_ASAP7_75t_L
 set cts_wire_layer    M5
 set cts_max_skew      30
+set cts_cluster_size  16
 
-# Buffers at the root of each clock, by count, that bring its insertion
-# delay at the registers near release 1.1's
+# Buffers at the root of each clock, by count, and levels below the root
+# whose buffers are one size stronger, that bring its insertion delay at the
+# registers near release 1.1's
 set clock_root_buffer BUFx4_ASAP7_75t_L
 set clock_root_delay  {noc_clk 1}
+set clock_trunk_levels {core_clk 1}
 set hold_margin       10
 set setup_margin      20
 set eco_setup_margin  30
