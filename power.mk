@@ -112,7 +112,8 @@ energy-compare: scripts/energy_compare.py
 	  --label $(CORE_PERIOD_NS)
 
 # A reference 12.9% above passes; one 6.9% above and one that drew another
-# workload tile must fail.
+# workload tile must fail. With a bound of a 1% rise, 6.9% below passes and
+# 7.4% above must fail.
 energy-compare-selftest: scripts/energy_compare.py
 	@mkdir -p $(FLOW_BUILD)
 	@$(PYTHON) scripts/energy_compare.py --this $(ENERGY_CASE)/this --ref $(ENERGY_CASE)/ref_far --cut-pct 10 \
@@ -123,4 +124,12 @@ energy-compare-selftest: scripts/energy_compare.py
 	    cat $(FLOW_BUILD)/energy_$$case.log; echo "selftest: the energy comparison passed the $$case case"; exit 1; fi; done
 	@grep -q "^FAIL energy: -6.9% against the reference, needs at most -10%" $(FLOW_BUILD)/energy_near.log
 	@grep -q "^FAIL energy: the two workload runs drew different stimulus" $(FLOW_BUILD)/energy_other.log
-	@echo "selftest: the energy comparison failed a cut of 6.9% and a reference with another tile, as it must"
+	@$(PYTHON) scripts/energy_compare.py --this $(ENERGY_CASE)/this --ref $(ENERGY_CASE)/ref_near --cut-pct -1 \
+	  > $(FLOW_BUILD)/energy_rise_ok.log || { cat $(FLOW_BUILD)/energy_rise_ok.log; \
+	  echo "selftest: a cut of 6.9% failed a bound of a 1% rise"; exit 1; }
+	@if $(PYTHON) scripts/energy_compare.py --this $(ENERGY_CASE)/ref_near --ref $(ENERGY_CASE)/this --cut-pct -1 \
+	    > $(FLOW_BUILD)/energy_rise.log; then \
+	  cat $(FLOW_BUILD)/energy_rise.log; echo "selftest: the energy comparison passed a rise over 1%"; exit 1; fi
+	@grep -q "^FAIL energy: +[0-9.]*% against the reference, needs at most +1%" $(FLOW_BUILD)/energy_rise.log
+	@echo "selftest: the energy comparison failed a cut of 6.9%, a rise of 7.4% and a reference with another tile," \
+	  "as it must"

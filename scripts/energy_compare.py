@@ -50,7 +50,7 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the workload energy of two power checks")
     parser.add_argument("--this", required=True, help="power check folder of this layout")
     parser.add_argument("--ref", required=True, help="power check folder of the reference layout")
-    parser.add_argument("--cut-pct", type=float, required=True, help="least cut against the reference, in %%")
+    parser.add_argument("--cut-pct", type=float, required=True, help="least cut against the reference, in %%; a negative cut allows a rise")
     parser.add_argument("--label", default="", help="added to the verdict")
     args = parser.parse_args()
 
@@ -70,12 +70,12 @@ def main():
     if this_digests != ref_digests:
         failures.append("the two workload runs drew different stimulus (STIMULUS or DIGEST lines differ)")
     if change > -args.cut_pct:
-        failures.append(f"{change:+.1f}% against the reference, needs at most -{args.cut_pct:g}%")
+        failures.append(f"{change:+.1f}% against the reference, needs at most {-args.cut_pct:+g}%")
     for failure in failures:
         print(f"FAIL energy: {failure}{suffix}")
     if failures:
         sys.exit(1)
-    print(f"PASS energy: {change:+.1f}% against the reference, at most -{args.cut_pct:g}%, same stimulus{suffix}")
+    print(f"PASS energy: {change:+.1f}% against the reference, at most {-args.cut_pct:+g}%, same stimulus{suffix}")
 
 
 if __name__ == "__main__":
