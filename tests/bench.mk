@@ -360,8 +360,16 @@ DIGEST_PATTERN_gatesim/synth = run.*.log
 DIGEST_PATTERN_gatesim/final = run.*.log
 DIGEST_PATTERN_coverage      = */test=*.log
 DIGEST_PATTERN_mutants       = bench0/test=*.log
+# An earlier release's sign-off folders, given as DIGEST_REF_1100 and
+# DIGEST_REF_1200, add its bench and final-netlist runs as sets of their own,
+# so that its stimulus is compared with this release's run for run.
+DIGEST_REF_1100 ?=
+DIGEST_REF_1200 ?=
+DIGEST_REF_GROUPS := bench gatesim/final
 DIGEST_SETS = $(foreach grade,1100 1200,$(foreach group,$(DIGEST_GROUPS_$(grade)),\
   --set $(group)_$(grade) '$(DIGEST_SIGNOFF_$(grade))/$(group)/$(DIGEST_PATTERN_$(group))')) \
+  $(foreach grade,1100 1200,$(if $(DIGEST_REF_$(grade)),$(foreach group,$(DIGEST_REF_GROUPS),\
+  --set reference_$(group)_$(grade) '$(DIGEST_REF_$(grade))/$(group)/$(DIGEST_PATTERN_$(group))'))) \
   --set gaps_streams '$(DIGEST_DIR)/gaps/*.log'
 
 .PHONY: digest-runs check-digests check-digests-selftest ci-check-digests
