@@ -22,7 +22,10 @@ review of the plan for release 2.0, the full-mask revision that carries that
 rule in its RTL and recovers standard-cell power (LINTEL-AGG Specification,
 Sections 7.4 and 12). K1 and K2 are faults of the testbench found after
 release 2.0, when its row-end test stopped on its own guard, and fixed or
-listed in release 2.0.1, which keeps release 2.0's layout. Each row of the following table is a fault shown with a
+listed in release 2.0.1, which keeps release 2.0's layout. L1 to L4 come from
+the review of the plan for release 2.1, the same netlist on an outline drawn
+for 52% starting utilization (LINTEL-AGG Specification, Section 9.1). Each
+row of the following table is a fault shown with a
 concrete failing case, with its severity, the fix now in the design and the
 LINTEL-AGG Specification or the reason for none, and the test or run that
 covers it. Testbench runs are named by their ``+test`` argument, and results
@@ -383,4 +386,36 @@ are recorded in runs/.
 |      | pass that the port took before it        |          | decoder should stop at the reset request or  |                            |
 |      | closed.                                  |          | the bench's router go on with the pass is    |                            |
 |      |                                          |          | open (README, open items).                   |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| L1   | The outline changes to 206.064 x 171.720 | high     | The read-back compares the abstract with     | make handoff-readback and  |
+|      | um, and files that hold the old one as   |          | release 1.1's in a derivative mode, which    | handoff-readback-selftest  |
+|      | figures fail: the read-back's abstract   |          | requires equal pin names, directions, uses,  | at both grades, CI's       |
+|      | comparison fails on the size and on      |          | layers, widths, edges and order and equal    | self-tests, and sign-off's |
+|      | every north pin, its self-test greps for |          | strap layers, widths and pitch, and reports  | drop check at both grades  |
+|      | the literal old size, and 40 VSS feed    |          | every offset and the new size. Its self-test | (r21)                      |
+|      | points of both sign-off configurations   |          | reads the size from the built abstract and   |                            |
+|      | lie at x = 204.16 um, right of the new   |          | fails on a pin on another edge, out of order |                            |
+|      | core edge, so the drop check can't run.  |          | or on another layer. make power-sources      |                            |
+|      |                                          |          | writes both configurations' feed points from |                            |
+|      |                                          |          | the final layout's M9 straps, and            |                            |
+|      |                                          |          | runs/signoff.csv is recorded again.          |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| L2   | The plan put the area gain at 0.9 mm2,   | medium   | 36,281 - 35,385 = 896 um2 a slice, 2.5%,     | README and Section 9.1,    |
+|      | where 36,281 - 35,395 um2 is 886 um2 a   |          | about 0.03 mm2 over 32 slices. The case for  | from the floorplan of r21  |
+|      | slice and 0.028 mm2 over 32 slices.      |          | the derivative rests on the specification's  |                            |
+|      |                                          |          | starting utilization and a tighter slice     |                            |
+|      |                                          |          | pitch, not on silicon cost.                  |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| L3   | Both limits files hold a die area of     | medium   | Release 2.1 replaces 2.0.1 on the main line. | README, Release section    |
+|      | 35,200 to 35,500 um2, so a metal fix on  |          | Release 2.0.1 rebuilds from commit 41fe1e3   |                            |
+|      | release 2.0.1's masks (36,281 um2)       |          | with the lock of its time, and a fix on its  |                            |
+|      | signed off from the main line would fail |          | masks is a job of its own from that commit   |                            |
+|      | its goal.                                |          | with that lock put back.                     |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| L4   | On the new core the 10 by 8 spare grid's | medium   | The clusters are placed again from the new   | make check-spares-selftest |
+|      | pitch is 20.17 x 20.93 um. With the      |          | core, and the self-test's hole takes the     | in CI on the new layout    |
+|      | central cluster removed, cells beyond 20 |          | central cluster and its four neighbours      | (r21)                      |
+|      | um of a spare of each gate type exist    |          | (25 um), so cells of every gate type fall    |                            |
+|      | only in a strip about 0.36 um wide, and  |          | out of reach.                                |                            |
+|      | the self-test could pass a bad layout.   |          |                                              |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+

@@ -370,12 +370,15 @@ Where the order is free, the testbench must accept any order.
 |                                | clears wr_tvalid at once and abandons the packet, and the stream ports |
 |                                | of the router are reset with it.                                       |
 +--------------------------------+------------------------------------------------------------------------+
-| Reset request while an input   | A core reset closes the port, inside a packet if need be. After the    |
-| port is mid-packet             | reset the noc side accepts and discards the rest of the interrupted    |
-|                                | packet, up to its tlast. A noc reset also resets the packet trackers   |
-|                                | and discards nothing at the port. After either reset the front end     |
-|                                | discards whole packets until a configuration packet, and until a       |
-|                                | layer-0 header of feature 0.                                           |
+| Reset request while an input   | A core reset closes the port, inside a packet if need be. The beats    |
+| port is mid-packet             | that an input port takes between the reset request and its closing     |
+|                                | continue the old stream in order, and the router sends a new tile's    |
+|                                | packets, or a pass from its first row, only after the ports reopen.    |
+|                                | After the reset the noc side accepts and discards the rest of the      |
+|                                | interrupted packet, up to its tlast. A noc reset also resets the       |
+|                                | packet trackers and discards nothing at the port. After either reset   |
+|                                | the front end discards whole packets until a configuration packet, and |
+|                                | until a layer-0 header of feature 0.                                   |
 +--------------------------------+------------------------------------------------------------------------+
 | Core reset and noc reset       | The noc reset governs. All three ports close at once and no port waits |
 | together                       | for the write packet. Both domains stay in reset while either input is |

@@ -433,7 +433,7 @@ constraints/lintel_agg_grade_GRADE.tcl (core period and crossing bound, in
 ps) and the design file (in ns, read by the bench, gate simulation, power and
 the project's checks). Synthesis and every layout stage read the constraints
 at the 1.2 GHz grade's period whatever grade is selected. Until release 1.1
-each grade had a layout of its own; commit 5e7d1fd (tag v1.1) still builds
+each grade had a layout of its own; commit 5e7d1fd still builds
 both.
 
 Timing is checked at the three corners of the kit in the following table,
@@ -786,49 +786,67 @@ combination packets against F + 2 passes.
 9.1 Sizes
 ---------
 
-The following table derives the main sizes. The outline was fixed at RTL
-freeze from the frozen netlist (the synthesis of run r08 in runs/), and the
-floorplan takes it as fixed figures, so a later netlist change moves the
-utilization and not the die. The instance counts come from the first placement
-at six lanes.
+The following table derives the main sizes. The outline of release 2.1 is
+drawn for the netlist of release 2.0, which is unchanged: its cells, each
+flip-flop counted at the size of its scan twin, and its macros fill the
+core to 52% at the floorplan. The floorplan derives the core from the
+netlist at every build and stops if the figures in the flow settings
+differ. Release 2.0.1 and earlier kept the outline fixed at RTL freeze from
+the frozen netlist of run r08, which the netlist of release 2.0 fills to
+50.7%. The instance counts come from the first placement at six lanes.
 
-+----------------------+--------------------------+----------------------------------------------------+
-| Item                 | Value                    | Derivation                                         |
-+======================+==========================+====================================================+
-| fakeregfile_128x64   | 15 macros, 4,213 um2     | 8.36 x 33.6 um = 280.9 um2 each.                   |
-+----------------------+--------------------------+----------------------------------------------------+
-| fakeregfile_64x64    | 6 macros, 1,404 um2      | 8.36 x 28.0 um = 234.1 um2 each.                   |
-+----------------------+--------------------------+----------------------------------------------------+
-| Macro area           | 5,618 um2                | Sum of the two rows above.                         |
-+----------------------+--------------------------+----------------------------------------------------+
-| Synthesized netlist  | 71,428 cells, of which   | Frozen netlist.                                    |
-|                      | 20,779 are registers     |                                                    |
-+----------------------+--------------------------+----------------------------------------------------+
-| Standard cells       | 12,378 um2               | Cells of the frozen netlist, each flip-flop        |
-|                      |                          | counted at the size of its scan twin.              |
-+----------------------+--------------------------+----------------------------------------------------+
-| Placed instances     | 81,848, of which 76,231  | First placement at six lanes.                      |
-|                      | are logic cells          |                                                    |
-+----------------------+--------------------------+----------------------------------------------------+
-| Core outline         | 204.336 x 169.560 um     | (12,378 + 5,618) / 0.52 = 34,608 um2 at 52%        |
-|                      | (3,784 sites by 628 rows)| starting utilization, with a die of aspect 1.2 and |
-|                      |                          | the long side north, snapped to rows and sites.    |
-|                      |                          | The core of 34,647 um2 holds 51.9%.                |
-+----------------------+--------------------------+----------------------------------------------------+
-| Die                  | 208.656 x 173.880 um,    | Core with a margin of 2.16 um on each side.        |
-|                      | 36,281 um2               |                                                    |
-+----------------------+--------------------------+----------------------------------------------------+
-| North band           | 34 um deep               | The 28.0 um FIFO macros leave 3 um above and       |
-|                      |                          | below.                                             |
-+----------------------+--------------------------+----------------------------------------------------+
-| Engine stripes       | three of 68.1 x 135.6 um | 204.34 / 3 wide and 169.56 - 34 tall.              |
-+----------------------+--------------------------+----------------------------------------------------+
-| Stripe channel       | 51.4 um wide             | 68.1 um less two macro columns of 8.36 um.         |
-+----------------------+--------------------------+----------------------------------------------------+
-| Macro column         | 100.8 um of 135.6 um     | Three stacked 128x64 macros leave 34.8 um, which   |
-|                      |                          | gives 11.6 um above each macro with the lowest one |
-|                      |                          | on the south core edge.                            |
-+----------------------+--------------------------+----------------------------------------------------+
++----------------------+--------------------------+--------------------------+--------------------------------------------+
+| Item                 | Release 2.0.1            | Release 2.1              | Derivation                                 |
++======================+==========================+==========================+============================================+
+| fakeregfile_128x64   | 15 macros, 4,213 um2     | the same                 | 8.36 x 33.6 um = 280.9 um2 each.           |
++----------------------+--------------------------+--------------------------+--------------------------------------------+
+| fakeregfile_64x64    | 6 macros, 1,404 um2      | the same                 | 8.36 x 28.0 um = 234.1 um2 each.           |
++----------------------+--------------------------+--------------------------+--------------------------------------------+
+| Macro area           | 5,618 um2                | the same                 | Sum of the two rows above.                 |
++----------------------+--------------------------+--------------------------+--------------------------------------------+
+| Standard cells       | 12,378 um2 (r08)         | 11,936 um2               | Cells of the netlist, each flip-flop       |
+|                      |                          |                          | counted at the size of its scan twin.      |
++----------------------+--------------------------+--------------------------+--------------------------------------------+
+| Core outline         | 204.336 x 169.560 um     | 201.744 x 167.400 um     | (cells + macros) / 0.52, in a die of       |
+|                      | (3,784 sites, 628 rows)  | (3,736 sites, 620 rows)  | aspect 1.2 with the long side north. The   |
+|                      |                          |                          | rows are rounded from the die height that  |
+|                      |                          |                          | solves (1.2 h - 4.32) (h - 4.32) = core    |
+|                      |                          |                          | area, and the sites from 1.2 times the     |
+|                      |                          |                          | snapped die height.                        |
++----------------------+--------------------------+--------------------------+--------------------------------------------+
+| Starting utilization | 51.9% (r08), 50.7%       | 52.0% (17,554 um2 of     | Cells and macros over the core.            |
+|                      | (release 2.0 netlist)    | 33,772 um2)              |                                            |
++----------------------+--------------------------+--------------------------+--------------------------------------------+
+| Die                  | 208.656 x 173.880 um,    | 206.064 x 171.720 um,    | Core with a margin of 2.16 um on each      |
+|                      | 36,281 um2               | 35,385 um2, aspect 1.200 | side.                                      |
++----------------------+--------------------------+--------------------------+--------------------------------------------+
+| North band           | 34 um deep               | 34 um deep               | The 28.0 um FIFO macros with 3 um above    |
+|                      |                          |                          | and below. Neither depends on the core.    |
++----------------------+--------------------------+--------------------------+--------------------------------------------+
+| Engine stripes       | three of 68.11 x 135.56  | three of 67.25 x 133.40  | Core width / 3, and core height less the   |
+|                      | um                       | um                       | band.                                      |
++----------------------+--------------------------+--------------------------+--------------------------------------------+
+| Stripe channel       | 51.4 um wide             | 50.5 um wide             | Stripe less two macro columns of 8.36 um.  |
++----------------------+--------------------------+--------------------------+--------------------------------------------+
+| Macro column         | 100.8 um of 135.56 um,   | 100.8 um of 133.40 um,   | Three stacked 128x64 macros, the lowest on |
+|                      | 11.59 um above each      | 10.87 um above each      | the south core edge, share the rest of the |
+|                      | macro                    | macro                    | stripe equally.                            |
++----------------------+--------------------------+--------------------------+--------------------------------------------+
+| Halo and buffer room | 1.0 um halo, 5.0 um      | the same                 | Room for about five hold buffers on each   |
+|                      | strip on the pin edge    |                          | macro input (Section 9.2); the macros and  |
+|                      |                          |                          | their pins are unchanged.                  |
++----------------------+--------------------------+--------------------------+--------------------------------------------+
+| FIFO channel         | 20 um between the two    | the same                 | The FIFO's own logic between its macros,   |
+|                      | macros of a stream       |                          | at about 45% density (249 to 320 um2 of    |
+|                      |                          |                          | cells in 20 x 28 um).                      |
++----------------------+--------------------------+--------------------------+--------------------------------------------+
+| Synthesized netlist  | 71,428 cells, of which   | release 2.0's, equal by  | Frozen netlist (r08); release 2.0's        |
+|                      | 20,779 are registers     | SHA-256                  | netlist merges clock gates (Section 10).   |
+|                      | (r08)                    |                          |                                            |
++----------------------+--------------------------+--------------------------+--------------------------------------------+
+| Placed instances     | 81,848 at the first      | reported with each       | First placement at six lanes.              |
+|                      | placement (r08)          | placement                |                                            |
++----------------------+--------------------------+--------------------------+--------------------------------------------+
 
 At eight lanes and without inferred clock gates, synthesis gave 99,100 cells
 and placement 117,054 instances. The size of about 50,000 placed instances
@@ -865,11 +883,13 @@ Global placement aims at a cell density of 0.75 (0.62 until release 1.3),
 which shortens the switched wires of the data and of the gated clock trees.
 In run r18 this cut the standard-cell power of the workload by 1.45 mW at
 0.833 ns on the netlist with merged clock gates (Section 10), and a density
-of 0.80 gave part of it back with a deeper tree. The core is still the one
-fixed at RTL freeze. Release 2.0's netlist, whose merged gates take 488 um2
-less, fills 50.7% of it at the floorplan, against 52.0% for release 1.x, and
-the floorplan check holds the starting utilization within half a
-percentage point of the figure that the flow settings list.
+of 0.80 gave part of it back with a deeper tree. Release 2.1 keeps 0.75 on
+its smaller core, where the cells fill 57.1% of the core once placed,
+against 55.8% on release 2.0.1's. Global routing of the new placement left
+the same four congested edges as release 2.0.1's, one track over each, and
+detailed routing ended with no violation, so the density had no reason to
+move. The floorplan check holds the starting utilization within half a
+percentage point of the 52% that the flow settings list.
 
 9.3 Power grid
 --------------
@@ -951,9 +971,12 @@ extracted again for the report and the views.
 ---------------
 
 The layout carries spare cells for a functional fix made in metal only. They
-sit in 80 clusters on a grid of 10 columns by 8 rows over the core (20.4 by
-21.2 um). A cluster whose grid point falls on a macro takes the nearest free
-sites within one pitch. Each cluster holds the cells in the following table,
+sit in 80 clusters on a grid of 10 columns by 8 rows over the core (20.2 by
+20.9 um on release 2.1's core, 20.4 by 21.2 um before). A cluster whose grid
+point falls on a macro takes the nearest free sites within one pitch. The
+pitch leaves little margin on the 20 um bound below, so the spare check's
+self-test takes out the central cluster and its four neighbours, which
+leaves cells of every gate type out of reach. Each cluster holds the cells in the following table,
 in two rows of about 4 um, and every spare instance is named
 ``spare_COLUMN_ROW_KIND``.
 
@@ -1144,11 +1167,18 @@ each one. Each result is recorded in runs/ with the run that made it.
 |                            | files below release 1.3's (1,132.0 and     |                                |
 |                            | 1,107.4 nJ).                               |                                |
 +----------------------------+--------------------------------------------+--------------------------------+
-| Outline                    | Aspect 1.2, long side north, fixed at RTL  | Floorplan check script and     |
-|                            | freeze to a die of 36,200 to 36,400 um2    | sign-off (die_area_um2).       |
-|                            | (Section 9.1). The starting utilization is |                                |
-|                            | listed with each netlist (52.0% in release |                                |
-|                            | 1.x, 50.7% in release 2.0).                |                                |
+| Energy, release 2.1        | Standard-cell energy of the workload run   | Energy comparison with the     |
+|                            | at most 1% above release 2.0.1's at each   | project's power check against  |
+|                            | grade (240.3 nJ at 0.909 ns, 239.3 nJ at   | a built 2.0.1 tree, with equal |
+|                            | 0.833 ns in run r20) and still at least    | stimulus digests.              |
+|                            | 10% below release 1.3's on the same tile.  |                                |
++----------------------------+--------------------------------------------+--------------------------------+
+| Outline                    | Aspect 1.2, long side north, drawn for     | Floorplan check script and     |
+|                            | 52% +/- 0.5% starting utilization of the   | sign-off (die_area_um2).       |
+|                            | netlist to a die of 35,200 to 35,500 um2   |                                |
+|                            | (Section 9.1). Until release 2.0.1 the     |                                |
+|                            | outline was fixed at RTL freeze to a die   |                                |
+|                            | of 36,200 to 36,400 um2.                   |                                |
 +----------------------------+--------------------------------------------+--------------------------------+
 | Routing layers             | Signals on M1 to M7, power on M8 and M9.   | Floorplan check script and     |
 |                            |                                            | sign-off.                      |
@@ -1174,15 +1204,22 @@ each one. Each result is recorded in runs/ with the run that made it.
 |                            | flip-flop; 50 gates and 8 flip-flops       |                                |
 |                            | within reach of every unit.                |                                |
 +----------------------------+--------------------------------------------+--------------------------------+
-| Endpoints below a spare    | At most 1,996 setup endpoints at 0.833 ns  | Spare-stage estimate on the    |
+| Endpoints below a spare    | At most 1,632 setup endpoints at 0.833 ns  | Spare-stage estimate on the    |
 | stage                      | with less slack at SS than one spare stage | final layout.                  |
-|                            | costs (Section 9.6), which is release      |                                |
-|                            | 1.3's count against 151.7 ps.              |                                |
+|                            | costs on the layout itself (Section 9.6),  |                                |
+|                            | which is release 2.0's count against       |                                |
+|                            | 151.9 ps (1,996 against 151.7 ps until     |                                |
+|                            | release 2.0.1).                            |                                |
 +----------------------------+--------------------------------------------+--------------------------------+
 | Clock insertion delay      | Mean arrival at the port registers at SS   | Read-back of the hand-off      |
 |                            | within 10 ps of release 1.1's 1.1 GHz      | views.                         |
 |                            | grade, which is 335.1 ps on core_clk and   |                                |
 |                            | 190.2 ps on noc_clk.                       |                                |
++----------------------------+--------------------------------------------+--------------------------------+
+| Port skew                  | Every port register's arrival at SS within | Sign-off clock checks          |
+|                            | 10 ps of the mean of its clock's port      | (port_skew_ns).                |
+|                            | registers, on core_clk and noc_clk, from   |                                |
+|                            | release 2.1.                               |                                |
 +----------------------------+--------------------------------------------+--------------------------------+
 | Reset                      | No control output unknown after reset.     | Four-state reset simulation.   |
 +----------------------------+--------------------------------------------+--------------------------------+
