@@ -14,14 +14,17 @@ off at each grade's period, with spare cells for a functional fix in metal
 only (Section 12). Release 1.3 is ECO 1, a change of one adjacency rule
 made in metal only on that layout (Section 13). Release 2.0 is a new layout
 on new masks, with ECO 1's rule in its RTL, no cycle lost at a row end, and
-less standard-cell power (Section 14). The outline, pins, macro sites and
-supply straps are release 1.0's, so a chip floorplan takes either grade,
-and any release, without a change to its geometry; Section 11 gives each
-grade's timing, clocks, power and drop side by side. Figures without a
-named run come from run r19, the release run of 2.0, with the sign-off and
-read-back of its layout at both periods.
-Figures that rest on the register files' typical-only timing view or on
-their specified power are estimates.
+less standard-cell power (Section 14), and release 2.0.1 signs it off with a
+corrected testbench (Section 15). Release 2.1 puts the same netlist on an
+outline drawn for it, 2.5% smaller (Section 16). Its pins keep release
+1.0's names, directions, layers, widths, edges and order along each edge,
+placed for the new edges, so a chip floorplan that took an earlier release
+needs the new outline and pin positions, and no other change. Section 11
+gives each grade's timing, clocks, power and drop side by side. Figures
+without a named run come from run r21, the release run of 2.1, with the
+sign-off and read-back of its layout at both periods. Figures that rest on
+the register files' typical-only timing view or on their specified power
+are estimates.
 
 1. Outline and layers
 =====================
@@ -32,10 +35,11 @@ table gives its outline and the use of each metal layer.
 +------------------------+------------------------------------------------------+
 | Item                   | Value                                                |
 +========================+======================================================+
-| Die                    | 208.656 x 173.880 um (36,281 um2), origin at the     |
-|                        | south-west corner                                    |
+| Die                    | 206.064 x 171.720 um (35,385 um2), origin at the     |
+|                        | south-west corner (208.656 x 173.880 um until        |
+|                        | release 2.0.1)                                       |
 +------------------------+------------------------------------------------------+
-| Core                   | 204.336 x 169.560 um, 2.16 um inside each die edge   |
+| Core                   | 201.744 x 167.400 um, 2.16 um inside each die edge   |
 +------------------------+------------------------------------------------------+
 | M1 to M7               | Signal routing and the slice's own grid. The LEF     |
 |                        | abstract blocks every track of these layers over the |
@@ -215,8 +219,10 @@ Section 8).
 ========
 
 The supply pins of the slice are its M8 and M9 straps. M9 carries VDD straps
-at x = 8.16 + 8k um (k = 0 to 24) and VSS straps at x = 4.16 + 8k um
-(k = 0 to 25), each 1.6 um wide and running the height of the core. The chip
+at x = 8.16 + 8k um and VSS straps at x = 4.16 + 8k um (k = 0 to 24 for
+each, 25 of each), 1.6 um wide and running the height of the core, from
+y = 2.151 to 169.569 um. Release 2.0.1's die had a 26th VSS strap at
+x = 204.16 um. The chip
 grid must land on these M9 straps, or on the M8 straps below them where it
 stops at M8.
 

@@ -922,23 +922,42 @@ gate's enable is on. The free-running tree thus drives the clock pins of 866
 gates in release 2.0, against 2,819 in release 1.3.
 
 Chips balance their clocks against the insertion delays that release 1.1's
-1.1 GHz grade published, the mean register arrival at SS of 335.1 ps on
-core_clk and 190.2 ps on noc_clk. A tree that comes in early is delayed at
-its root by BUFx4_ASAP7_75t_L buffers, which move every register of that
-clock alike. Release 2.0 takes one such buffer on noc_clk and none on
-core_clk. The following table gives the mean register arrival at SS in run
-r18, on the trial layout with merged gates at a density of 0.75. The
-release run's read-back gives the published figures (LINTEL-AGG Integration
-Notes, Section 3).
+1.1 GHz grade published, the mean arrival at SS at the registers that face
+the ports, 335.1 ps on core_clk and 190.2 ps on noc_clk. A tree that comes in
+early is delayed at its root by BUFx4_ASAP7_75t_L buffers, and one that comes
+in late has the buffers of its first levels below the root one size
+stronger. Both move every register of that clock alike. Release 2.0 took one
+root buffer on noc_clk.
 
-+-----------+--------------+-------------------+-------------------+
-| Clock     | Target (ps)  | No root delay     | As built (ps)     |
-|           |              | (ps)              |                   |
-+===========+==============+===================+===================+
-| core_clk  | 335.1        | 340.3             | 339.8             |
-+-----------+--------------+-------------------+-------------------+
-| noc_clk   | 190.2        | 162.9             | 184.7             |
-+-----------+--------------+-------------------+-------------------+
+On release 2.1's smaller core the tree builder's own choice of sink clusters
+gave 2,077 leaf buffers on core_clk, against 1,349 in release 2.0.1, and put
+4,116 endpoints below a spare stage's cost. Clusters of at most 16
+registers give 1,472 leaf buffers, as many as release 2.0.1's tree, and
+1,323 endpoints below the cost. That tree came in at 345.4 ps on core_clk,
+10.3 ps late, so release 2.1 takes the first trunk buffer of core_clk one
+size stronger (BUFx8 to BUFx12). This is done in the ECO stage, on the routed
+tree, because the same change ahead of the repairs behind the tree gave them
+other paths and cost 14 ps of setup. noc_clk keeps its root buffer. The
+following table gives the mean arrival and the port skew, the largest
+distance of a port register's arrival from that mean, at SS in sign-off.
+
++-----------+--------------+-----------------------+-----------------------+-----------------------+
+| Clock     | Target (ps)  | Release 2.0.1, r20    | Release 2.1, without  | Release 2.1 as built  |
+|           |              | (ps)                  | the trunk buffer (ps) | (ps)                  |
++===========+==============+=======================+=======================+=======================+
+| core_clk  | 335.1        | 339.8, skew 17.3      | 345.4, skew 12.3      | 340.2, skew 12.1      |
++-----------+--------------+-----------------------+-----------------------+-----------------------+
+| noc_clk   | 190.2        | 184.7, skew 5.0       | 190.0, skew 3.9       | 190.0, skew 3.9       |
++-----------+--------------+-----------------------+-----------------------+-----------------------+
+
+The 30 port registers of core_clk are the first and last flip-flops of its
+14 scan chains, which the stitching takes wherever the placement has them,
+and the two sideband registers, so they lie all over the core. Three of
+them hang directly on merged clock gates. Their arrivals spread with the tree's own skew of 41 ps over all
+its pins, and the port skew of 12.1 ps misses the 10 ps of Section 12. A
+clock delay buffer of its own on each early port register was tried and
+rejected, since the smallest buffer adds 18 to 20 ps at SS and would make
+those registers the latest.
 
 9.5 Repair margins
 ------------------
