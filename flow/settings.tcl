@@ -114,6 +114,10 @@ set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root          BUFx12_ASAP7_75t_L
 set cts_wire_layer    M5
 set cts_max_skew      30
+
+# Sink clusters of at most 16 registers. On this core the tool's own choice
+# built 2,077 leaf buffers where 1,472 serve, and left 4,116 endpoints below
+# a spare stage's cost against 1,323.
 set cts_cluster_size  16
 
 # Buffers at the root of each clock, by count, and levels below the root
