@@ -48,6 +48,11 @@ r19    49eec9b   sign-off, 1.2G   +36.0      0        +12.4     n/a             
 r19    49eec9b   sign-off         +112.0     0        +12.4     n/a               0      13,707
 r20    41fe1e3   sign-off, 1.2G   +36.0      0        +12.4     n/a               0      13,707
 r20    41fe1e3   sign-off         +112.0     0        +12.4     n/a               0      13,707
+d1     (trial)   GDS              +27.4      0        +12.8     4 gcell edges     0      n/a
+d1     (trial)   sign-off (part)  +27.5      0        +12.7     n/a               0      n/a
+d2     (trial)   sign-off (part)  +49.6      0        +10.6     n/a               0      n/a
+r21    ce8c2b2   sign-off, 1.2G   +49.6      0        +10.6     4 gcell edges     0      13,704
+r21    ce8c2b2   sign-off         +125.6     0        +10.6     4 gcell edges     0      13,704
 =====  ========  ===============  =========  =======  ========  ================  =====  =============
 
 Area marked (fp) is the floorplan's standard-cell area with flip-flops at
@@ -91,9 +96,15 @@ the power comparison against release 1.3) and r20_release_2_0_1.rst (the
 release run of release 2.0.1: release 2.0's layout, equal by hash and XOR,
 signed off at both grades with the corrected testbench, the stimulus
 digests and the energy against release 1.3 measured again on the new
-workload tile).
+workload tile) and r21_release_2_1.rst (the release run of release 2.1:
+release 2.0.1's netlist on an outline drawn for 52% starting utilization,
+signed off at both grades; the trials d1, the first layout on the new core
+with the tool's own clock tree, and d2, the tree of 16-register sink
+clusters, ran sign-off's slack and clock checks on the layout before the
+trunk buffer).
 
-The pictures are place_2_0.png and layout_2_0.png (release 2.0's placed
+The pictures are place_2_1.png and layout_2_1.png (release 2.1's placed
+and routed design, r21), place_2_0.png and layout_2_0.png (release 2.0's placed
 and routed design, supply wires hidden, r19; release 2.0.1's layout is the
 same, r20), place.png and layout.png (the
 base's final layout of r14, releases 1.2 and 1.3), and layout_1200.png
