@@ -103,13 +103,12 @@ slice, built of LVT buffers, so the chip only brings each clock to its pin. In
 shift mode both clocks run at 5.0 ns.
 
 The following table gives the insertion delay of each tree, taken as the mean
-arrival at the registers that face the ports, and the spread of those
-arrivals (port skew), from sign-off run r19. Both grades share these trees.
-They differ from release 1.1's 1.1 GHz grade (core_clk 335.1 ps, noc_clk
-190.2 ps at SS) by +4.7 and -5.5 ps at SS, within the 10 ps that chips
-balanced to it allow, and from releases 1.2 and 1.3 (337.5 or 337.7 ps and
-194.2 ps) by about +2 and -9.5 ps, so a chip balanced to those must take
-the new values (Section 14). The chip tree must deliver each
+arrival at the registers that face the ports, and the largest distance of
+those arrivals from that mean (port skew), from sign-off run r21. Both grades
+share these trees. They differ from release 1.1's 1.1 GHz grade (core_clk
+335.1 ps, noc_clk 190.2 ps at SS) by +5.1 and -0.2 ps at SS, within the 10 ps
+that chips balanced to it allow, and from release 2.0.1's (339.8 and
+184.7 ps) by +0.4 and +5.3 ps. The chip tree must deliver each
 clock to its pin so that the slice's port registers and the router's
 registers see the same edge, which means the router's registers are balanced
 against the pin arrival plus this insertion delay. The Liberty models carry
@@ -118,25 +117,25 @@ the range of each tree's insertion delay over all its registers (Section 8).
 +-----------+--------+------------------------+-----------------+
 | Clock     | Corner | Insertion delay (ps)   | Port skew (ps)  |
 +===========+========+========================+=================+
-| core_clk  | SS     | 339.8                  | 17.3            |
+| core_clk  | SS     | 340.2                  | 12.1            |
 +-----------+--------+------------------------+-----------------+
-| core_clk  | TT     | 248.8                  | 13.3            |
+| core_clk  | TT     | 251.1                  | 9.2             |
 +-----------+--------+------------------------+-----------------+
-| core_clk  | FF     | 197.3                  | 11.2            |
+| core_clk  | FF     | 200.0                  | 9.5             |
 +-----------+--------+------------------------+-----------------+
-| noc_clk   | SS     | 184.7                  | 5.0             |
+| noc_clk   | SS     | 190.0                  | 3.9             |
 +-----------+--------+------------------------+-----------------+
-| noc_clk   | TT     | 135.9                  | 4.3             |
+| noc_clk   | TT     | 138.9                  | 3.0             |
 +-----------+--------+------------------------+-----------------+
-| noc_clk   | FF     | 108.1                  | 3.7             |
+| noc_clk   | FF     | 109.8                  | 2.9             |
 +-----------+--------+------------------------+-----------------+
 
-The skew over all 20,800 clock pins is 30.8 ps, and the clock slew at the
-register and macro clock pins is at most 31.2 ps at TT (limit 60 ps). The
-core_clk port skew is 17.3 ps at SS, against 7.7 ps in release 1.3, on trees
-that were built again behind the merged clock gates of release 2.0
-(Section 14); the stand-alone constraints carry each port register's own
-arrival, and every port slack is positive in them. The
+The skew over all 20,800 clock pins is 41.3 ps, and the clock slew at the
+register and macro clock pins is at most 35.0 ps at TT (limit 60 ps). The
+core_clk port skew is 12.1 ps at SS, against 17.3 ps in release 2.0.1 and
+7.7 ps in release 1.3, and misses the 10 ps aim of release 2.1 (LINTEL-AGG
+Specification, Section 9.4); the stand-alone constraints carry each port
+register's own arrival, and every port slack is positive in them. The
 spare flip-flops and clock gates have their clock pins tied low and are on
 no tree.
 
@@ -246,11 +245,12 @@ run r09.
 The 3% limit covers the drop inside the slice from its M9 straps to every cell
 and macro. The chip grid and package up to those straps must fit in what
 remains of the chip's budget. The drop table above is release 1.0's; on
-release 2.0's layout the drop is 1.63% (VDD) and 1.75% (VSS) in the 1.1 GHz
-grade and 1.74% and 1.87% in the 1.2 GHz grade (Section 11). The slice draws
-122.4 mW in the workload window at TT in the 1.1 GHz grade, of which
-95.4 mW is the register files' specified power (an estimate), and 130.6 mW
-in the 1.2 GHz grade (101.2 mW).
+release 2.1's layout, fed at the bump sites of its own die (Section 16.3),
+the drop is 1.63% (VDD) and 1.77% (VSS) in the 1.1 GHz grade and 1.75% and
+1.89% in the 1.2 GHz grade (run r21). The slice draws 122.9 mW in the
+workload window at TT in the 1.1 GHz grade, of which 96.0 mW is the
+register files' specified power (an estimate), and 131.2 mW in the 1.2 GHz
+grade (101.9 mW).
 
 7. Scan
 =======
@@ -262,7 +262,7 @@ flip-flops of one clock, so no chain needs a lockup latch. Each scan
 flip-flop passes its QN to the next, and the chains also pass through
 inverting buffers, so a chain inverts its data when the count of inversions
 along it is odd. The following table gives each chain as stitched in run
-r19, with that polarity.
+r21, with that polarity; the lengths and polarities are those of run r19.
 
 =====  ========  ===========  ========
 Chain  Clock     Flip-flops   Inverts
@@ -286,7 +286,7 @@ Chain  Clock     Flip-flops   Inverts
 =====  ========  ===========  ========
 
 Shift mode runs both clocks at 5.0 ns with ``scan_en`` at 1, and every scan
-port has 30% of the period as its budget. The scan shift simulation of run r19
+port has 30% of the period as its budget. The scan shift simulation of run r21
 shifted 64 bits through each of the 16 chains of the final netlist at that
 period, with the polarity of the table.
 
@@ -344,53 +344,58 @@ reads each view back once. What the read-back saw is recorded in runs/.
 +-------------------------------+------------------------------------------------------+----------------------------------+
 
 The read-back of the 1.1 GHz grade's views saw the following figures (run
-r19). The 1.2 GHz grade's saw the same layout views, and its timing figures
+r21). The 1.2 GHz grade's saw the same layout views, and its timing figures
 are in Section 11.
 
 +-------------------+-----------------------------------------------------------------------+
 | View              | Seen on read-back                                                     |
 +===================+=======================================================================+
-| GDS               | Top cell lintel_agg with 347 cells below it, 2 of them empty (the     |
-|                   | register files), 43 layers, outline 208.656 x 173.880 um, equal to    |
+| GDS               | Top cell lintel_agg with 354 cells below it, 2 of them empty (the     |
+|                   | register files), 43 layers, outline 206.064 x 171.720 um, equal to    |
 |                   | the LEF's SIZE, with every shape inside it.                           |
 +-------------------+-----------------------------------------------------------------------+
 | LEF               | Class BLOCK, 432 signal pins (395 on M5 north, 37 on M4 west), VDD on |
-|                   | 21 M8 and 25 M9 straps, VSS on 21 M8 and 26 M9 straps, M1 to M7       |
-|                   | obstructed with no opening away from the pins. Outline, every pin     |
-|                   | shape and every strap equal to release 1.1's abstract.                |
+|                   | 21 M8 and 25 M9 straps, VSS on 21 M8 and 25 M9 straps, M1 to M7       |
+|                   | obstructed with no opening away from the pins. Every pin's name,      |
+|                   | direction, use, layer, shape size, edge and order, and the straps'    |
+|                   | layers, widths and pitch, equal to release 1.1's abstract; every      |
+|                   | offset reported (Section 16).                                         |
 +-------------------+-----------------------------------------------------------------------+
-| Netlist and SPEF  | 92,449 nets read, no loaded net unannotated. 1,359 drivers have no    |
+| Netlist and SPEF  | 92,297 nets read, no loaded net unannotated. 1,356 drivers have no    |
 |                   | load and so no wire: the spares' open outputs, unused full-adder      |
 |                   | carry outputs and register-file read bits.                            |
 +-------------------+-----------------------------------------------------------------------+
 | Stand-alone SDC   | Read with no warning. At SS its worst slack per clock equals the      |
-|                   | flow's constraints' in both modes (func: core_clk setup +112.0 ps,    |
-|                   | hold +29.9 ps), and every port slack agrees within 0.001 ps.          |
+|                   | flow's constraints' in both modes (func: core_clk setup +125.6 ps,    |
+|                   | hold +28.7 ps), and every port slack agrees within 0.001 ps.          |
 +-------------------+-----------------------------------------------------------------------+
 | Liberty and LEF   | A top that holds the block once, timed through the model with the     |
-| in a top          | stand-alone SDC, against the flat block: wr_tready setup +171.5 ps    |
-|                   | flat and +171.4 ps through the model at SS. Over 854 clocked port     |
-|                   | slacks the largest difference is 4.6 ps at SS and 3.6 ps at FF, on    |
-|                   | input hold of col_tvalid, with the model on the safe side; the shift  |
-|                   | models against flat shift timing differ by at most 2.5 ps. The top    |
-|                   | reads the SDC's current_design line with one warning.                 |
+| in a top          | stand-alone SDC, against the flat block: wr_tready setup +206.8 ps    |
+|                   | flat and +206.9 ps through the model at SS. Over 854 clocked port     |
+|                   | slacks the largest difference is 4.1 ps at SS, on input hold of       |
+|                   | col_tvalid, and 2.4 ps at FF; the shift models against flat shift     |
+|                   | timing differ by at most 2.3 ps at SS. The top reads the SDC's        |
+|                   | current_design line with one warning.                                 |
 +-------------------+-----------------------------------------------------------------------+
 | Liberty           | 432 pins with 281 setup, 277 hold and 300 clock-to-output arcs.       |
-|                   | Insertion delay of core_clk 287 to 459 ps at SS, 213 to 332 ps at TT  |
-|                   | and 170 to 260 ps at FF; of noc_clk 168 to 254 ps at SS, 125 to 184   |
-|                   | ps at TT and 100 to 144 ps at FF. The shift models carry the same     |
+|                   | Insertion delay of core_clk 288 to 415 ps at SS, 216 to 304 ps at TT  |
+|                   | and 174 to 239 ps at FF; of noc_clk 172 to 267 ps at SS, 127 to 191   |
+|                   | ps at TT and 101 to 149 ps at FF. The shift models carry the same     |
 |                   | arcs (Section 10). Each model is written in a session of its own mode |
 |                   | and corner.                                                           |
 +-------------------+-----------------------------------------------------------------------+
-| Clock arrival     | At SS the port-budget reference registers see core_clk at 339.9 ps    |
-|                   | and noc_clk at 184.9 ps, 4.8 ps after and 5.3 ps before release 1.1's |
+| Clock arrival     | At SS the port-budget reference registers see core_clk at 340.3 ps    |
+|                   | and noc_clk at 190.2 ps, 5.2 ps after and 0.0 ps before release 1.1's |
 |                   | 1.1 GHz grade (limit 10 ps).                                          |
 +-------------------+-----------------------------------------------------------------------+
 
-The flat block with the hand-off SPEF reads +112.0 ps of setup at SS at
-0.909 ns, +36.0 ps at 0.833 ns and +12.4 ps of hold at FF, equal to
-sign-off: the SPEF is sign-off's own extraction. The read-back fails on any
-negative flat slack at SS (setup and hold), at FF (hold) and in shift mode.
+The flat block with the hand-off SPEF reads +125.6 ps of setup at SS at
+0.909 ns, +49.6 ps at 0.833 ns and +28.7 ps of hold at SS, equal to
+sign-off: the SPEF is sign-off's own extraction. At FF the stand-alone
+constraints give +9.6 ps of hold on the input adj_tdata[24], timed against
+its own port register's arrival, where sign-off's constraints, against the
+mean arrival, give +10.6 ps. The read-back fails on any negative flat slack
+at SS (setup and hold), at FF (hold) and in shift mode.
 
 9. Cell-list audit
 ==================
@@ -474,11 +479,11 @@ What changed for the chip since release 1.1:
 
 The slice carries 80 clusters of spare cells on a grid of 10 by 8 over the
 core, for a functional fix made in metal only. Every logic cell lies within
-20 um of a spare of each gate type (17.78 um at most in r19) and within 30 um
-of a spare flip-flop (17.12 um). The spare map, build/lintel_agg/handoff/
+20 um of a spare of each gate type (17.57 um at most in r21) and within 30 um
+of a spare flip-flop (17.01 um). The spare map, build/lintel_agg/handoff/
 lintel_agg.spares.csv, gives each spare's instance, cell, centre and
 cluster, generated from the final DEF. The following table gives the spares
-by type (run r19).
+by type (run r21).
 
 +-------------+-------+-----------------------------------------+
 | Type        | Count | Cell                                    |
@@ -509,7 +514,7 @@ by type (run r19).
 +-------------+-------+-----------------------------------------+
 | Tie         | 160   | TIELOx1_ASAP7_75t_R, TIEHIx1_ASAP7_75t_R|
 +-------------+-------+-----------------------------------------+
-| Total       | 1,360 | 1.51% of 90,327 logic instances,        |
+| Total       | 1,360 | 1.51% of 90,178 logic instances,        |
 |             |       | 164.5 um2, 1.44 uW leakage at TT        |
 +-------------+-------+-----------------------------------------+
 
@@ -519,10 +524,11 @@ the spare flip-flops and clock gates are in no scan chain and on no clock
 tree. They count in the placed area, the leakage and the cell-list audit.
 
 A fix through a spare adds a stage and up to 40 um of wire. At SS that cost
-is up to 151.9 ps (90th percentile of the slowest spare gate on the 50 worst
-paths, r19), and 1,632 setup endpoints at 0.833 ns (291 at 0.909 ns) have
-less slack than that, against 1,997 and 324 in release 1.3, all on core_clk
-and most in the engines and u_combine. A fix at such an endpoint needs a
+is up to 144.0 ps (90th percentile of the slowest spare gate on the 50 worst
+paths, r21), and 1,323 setup endpoints at 0.833 ns (34 at 0.909 ns) have
+less slack than that, against 1,632 and 291 below 151.9 ps in release 2.0.1
+and 1,997 and 324 in release 1.3, all on core_clk and most in the engines
+and u_combine. A fix at such an endpoint needs a
 cell change, not a metal-only one.
 
 13. ECO 1

@@ -21,11 +21,13 @@ Release 1.3 was the first such fix, ECO 1: the adjacency stream may end a
 packet at any row boundary, made on release 1.2's layout with one spare
 gate and new wiring on M1 to M4. Release 2.0 is a full-mask revision with
 that rule in the RTL, no cycle lost at a row end, and 14% less
-standard-cell energy in the workload run. Release 2.0.1 signs release 2.0's
-layout off unchanged, on the same masks, with a testbench whose stimulus
-for a seed no longer follows the design's timing.
+standard-cell energy in the workload run, and release 2.0.1 signs its layout
+off with a testbench whose stimulus for a seed no longer follows the
+design's timing. Release 2.1 puts the same netlist on an outline drawn for
+it, 52% full at the floorplan as the specification asks, on a die 2.5%
+smaller.
 
-![Placed LINTEL-AGG release 2.0: north band with the three crossing FIFOs, three engine stripes below with their vector-bank and queue macros](runs/place_2_0.png)
+![Placed LINTEL-AGG release 2.1: north band with the three crossing FIFOs, three engine stripes below with their vector-bank and queue macros](runs/place_2_1.png)
 
 The specification is in `doc/specification.rst`, the ports and packet
 formats in `doc/interface.rst`, the integration notes in
@@ -33,105 +35,101 @@ formats in `doc/interface.rst`, the integration notes in
 
 ## Status
 
-Release 2.0.1 is commit 41fe1e3, built and checked from a clean clone in
-the release run r20 (`runs/r20_release_2_0_1.rst`). **Both grades are
-signed off: sign-off gives SIGNOFF PASS for `lintel_agg` (1.1 GHz) and
-`lintel_agg_1200` (1.2 GHz)**, 28 checks passing at each period with an
-empty pending list, and every project check passes.
+Release 2.1 is commit ce8c2b2, built and checked from a clean clone in the
+release run r21 (`runs/r21_release_2_1.rst`). **Both grades are signed off:
+sign-off gives SIGNOFF PASS for `lintel_agg` (1.1 GHz) and `lintel_agg_1200`
+(1.2 GHz)** on the new layout, 28 checks passing at each period with an
+empty pending list, and every project check that `make signoff` runs
+passes, as do the read-back of both grades, the spare stage, the energy
+comparisons and the digest check. `make correlate` fails at both grades:
+the flow's own timer reads 7 of sign-off's 50 worst endpoints 6.6 to
+6.9 ps pessimistic, over its 5 ps limit (Release, open).
 
-Release 2.0.1 is release 2.0's layout: in r20 the synthesized netlist and
-the final DEF equal run r19's by SHA-256, and the GDS differs from r19's
-only in the dates of its headers, with nothing left by an XOR of its 43
-layers (`make compare-layout`). Every hand-off view equals release 2.0's,
-byte for byte or apart from the date it was written (`make
-compare-views`). The RTL, the model, the constraints and the flow are
-release 2.0's. What changed is the testbench:
+Release 2.1 is release 2.0.1's synthesized netlist, equal by SHA-256 to run
+r20's, on a new floorplan:
 
-- Its tiles draw from a stream of their own, started from the test's seed,
-  and each stream source's gaps and the write sink's stalls from streams
-  of their own. Before, all of them drew from the simulator's one
-  `$urandom` stream, so the tile that a seed named followed the design's
-  cycle timing; with release 2.0's fetch stop, the row-end test of
-  test=small,seed=1 drew a tile with an empty row N-1 in four runs and
-  stopped on its own guard, which left release 2.0 at SIGNOFF OPEN.
-- The row-end test builds its tiles to the shapes that it needs (an empty
-  row, a row of 17 or more indices, row N-1 empty or not), as do two reset
-  tests, instead of hoping that the draw has them.
-- The bench prints a digest of every tile and of each source's beats, and
-  `make check-digests` compares them: in r20, 300 logs of the 12 runs
-  (both periods, the RTL, both netlists, the coverage and mutant builds,
-  and other gaps and stalls) printed the same digests for each run.
+- The core is derived from the netlist at every build: its cells, each
+  flip-flop at its scan twin's size, and the 21 macros, 17,554 um2 in all,
+  fill 201.744 x 167.400 um (3,736 sites by 620 rows) to 52.0%, in a die
+  of 206.064 x 171.720 um (aspect 1.200, 35,385 um2, inside the locked goal
+  of 35,200 to 35,500 um2). Release 2.0.1's die was 36,281 um2, fixed at
+  RTL freeze, and its netlist filled 50.7% of the core.
+- The floorplan keeps its topology, with the stripes, stack gaps and spare
+  grid derived again from the core (specification, Section 9.1).
+- The pins keep release 1.1's names, directions, layers, widths, edges and
+  order, placed for the new edges, and the read-back compares the abstract
+  with release 1.1's in a derivative mode that requires all of those and
+  reports every offset.
+- The clock trees are built with sink clusters of at most 16 registers, and
+  core_clk's first trunk buffer is one size stronger, so that the arrivals
+  at the port registers stay within 10 ps of release 1.1's.
+- The straps, taps and bump sites are laid out again for the new die, and
+  both sign-off configurations' feed points are written from the final
+  layout (`make power-sources`).
 
-The workload tile therefore changed (16,394 nonzeros a pass against
-16,294), and release 1.3 was measured again on it in r20
-(`make energy-compare`): the standard cells' workload energy is 240.3 nJ
-against 278.7 nJ at 0.909 ns (-13.8%) and 239.3 nJ against 277.9 nJ at
-0.833 ns (-13.9%), by the project's power check, with equal stimulus
-digests on both layouts.
-
-Release 2.0 (commit 49eec9b, run r19) has the same masks and was SIGNOFF
-OPEN at both grades on that testbench guard; it is superseded by 2.0.1.
+The RTL, the model, the bench and the constraints are release 2.0.1's. The
+standard cells' workload energy is 1.1% below release 2.0.1's at both
+grades and 14.7% and 14.9% below release 1.3's, and u_col_fifo, which had
+116 endpoints below a spare stage's cost in release 2.0.1, has none. The
+core_clk port skew is 12.1 ps at SS, over the 10 ps aim, and the read-back's
+flat hold at FF is +9.6 ps on one input, under the 10 ps margin (Release,
+open).
 
 ## Targets and results
 
-The table gives each target of the specification for release 2.0.1 in the
-release run r20, beside release 1.3's patched layout: its timing, layout
-and function figures from run r17, its energy measured again in r20 on
-release 2.0.1's bench. Both grades of a release are one layout; release
-2.0.1's is release 2.0's, so its timing and layout figures are r19's.
-Register-file paths rest on the kit's typical-only fakeregfile views,
-derated by 10%, so their slacks, power and drop are estimates.
+The table gives each target of the specification for release 2.1 in the
+release run r21, beside release 2.0.1's in run r20. Both grades of a release
+are one layout. Register-file paths rest on the kit's typical-only
+fakeregfile views, derated by 10%, so their slacks, power and drop are
+estimates.
 
-| Target | Limit | 2.0.1, 1.1 GHz | 2.0.1, 1.2 GHz | 1.3, 1.1 GHz | 1.3, 1.2 GHz |
+| Target | Limit | 2.1, 1.1 GHz | 2.1, 1.2 GHz | 2.0.1, 1.1 GHz | 2.0.1, 1.2 GHz |
 |---|---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 | core_clk period, func | as the grade | 0.909 ns | 0.833 ns | 0.909 ns | 0.833 ns |
 | Function, bench at the grade's period | 12 runs pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
 | Gate simulation, synthesized and final netlists | 24 runs pass, 4 starts each | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
-| Stimulus of a seed the same in every run (`make check-digests`) | every log of a run equal | 300 logs of 12 runs, both grades, all equal | the same check | not measured (earlier bench) | the same |
-| Sustained gather rate, slowest engine, `adj_tlast` at every row end | at least 3.2 nonzeros per cycle | 3.397 | 3.400 | 3.236 (r17, release 2.0's tile) | 3.235 (the same) |
-| The same, `adj_tlast` once per pass, project bench | reported, equal to every row end | 3.397 (3.397 at every row end) | 3.400 (3.400) | not measured on this bench | the same |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | at least 0; at least +20 ps at 0.833 ns | +112.0 ps | +36.0 ps | +119.2 ps | +43.2 ps |
-| Setup at SS, flat with the hand-off SPEF | at least 0 | +112.0 ps | +36.0 ps | +119.2 ps | +43.2 ps |
-| Hold at SS and FF | at least 0; at least +10 ps at FF | +29.9 ps SS, +12.4 ps FF | the same | +29.3 ps SS, +10.5 ps FF | the same |
+| Stimulus of a seed the same in every run (`make check-digests`) | every log of a run equal | 420 logs of 12 runs in 15 sets, both grades and release 2.0.1's bench and final-netlist runs, all equal | the same check | 300 logs of 12 runs, both grades, all equal | the same check |
+| Synthesized netlist | equal to release 2.0.1's | SHA-256 equal to r20's | the same | release 2.0's | the same |
+| Sustained gather rate, slowest engine, `adj_tlast` at every row end | at least 3.2 nonzeros per cycle | 3.397 | 3.400 | 3.397 | 3.400 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | at least 0; at least +20 ps at 0.833 ns | +125.6 ps | +49.6 ps | +112.0 ps | +36.0 ps |
+| Setup at SS, flat with the hand-off SPEF | at least 0 | +125.6 ps | +49.6 ps | +112.0 ps | +36.0 ps |
+| Hold at SS and FF | at least 0; at least +10 ps at FF | +28.7 ps SS, +10.6 ps FF | the same | +29.9 ps SS, +12.4 ps FF | the same |
 | Equivalence | the final netlist proved equal to the synthesized RTL | proved | proved | proved | proved |
-| Port budgets, clocks, slew, capacitance | as specified | pass; clock slew 31.2 ps, port skew 17.3 ps | pass, the same trees | pass; 31.8 ps, 7.7 ps | the same trees |
-| Clock arrival at port registers, SS | within 10 ps of release 1.1's 1.1 GHz grade (335.1, 190.2 ps) | core_clk 339.8 ps, noc_clk 184.7 ps | the same | core_clk 337.7 ps, noc_clk 194.2 ps | the same |
+| Port budgets, clocks, slew, capacitance | as specified | pass; clock slew 35.0 ps | pass, the same trees | pass; clock slew 31.2 ps | pass, the same trees |
+| Port skew at SS | at most 10 ps on each clock | core_clk 12.1 ps, noc_clk 3.9 ps (open) | the same trees | core_clk 17.3 ps, noc_clk 5.0 ps | the same trees |
+| Clock arrival at port registers, SS | within 10 ps of release 1.1's 1.1 GHz grade (335.1, 190.2 ps) | core_clk 340.2 ps, noc_clk 190.0 ps | the same | core_clk 339.8 ps, noc_clk 184.7 ps | the same |
 | Unapproved instances in every saved netlist | 0 | 0 | 0 | 0 | 0 |
-| SLVT share of instances | at most 28% | 8.3% of logic instances | the same | 8.4% | the same |
-| Standard-cell energy, workload at TT (power check, same tile) | at least 10% below release 1.3 | 240.3 nJ (27.388 mW over 8,775 ns), -13.8% | 239.3 nJ (29.793 mW over 8,033 ns), -13.9% | 278.7 nJ (30.380 mW over 9,173 ns) | 277.9 nJ (33.054 mW over 8,407 ns) |
-| Standard-cell energy, sign-off's power table | reported | 239.1 nJ | 238.1 nJ | not measured on this tile | the same |
-| Total energy with the register files' estimate | below release 1.3 | 1,081.2 nJ | 1,056.9 nJ | not measured on this tile (1,132.0 nJ on release 2.0's, r18) | the same (1,107.4 nJ) |
-| Energy per nonzero gathered, standard cells (total) | reported | 2.44 pJ (10.99 pJ) | 2.43 pJ (10.74 pJ) | 2.83 pJ (power check) | 2.83 pJ |
-| Power at TT, workload | none | 123.2 mW | 131.6 mW | 123.7 mW (r17, earlier tile) | 132.0 mW (r17, earlier tile) |
-| Idle against workload standard-cell power | at most 15% | 1.792 mW, 6.5% | 1.911 mW, 6.4% | 1.992 mW, 6.6% | 2.126 mW, 6.4% |
-| Endpoints below one spare stage's cost (`make spare-stage`) | at most 1,996 at 0.833 ns | 291 (151.9 ps) | 1,632 (151.9 ps) | 324 (151.7 ps) | 1,997 (151.7 ps) |
-| Spare cells | about 1.5 to 2% of logic instances; every logic cell within 20 um of each gate type, 30 um of a flip-flop | 1,360 (1.51%), worst 17.78 and 17.12 um | the same layout | 1 used, 1,359 unused; 6 cells 20.0 to 20.4 um from an unused AND2 | the same layout |
-| Outline and pins | aspect 1.2, long side north, die area 36,200 to 36,400 um2; abstract equal to release 1.1's | 208.66 x 173.88 um, 36,281 um2, equal to 1.1's | the same | the same, equal | the same |
-| Starting utilization | 52% +/- 0.5% for the new netlist, or listed with its cause | 50.7% at the floorplan (55.8% placed), listed below | the same layout | 52.0% | the same |
+| SLVT share of instances | at most 28% | 10.1% of logic instances | the same | 8.3% | the same |
+| Standard-cell energy, workload at TT (power check, same tile) | at most 1% above release 2.0.1's and at least 10% below release 1.3's | 237.6 nJ (27.081 mW over 8,775 ns), -1.1% against 2.0.1, -14.7% against 1.3 (278.7 nJ) | 236.6 nJ (29.452 mW over 8,033 ns), -1.1% against 2.0.1, -14.9% against 1.3 (277.9 nJ) | 240.3 nJ | 239.3 nJ |
+| Standard-cell energy, sign-off's power table | reported | 236.4 nJ | 235.4 nJ | 239.1 nJ | 238.1 nJ |
+| Total energy with the register files' estimate | reported | 1,078.4 nJ | 1,054.1 nJ | 1,081.2 nJ | 1,056.9 nJ |
+| Power at TT, workload | none | 122.9 mW | 131.2 mW | 123.2 mW | 131.6 mW |
+| Idle against workload standard-cell power | at most 15% | 1.754 mW, 6.5% | 1.869 mW, 6.3% | 1.792 mW, 6.5% | 1.911 mW, 6.4% |
+| Endpoints below one spare stage's cost (`make spare-stage`) | at most 1,632 at 0.833 ns, against the layout's own cost | 34 (144.0 ps) | 1,323 (144.0 ps) | 291 (151.9 ps) | 1,632 (151.9 ps) |
+| Spare cells | 1.5 to 2% of logic instances; every logic cell within 20 um of each gate type, 30 um of a flip-flop | 1,360 (1.51% of 90,178), worst 17.57 and 17.01 um | the same layout | 1,360 (1.51%), worst 17.78 and 17.12 um | the same layout |
+| Outline | aspect 1.2, long side north, die area 35,200 to 35,500 um2 | 206.064 x 171.720 um, 35,385 um2 | the same | 208.656 x 173.880 um, 36,281 um2 (then 36,200 to 36,400) | the same |
+| Pins | release 1.1's names, directions, layers, widths, edges and order | equal, offsets reported (derivative read-back) | the same | equal to release 1.1's in every shape | the same |
+| Starting utilization | 52% +/- 0.5% | 52.0% at the floorplan (57.2% placed) | the same layout | 50.7% (55.8% placed) | the same layout |
 | Routing layers | signals M1 to M7, power M8 and M9 | pass | pass | pass | pass |
-| Static drop per rail | under 3% | VDD 1.64%, VSS 1.77% | VDD 1.76%, VSS 1.89% | VDD 1.61%, VSS 1.76% | VDD 1.72%, VSS 1.88% |
+| Static drop per rail | under 3% | VDD 1.63%, VSS 1.77% | VDD 1.75%, VSS 1.89% | VDD 1.64%, VSS 1.77% | VDD 1.76%, VSS 1.89% |
 | DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass |
 | Coverage | 90% of lines and branches | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| Mutants of the changed lines (`make changed-mutants`) | every one killed | 66 of 66 (ECO 1's rule and the fetch stop), control passing | the same run | 23 of 23 | the same |
+| Mutants of the changed lines (`make changed-mutants`) | every one killed | 66 of 66, control passing | the same run | 66 of 66 | the same run |
 | Scan shift through every chain | 16 chains, unused spares exempt | 16 of 16 at 5 ns | the same | 16 of 16 | the same |
 | No unknown control output after reset | four-state | all 6 known, netlist and RTL | the same | all 6 known | the same |
 | Floorplan check of the final layout | utilization, outline, pins, macros, keep-outs, chains, scan_en tree, layers | all pass | the same | all pass | the same |
-| Correlation, flow and hand-off against sign-off | within 5 ps on the 50 worst endpoints | flow -3.2 to +0.1 ps, hand-off 0.0 ps | the same | flow -1.0 to +0.1 ps | flow -1.1 to +0.1 ps |
-| Size | about 50,000 placed instances planned | 90,327 placed logic cells (1,360 spares), 70,679 synthesized | the same | 90,479, 72,006 synthesized | the same |
+| Correlation, flow and hand-off against sign-off | within 5 ps on the 50 worst endpoints | flow -6.9 to +0.1 ps (7 endpoints beyond 5 ps, open), hand-off 0.0 ps | the same | flow -3.2 to +0.1 ps, hand-off 0.0 ps | the same |
+| Size | about 50,000 placed instances planned | 90,178 placed logic cells (1,360 spares), 70,679 synthesized | the same | 90,327, 70,679 synthesized | the same |
 
 The mutant survivors are 1 and 106 (they fail `make check-bound`);
-mutant 25 is proved equivalent by `make equiv-mutant25`. Energy per nonzero
-counts the 98,364 nonzeros that the three engines gather in the workload
-window (two features of the 16,394-nonzero tile each). Release 1.3's
-energy was measured in r20 by its own power check, in a clone of commit
-153bf8a with its patched layout (rebuilt in r19), on release 2.0.1's bench
-files, so both layouts ran the same workload tile; its sign-off power
-table was not run again. The fetch stop alone was measured at 0.833 ns
-only, on a trial layout with release 1.2's flow in run r18 and on release
-2.0's tile: -0.3% against release 1.3. The merged clock gates and the
-placement density give the rest of the cut (r18, r19).
+mutant 25 is proved equivalent by `make equiv-mutant25`. Energy is the project's power check
+(`make energy-compare`) on the same workload tile as release 2.0.1's, with
+equal stimulus digests: release 2.0.1 measured in its built tree of commit
+41fe1e3 (the layout of r20) and release 1.3 in its built tree of commit
+153bf8a (the patched layout), in the same run r21. Sign-off's power table
+was run on release 2.1 only; release 2.0.1's figures in that row are r20's.
 
 ## Building
 
@@ -160,10 +158,12 @@ folder (`build/checks`, `build/checks_1200`) and the grade's timing views.
 | `make throughput` | The bench's workload run at each grade's core period with `adj_tlast` at every row end and once per pass (table in `build/lintel_agg/bench/throughput.txt`); fails when the row-end figure is under the goal in `signoff/lintel_agg.limits.toml` |
 | `make power-breakdown` | The workload power of sign-off's run by cell class, placement region, flip-flop clock pins and register-file port, with the energy over sign-off's window (`build/checks*/breakdown/breakdown.txt`) |
 | `make check-fetch` | The fetch-stop checks of the front end's beat buffer on the bench |
-| `make digest-runs`, `make check-digests` | The bench's runs with gaps and stalls where a test sets none, then the comparison of every run's STIMULUS and DIGEST lines over sign-off's runs of both grades (bench, gate-level runs, coverage, mutant control) and those runs (`build/lintel_agg/bench/digests/report.txt`); fails on any difference or a missing run |
-| `make compare-layout LAYOUT_REF_GDS=GDS` | The synthesized netlist and final DEF against release 2.0's hashes (`runs/r19_layout.sha256`), and the GDS against a reference GDS by bytes or by an XOR of every layer |
+| `make digest-runs`, `make check-digests` | The bench's runs with gaps and stalls where a test sets none, then the comparison of every run's STIMULUS and DIGEST lines over sign-off's runs of both grades (bench, gate-level runs, coverage, mutant control), those runs and, given `DIGEST_REF_1100` and `DIGEST_REF_1200`, an earlier release's sign-off bench and final-netlist runs (`build/lintel_agg/bench/digests/report.txt`); fails on any difference or a missing run |
+| `make compare-layout LAYOUT_REF_GDS=GDS` | The synthesized netlist and final DEF against a release's hashes (`LAYOUT_HASHES`, by default release 2.1's, `runs/r21_layout.sha256`), and the GDS against a reference GDS by bytes or by an XOR of every layer |
+| `make pin-positions-derivative` | Writes `flow/pin_positions_derivative.tcl` (committed): release 1.0's pins placed for the outline in `flow/settings.tcl`, each keeping its name, layer, size, edge and order |
+| `make power-sources` | Writes both sign-off configurations' supply feed points at the assumed bump sites from the final layout's M9 straps |
 | `make compare-views VIEWS_REF=DIR` | Every hand-off view against a reference hand-off folder: equal, equal apart from the date written, or listed as different |
-| `make energy-compare ENERGY_REF_TREE=DIR` | Another release's power check (by default release 1.3's patched layout) in its built tree, with this repository's bench, against this layout's; fails unless this layout's workload energy of the standard cells is 10% lower on the same stimulus |
+| `make energy-compare ENERGY_REF_TREE=DIR` | Another release's power check (by default release 1.3's patched layout) in its built tree, with this repository's bench, against this layout's; fails unless this layout's workload energy of the standard cells is `ENERGY_CUT_PCT` lower on the same stimulus (10% by default; -1 allows a rise of 1%) |
 | `make changed-mutants` | Every mutant of `tests/cases/changed_mutants.txt` and the unmutated RTL, built and run on the model, small, errors and reset_core runs; fails on a surviving mutant or a failing control |
 | `make eco-layout eco-gds eco-extract ECO_EDITS=eco/NAME_edits.txt` | A metal-only fix on the final DEF from its edit list (touched nets routed with every other wire held), its GDS and parasitics, in `build/lintel_agg_NAME/`; the name comes from the list or from `ECO_NAME` |
 | `make eco-report`, `make eco-picture` | The patch report and mask change list from the two DEFs and the patch's timing, and the picture of the patch area |
@@ -198,9 +198,11 @@ SPEF, the LEF abstract, the spare map and the cell-list audit. Each grade's
 Liberty models of func and shift mode and stand-alone SDC of both modes, at
 SS, TT and FF, go into `build/lintel_agg/handoff/CONFIG/`. The read-back of
 a grade fails on a negative slack in flat timing with the hand-off SPEF, on
-any difference between the abstract and release 1.1's, on a clock arrival
-more than 10 ps from release 1.1's 1.1 GHz grade, and on a model path more
-than 10 ps from flat timing. The integration notes (`doc/integration.rst`)
+an abstract whose pins differ from release 1.1's in name, direction, use,
+layer, width, edge or order or whose straps differ in layer, width or pitch
+(it reports every pin's offset and the new size), on a clock arrival more
+than 10 ps from release 1.1's 1.1 GHz grade, and on a model path more than
+10 ps from flat timing. The integration notes (`doc/integration.rst`)
 give the pins, clocks, budgets, supplies, scan chains, spares, each grade's
 figures and the limits of each view.
 
@@ -209,12 +211,13 @@ of ECO 1's patched layout into `build/lintel_agg_eco1/handoff/`, with the
 spare map marking the used spare and the mask change list beside them.
 Section 13 of the integration notes gives what changed in release 1.3
 against release 1.2, Section 14 what changes in release 2.0 against
-release 1.3, and Section 15 that release 2.0.1's views equal release
-2.0's.
+release 1.3, Section 15 that release 2.0.1's views equal release 2.0's,
+and Section 16 what changes in release 2.1.
 
 ## RTL freeze
 
-Release 2.0.1 changes no RTL: its RTL is release 2.0's. Release 2.0's RTL
+Releases 2.0.1 and 2.1 change no RTL: their RTL is release 2.0's, and
+release 2.1's synthesized netlist equals release 2.0.1's by SHA-256. Release 2.0's RTL
 is frozen at commit 8651509 (the pass-end fetch stop),
 its last RTL change; commit 414c91e before it folded in ECO 1's rule. No
 RTL change was made for power, since the breakdown showed no register or
@@ -230,23 +233,33 @@ final database of the build folder.
 The repository holds no tags; each release is named by its commit and the
 run that rebuilt it.
 
-Release 2.0.1 is commit 41fe1e3: release 2.0's layout and masks, signed
-off as `lintel_agg` and `lintel_agg_1200` with SIGNOFF PASS at both grades
-from one commit, with the corrected testbench (Status). From a clean
-checkout of that commit with the lock beside it, `make signoff GRADE=1200
-SIGNOFF_FLAGS=--record`, `make compare-layout` against release 2.0's GDS,
-`make spare-stage`, `make handoff handoff-readback` for each grade,
-`make signoff SIGNOFF_FLAGS=--record`, `make check-digests`,
-`make correlate`, `make power-breakdown` and `make energy-compare` (with a
-built release 1.3 tree) for each grade, `make throughput` and
-`make changed-mutants` rebuild every result of release 2.0.1 and every one
-of its views from committed files. Run r20 (`runs/r20_release_2_0_1.rst`)
-did all of that from a clean clone in 1 hour 53 minutes; its `--record` runs wrote
-both configurations' figures into `runs/signoff.csv`, and
-`make grade-table RUN=r20` rewrote the grades' tables of the integration
-notes, both committed with the run record. `make compare-views`, added
-after the release commit, showed every hand-off view of r20 equal to
-r19's, 14 of 33 files apart from the date written.
+Release 2.1 is commit ce8c2b2: release 2.0.1's netlist on a new outline,
+layout and masks, signed off as `lintel_agg` and `lintel_agg_1200` with
+SIGNOFF PASS at both grades from one commit (Status). It replaces release
+2.0.1 on the main line. From a clean checkout of that commit with the lock
+beside it, `make signoff GRADE=1200 SIGNOFF_FLAGS=--record`, `make
+spare-stage`, `make handoff handoff-readback` for each grade, `make signoff
+SIGNOFF_FLAGS=--record`, `make check-digests` (with release 2.0.1's sign-off
+runs as `DIGEST_REF_1100` and `DIGEST_REF_1200`), `make correlate`, `make
+power-breakdown` and `make energy-compare` against a built release 2.0.1
+tree (`ENERGY_CUT_PCT=-1`) and a built release 1.3 tree for each grade,
+`make throughput` and `make changed-mutants` rebuild every result of release
+2.1 and every one of its views from committed files. Run r21
+(`runs/r21_release_2_1.rst`) did all of that from a clean clone in
+2 hours 5 minutes; its `--record` runs wrote both configurations' figures into
+`runs/signoff.csv`, recorded again since the die area moved by 2.5%, and
+`make pin-table` and `make grade-table RUN=r21` rewrote the pin table and
+the grades' tables of the integration notes, all committed with the run
+record. The synthesized netlist's and final DEF's hashes are in
+`runs/r21_layout.sha256`.
+
+Release 2.0.1 is commit 41fe1e3, run r20 (`runs/r20_release_2_0_1.rst`):
+release 2.0's layout and masks, signed off at both grades with the
+corrected testbench, superseded by release 2.1. It rebuilds from a clean
+checkout of 41fe1e3 with the lock as it stood at release 2.0.1 beside the
+clone, since the current lock's die-area goal (35,200 to 35,500 um2) does
+not take its 36,281 um2 die. A fix in metal only on release 2.0.1's masks
+would be a job of its own from that commit, with that lock put back.
 
 Release 2.0 is commit 49eec9b, run r19 (`runs/r19_release_2_0.rst`): the
 full-mask revision, the same masks as 2.0.1, SIGNOFF OPEN at both grades on
@@ -276,42 +289,51 @@ rebuilt in run r13 (`runs/r13_release_1_1.rst`); its two layouts come from
 commit d267bdd: the 1.1 GHz grade, signed off in run r09 and rebuilt in run
 r10 (`runs/r10_release.rst`).
 
-Open in release 2.0.1, each with its best figure and cause:
+Open in release 2.1, each with its best figure and cause:
 
-- The starting utilization is 50.7% of the core at the floorplan, not
-  52% +/- 0.5%: the core is the one fixed at RTL freeze, and the merged
-  clock gates take 488 um2 less than release 1.3's netlist. Placement packs
-  the cells to a density of 0.75 and reaches 55.8% of the core.
-- The fetch stop alone gave -0.3% of standard-cell energy at 0.833 ns on a
-  trial layout with release 1.2's flow (r18), not the 2% expected from the
-  3.7% shorter window, because that layout's clock power rose by 0.77 mW.
-  At 0.909 ns it was not measured, and it was measured on release 2.0's
-  workload tile.
-- The core_clk port skew is 17.3 ps at SS, against 7.7 ps in release 1.3;
-  the arrivals at the port registers hold within 10 ps of release 1.1's,
-  and every port budget passes.
-- Hold at FF is +12.4 ps and setup at SS +36.0 ps at 0.833 ns, against
-  +10.5 and +43.2 ps in release 1.3; both keep their margins (10 and
-  20 ps).
-- A fix through a spare costs up to 151.9 ps of setup at SS, and 1,632
-  setup endpoints at 0.833 ns (291 at 0.909 ns) have less slack than that;
-  a fix there needs a cell change. u_col_fifo now has 116 such endpoints,
-  where release 1.3 had none.
+- The core_clk port skew is 12.1 ps at SS, over the 10 ps aim (noc_clk
+  3.9 ps); release 2.0.1 had 17.3 ps and release 1.3 7.7 ps. The 30
+  port registers of core_clk are the scan chains' first and last
+  flip-flops and the two sideband registers, spread over the core, three
+  of them directly on merged clock gates, and they spread with the tree's
+  own skew of 41 ps over all its pins. The arrivals hold within 10 ps of
+  release 1.1's (340.2 and 190.0 ps), and every port budget passes. A
+  clock delay buffer on each early port register added 18 to 30 ps and
+  was not kept (run r21, Section 3).
+- In the read-back's flat timing with the stand-alone constraints, the
+  worst hold at FF is +9.6 ps on adj_tdata[24] (and +9.9 ps on
+  adj_tdata[59]), 0.4 ps under the 10 ps margin that a metal fix keeps;
+  sign-off's hold at FF, against the mean arrival, is +10.6 ps. The
+  stand-alone constraints time each port against its own register's
+  arrival, which the flow's hold repair does not see.
+- The flow's timing of 7 of sign-off's 50 worst endpoints at SS (in
+  u_engine_2's row-end multiply) is 6.6 to 6.9 ps pessimistic against
+  sign-off's, over the 5 ps limit of `make correlate`, which fails at both
+  grades. Each of them runs through an AO221x2_ASAP7_75t_SL whose A1 arc
+  the layout tool's timer reads 6.6 ps slower than sign-off's timer at the
+  same slew and load (the cell has conditional arcs); the hand-off SPEF in
+  sign-off's timer agrees within 0.0 ps.
+- Hold at FF is +10.6 ps at both grades, 0.6 ps above its margin, and
+  setup at SS +49.6 ps at 0.833 ns.
+- A fix through a spare costs up to 144.0 ps of setup at SS, and 1,323
+  setup endpoints at 0.833 ns (34 at 0.909 ns) have less slack than that;
+  a fix there needs a cell change.
+- The SLVT share of the logic instances rose to 10.1% from 8.3%, within
+  the 28% bar; the leakage is 2.8 mW of the 131.2 mW at 0.833 ns.
 - The shift-mode Liberty models carry the func-mode arcs, because the model
   writer ignores the scan enable's case analysis (integration notes,
   Section 10).
 - Register-file figures are estimates: the kit gives the fakeregfile macros
   a typical-only timing view (derated by 10%) and no layout, so the GDS
   holds them as empty cells and LVS takes them at their LEF pins. Their
-  energy in the power comparison is the kit model's estimate and is given
-  apart from the standard cells. Release 1.3's sign-off power table, and so
-  its total with the register files, was not measured on release 2.0.1's
-  workload tile.
+  energy is the kit model's estimate and is given apart from the standard
+  cells. Release 1.3's sign-off power table, and so its total with the
+  register files, was not measured on release 2.0.1's workload tile.
 - Mutants 1 and 106 survive the sign-off mutant check (28 of 30, 19 of 20,
   above the bars of 26 and 14), because the sign-off bench may not bind
   into the design. They fail `make check-bound`.
-- 478 of 65,567 equivalence compare points in u_combine's split multiply
-  rest on random simulation in sign-off, not on a proof.
+- The testbench is locked in this release, so its router model's fault
+  under background gaps and stalls (design review, K2, below) stays listed.
 
 ## Open items
 
@@ -325,8 +347,12 @@ The following weaknesses are known. None fails a check of the release.
   closed (row 0 where row 68 was due). With `adj_tlast` at every row end
   the router model restarts the pass at row 0 where a router would go on
   with the old pass; whether the decoder should stop at the reset request
-  is open (design review, K2). Every run of sign-off passes, and the run's
-  digests equal the others'.
+  is open (design review, K2). The interface's reset table now states the
+  rule that the failing case breaks: the beats that the input ports take
+  after a core reset request continue the old stream in order, and a new
+  tile's packets wait until the ports reopen. The bench is locked in
+  release 2.1, so its router is not corrected here. Every run of sign-off
+  passes, and the run's digests equal the others'.
 - The bench's tiles come from a stream of its own since release 2.0.1, so
   its workload tile is not release 2.0's: release 2.0's figures (r19) and
   release 2.0.1's differ in the workload rate, window and energy, and the
@@ -358,7 +384,7 @@ The following weaknesses are known. None fails a check of the release.
   load on the same net is not re-timed). noc_clk endpoints are judged
   against the core_clk figure.
 - The spare check's unit rule sees only cells whose names carry their unit
-  (21,508 of 89,119 logic cells); the flat-named synthesis, buffer and
+  (21,508 of 88,818 logic cells in release 2.1); the flat-named synthesis, buffer and
   clock-gate cells are covered by the distance rule alone. On a patched
   layout the check takes the edit list, accepts exactly the spares, moved
   pins and replaced gates that it names, and reports the reach and unit
@@ -370,8 +396,10 @@ The following weaknesses are known. None fails a check of the release.
   step against release 1.2 compares the mean, at SS in func mode only. The shift-model comparison is made
   against the layout tool's flat shift timing, since the timer stops the
   clocks at the clock gates with the scan enable held.
-- Spares take 1.50% of the logic instances, the low end of the planned 1.5
-  to 2%; the distance and unit bounds hold with margin (17.8 um of 20).
+- Spares take 1.51% of the logic instances, the low end of the planned 1.5
+  to 2%; the distance and unit bounds hold with margin (17.6 um of 20).
+  The first layout on the new core, with more clock buffers, had 91,647
+  logic instances, which put the same 1,360 spares at 1.48%.
 - The slack comparison of a metal fix covers setup at SS and hold at FF in
   func mode, for core_clk, noc_clk and the crossing bounds; recovery,
   removal, gating and shift-mode checks are left to sign-off's slack check.
