@@ -809,6 +809,14 @@ mode, which requires all of the above and the supply straps' layers, widths
 and pitch, and reports every offset. The pin table of Section 2 gives the
 new positions.
 
+The following listing is release 2.1's abstract, one line a pin shape, in
+the form of the reference summary of release 1.1 that the read-back
+compares with. It is generated from the built LEF by ``make
+abstract-published``.
+
+.. include:: integration_abstract.txt
+   :literal:
+
 16.3 Supplies
 -------------
 

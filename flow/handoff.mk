@@ -115,6 +115,18 @@ abstract-reference: scripts/compare_lef.py
 	$(PYTHON) scripts/compare_lef.py summary $(RELEASE_LEF) --source "$(ABSTRACT_RELEASE)" \
 	  --command "make abstract-reference RELEASE_LEF=BUILD/handoff/$(TOP).lef of that release" --out $(ABSTRACT_REFERENCE)
 
+# This release's own abstract, published in the integration notes, committed
+# and written on request from the release's built LEF
+ABSTRACT_PUBLISHED := doc/integration_abstract.txt
+ABSTRACT_SOURCE    ?=
+
+.PHONY: abstract-published
+abstract-published: scripts/compare_lef.py
+	@test -n "$(RELEASE_LEF)" -a -n "$(ABSTRACT_SOURCE)" || { \
+	  echo "FAIL abstract-published: give RELEASE_LEF=PATH and ABSTRACT_SOURCE=NAME of the release"; exit 1; }
+	$(PYTHON) scripts/compare_lef.py summary $(RELEASE_LEF) --source "$(ABSTRACT_SOURCE)" \
+	  --command "make abstract-published RELEASE_LEF=BUILD/handoff/$(TOP).lef" --out $(ABSTRACT_PUBLISHED)
+
 # ---------------------------------------------------------------------------
 # Read-back
 # ---------------------------------------------------------------------------

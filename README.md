@@ -224,7 +224,7 @@ RTL change was made for power, since the breakdown showed no register or
 register file loading without use. Releases 1.0 to 1.3 were frozen at
 commit dcd92d6, whose last RTL change is commit 402e09a; in releases 1.2
 and 1.3 the base's sources stayed as released, and ECO 1 was made as
-patches applied to a copy. A later fix in metal only on release 2.0's
+patches applied to a copy. A later fix in metal only on release 2.1's
 layout is made with the `eco-*` targets from its own edit list, on the
 final database of the build folder.
 
