@@ -274,6 +274,7 @@ place_2_1.png and layout_2_1.png in this folder are the placed and the
 final layout of this run. The CI steps did not run in this clone; a clone
 of commit b59ba5d, which differs from the release commit in documents
 alone, ran 38 of 38 in 1,034 s with an empty HOME while this run's
-hand-off steps ran beside it. The port skew of core_clk (12.1 ps) stays
+hand-off steps ran beside it, and a clone of commit a9fad6d, which adds
+this record, ran 38 of 38 in 940 s on an otherwise idle machine after it. The port skew of core_clk (12.1 ps) stays
 over its 10 ps aim, and the flow correlation and the read-back's flat hold
 at FF are the misses above.

@@ -155,6 +155,7 @@ folder (`build/checks`, `build/checks_1200`) and the grade's timing views.
 | `make check-scan`, `check-xprop`, `check-idle-power`, `check-celllist`, `check-floorplan`, `check-ir`, `check-bound`, `check-spares` | The project's own checks, each with a `-selftest` target that runs it on a bad input |
 | `make spare-map`, `make spare-stage` | The spare map and report from the final DEF; the cost of one added spare stage at SS and the endpoints below it, by unit, at both periods |
 | `make pin-table`, `make grade-table RUN=NAME` | Write the pin table and the grades' tables of the integration notes from the hand-off views and sign-off reports |
+| `make abstract-published RELEASE_LEF=LEF ABSTRACT_SOURCE=NAME` | Writes the release's own abstract, one line a pin shape, for the integration notes (`doc/integration_abstract.txt`) |
 | `make throughput` | The bench's workload run at each grade's core period with `adj_tlast` at every row end and once per pass (table in `build/lintel_agg/bench/throughput.txt`); fails when the row-end figure is under the goal in `signoff/lintel_agg.limits.toml` |
 | `make power-breakdown` | The workload power of sign-off's run by cell class, placement region, flip-flop clock pins and register-file port, with the energy over sign-off's window (`build/checks*/breakdown/breakdown.txt`) |
 | `make check-fetch` | The fetch-stop checks of the front end's beat buffer on the bench |
@@ -178,14 +179,13 @@ the self-tests of the metal fix's spare, scan, floorplan and slack checks,
 layout and checks, the throughput, the power breakdown, the energy
 comparison and the mutants of the changed lines (about 14 minutes) run on
 request, as in the release run, not in CI, so that CI stays under its
-20-minute aim. At release 2.0.1 the 38 steps passed in 907 s (15.1 minutes) from a
-fresh clone of commit 360bfe0 with an empty HOME on an otherwise idle
-machine (sign-off of lock, design, bench, coverage and mutants 216 s, the
-1.2 GHz grade's lock, design and bench 29 s, synthesis 75 s, the early
-sign-off run 88 s, the digest check on the function runs 10 s, the
-read-back self-test 184 s); the 37 steps before the view comparison's
-self-test took 1,054 s at commit 41fe1e3 beside the mutants of the changed
-lines. Build results go to `build/`, which is never
+20-minute aim. At release 2.1 the 38 steps passed in 940 s (15.7 minutes) from a fresh
+clone of commit a9fad6d with an empty HOME on an otherwise idle machine
+(sign-off of lock, design, bench, coverage and mutants 212 s, the 1.2 GHz
+grade's lock, design and bench 33 s, synthesis 72 s, the early sign-off run
+81 s, the digest check on the function runs 12 s, the read-back self-test
+196 s); a clone of commit b59ba5d passed them in 1,034 s beside the release
+run r21. Build results go to `build/`, which is never
 committed.
 
 ## Hand-off views
