@@ -58,6 +58,10 @@ FAULT_BUILD = { mkdir -p $(1) && sed $(3) $(2) > $(1)/$(notdir $(2)) && ! cmp -s
   { echo "FAIL bench: the fault was not patched into $(2)"; exit 1; }; \
   $(call BENCH_BUILD,$(1),$(patsubst $(2),$(1)/$(notdir $(2)),$(BENCH_RTL)),$(4))
 
+# Runs side by side, each judged as BENCH_RUN judges one
+BENCH_JOBS ?= $(THREADS)
+BENCH_RUNS  = $(PYTHON) scripts/bench_runs.py --jobs $(BENCH_JOBS) --timeout $(BENCH_SECONDS)
+
 # $(1) bench folder, $(2) log, $(3) plusargs. A run passes with one BENCH PASS
 # and no BENCH FAIL, and a hang fails it.
 BENCH_RUN = timeout $(BENCH_SECONDS) $(1)/obj/bench +verilator+seed+1 $(3) > $(2) 2>&1; \
@@ -343,7 +347,8 @@ changed-mutants-selftest: scripts/changed_mutants.py $(MUTANT_TABLE)
 # bench's own runs with gaps and stalls where the test sets none and other
 # port streams, at the first design file's period.
 DIGEST_DIR      := $(BENCH_DIR)/digests
-DIGEST_STREAMS  := +gap_percent=20 +gap_max=4 +stall_percent=20 +stall_max=4 +stream_seed=5
+GAP_STREAMS     := +gap_percent=20 +gap_max=4 +stall_percent=20 +stall_max=4
+DIGEST_STREAMS  := $(GAP_STREAMS) +stream_seed=5
 DIGEST_PLUSARGS := $(shell $(PYTHON) -c 'import json, sys; \
                      print(*[entry.replace(" ", ",") for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]])' \
                      $(BENCH_JSON))
@@ -374,17 +379,15 @@ DIGEST_SETS = $(foreach grade,1100 1200,$(foreach group,$(DIGEST_GROUPS_$(grade)
 
 .PHONY: digest-runs check-digests check-digests-selftest ci-check-digests
 
-# A run that fails here is not the check's failure: the check compares the
-# stimulus, and a run cut short shows as missing digests.
-digest-runs: $(BENCH_DIR)/obj/bench
+# A run that fails here is not the digest check's failure: the check compares
+# the stimulus, and a run cut short shows as missing digests. check-gap-runs
+# judges the same runs.
+digest-runs: $(BENCH_DIR)/obj/bench scripts/bench_runs.py
 	@rm -rf $(DIGEST_DIR)/gaps && mkdir -p $(DIGEST_DIR)/gaps
-	@for entry in $(DIGEST_PLUSARGS); do \
-	  plusargs="$$(echo $$entry | tr , ' ')"; log=$(DIGEST_DIR)/gaps/$$entry.log; \
-	  timeout $(BENCH_SECONDS) $(BENCH_DIR)/obj/bench +verilator+seed+1 $$plusargs $(DIGEST_STREAMS) \
-	    +period_ns=$(firstword $(BENCH_PERIODS)) > $$log 2>&1; \
-	  grep -q '^BENCH PASS' $$log && result=pass || result=FAIL; \
-	  echo "digest run $$entry with $(DIGEST_STREAMS): $$result"; \
-	done
+	@$(GAP_RUNS_LIST) > $(DIGEST_DIR)/gaps_runs.txt
+	@$(BENCH_RUNS) --runs $(DIGEST_DIR)/gaps_runs.txt --out $(DIGEST_DIR)/gaps --label "gap runs" \
+	  --command "$(BENCH_DIR)/obj/bench +verilator+seed+1" > $(DIGEST_DIR)/gaps_summary.txt 2>&1; \
+	  echo $$? > $(DIGEST_DIR)/gaps_status.txt; cat $(DIGEST_DIR)/gaps_summary.txt
 
 check-digests: digest-runs scripts/check_digests.py
 	@$(PYTHON) scripts/check_digests.py $(DIGEST_SETS) $(DIGEST_EXPECT) > $(DIGEST_DIR)/report.txt 2>&1; \
@@ -425,3 +428,71 @@ check-digests-selftest: scripts/check_digests.py
 	@$(call DIGEST_EXPECT_FAIL,alone,--set a $(DIGEST_CASES)/small_a.log $(DIGEST_GOOD),^FAIL digests: .*one log$(comma) compared with nothing)
 	@echo "selftest: the digest check failed two logs whose digests differ, a log cut short, a log without its" \
 	  "stimulus, a set without an expected run and a run with nothing to compare, as it must"
+
+# ---------------------------------------------------------------------------
+# Runs under gaps and stalls
+# ---------------------------------------------------------------------------
+# Every sign-off run at each period, with the digest runs' gaps and stalls
+GAP_RUNS_LIST = for period in $(BENCH_PERIODS); do for entry in $(DIGEST_PLUSARGS); do \
+  echo "$$(echo $$entry | tr -d +),period=$$period $$(echo $$entry | tr , ' ') $(DIGEST_STREAMS) +period_ns=$$period"; \
+  done; done
+
+# The reset tests with many seeds. Each seed takes port stream seed + 4, so
+# that seed 1 runs the digest runs' streams.
+RESET_TESTS ?= reset_core reset_noc reset_stall
+RESET_SEEDS ?= 20
+RESET_RUNS_LIST = for period in $(BENCH_PERIODS); do for test in $(RESET_TESTS); do \
+  for seed in $$(seq 1 $(RESET_SEEDS)); do \
+    echo "test=$$test,seed=$$seed,period=$$period +test=$$test +seed=$$seed $(GAP_STREAMS)" \
+      "+stream_seed=$$((seed + 4)) +period_ns=$$period"; \
+  done; done; done
+
+# Design review K2: reset_core seed 1 with the digest runs' gaps and stalls
+K2_DIR := $(BENCH_DIR)/k2
+
+.PHONY: check-gap-runs check-k2 check-reset-seeds check-gap-runs-netlist check-reset-seeds-netlist
+
+check-gap-runs: digest-runs
+	@[ "$$(cat $(DIGEST_DIR)/gaps_status.txt 2>/dev/null)" = 0 ] || \
+	  { echo "FAIL gap runs: a run failed or none was judged, see $(DIGEST_DIR)/gaps/results.txt"; exit 1; }
+
+check-k2: $(BENCH_DIR)/obj/bench scripts/bench_runs.py
+	@rm -rf $(K2_DIR) && mkdir -p $(K2_DIR)
+	@for period in $(BENCH_PERIODS); do \
+	  echo "test=reset_core,seed=1,period=$$period +test=reset_core +seed=1 $(DIGEST_STREAMS) +period_ns=$$period"; \
+	done > $(K2_DIR)/runs.txt
+	@$(BENCH_RUNS) --runs $(K2_DIR)/runs.txt --out $(K2_DIR)/logs --label "K2 case" \
+	  --command "$(BENCH_DIR)/obj/bench +verilator+seed+1"
+
+RESET_DIR := $(BENCH_DIR)/reset_seeds
+
+check-reset-seeds: $(BENCH_DIR)/obj/bench scripts/bench_runs.py
+	@rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
+	@$(RESET_RUNS_LIST) > $(RESET_DIR)/runs.txt
+	@$(BENCH_RUNS) --runs $(RESET_DIR)/runs.txt --out $(RESET_DIR)/logs --label "reset seeds" --collect ROUTER \
+	  --command "$(BENCH_DIR)/obj/bench +verilator+seed+1"
+
+# The same runs on a netlist, synth or final, in the four-state simulator
+NETLIST_RUNS     ?= final
+NETLIST_RUNS_DIR  = $(BENCH_DIR)/netlist_$(NETLIST_RUNS)
+NETLIST_RUNS_FILE = $(if $(filter synth,$(NETLIST_RUNS)),$(BUILD)/synth.v,$(CHECKS)/6_final.v)
+
+$(BENCH_DIR)/netlist_%/files.f: FORCE
+	@case $* in synth|final) ;; *) echo "FAIL netlist runs: NETLIST_RUNS is synth or final, not $*"; exit 1;; esac
+	@mkdir -p $(@D)
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(NETLIST_RUNS_FILE) $(BENCH_TB) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+check-gap-runs-netlist: $(NETLIST_RUNS_FILE) $(CELL_MODELS) $(NETLIST_RUNS_DIR)/files.f scripts/bench_runs.py
+	@rm -rf $(NETLIST_RUNS_DIR)/gaps && mkdir -p $(NETLIST_RUNS_DIR)/gaps
+	@$(GAP_RUNS_LIST) > $(NETLIST_RUNS_DIR)/gaps_runs.txt
+	@$(BENCH_RUNS) --runs $(NETLIST_RUNS_DIR)/gaps_runs.txt --out $(NETLIST_RUNS_DIR)/gaps \
+	  --label "gap runs on the $(NETLIST_RUNS) netlist" \
+	  --command "$(call SIM_NETLIST,$(NETLIST_RUNS_DIR)/files.f,$(BENCH_TOP))"
+
+check-reset-seeds-netlist: $(NETLIST_RUNS_FILE) $(CELL_MODELS) $(NETLIST_RUNS_DIR)/files.f scripts/bench_runs.py
+	@rm -rf $(NETLIST_RUNS_DIR)/reset_seeds && mkdir -p $(NETLIST_RUNS_DIR)/reset_seeds
+	@$(RESET_RUNS_LIST) > $(NETLIST_RUNS_DIR)/reset_runs.txt
+	@$(BENCH_RUNS) --runs $(NETLIST_RUNS_DIR)/reset_runs.txt --out $(NETLIST_RUNS_DIR)/reset_seeds \
+	  --label "reset seeds on the $(NETLIST_RUNS) netlist" --collect ROUTER \
+	  --command "$(call SIM_NETLIST,$(NETLIST_RUNS_DIR)/files.f,$(BENCH_TOP))"
