@@ -97,22 +97,38 @@ module lintel_agg_tb;
   // ---------------------------------------------------------------------------
   // Router model and checkers
   // ---------------------------------------------------------------------------
+  // The router holds new beats after a core reset request for as many noc
+  // edges as the scoreboard gives the ports to close
+  int        close_edges;
+  logic      reset_active;
+  beat_tag_t adj_tag;
+  beat_tag_t col_tag;
+
+  assign close_edges  = u_scoreboard.CLOSE_EDGES;
+  assign reset_active = u_scoreboard.reset_active;
+
   stream_source #(.PORT(1)) u_adj_source (
-    .clk    (noc_clk),
-    .rst_n  (noc_rst_n),
-    .tdata  (adj_tdata),
-    .tvalid (adj_tvalid),
-    .tlast  (adj_tlast),
-    .tready (adj_tready)
+    .clk         (noc_clk),
+    .rst_n       (noc_rst_n),
+    .core_rst_n  (core_rst_n),
+    .close_edges (close_edges),
+    .tdata       (adj_tdata),
+    .tvalid      (adj_tvalid),
+    .tlast       (adj_tlast),
+    .tag         (adj_tag),
+    .tready      (adj_tready)
   );
 
   stream_source #(.PORT(2)) u_col_source (
-    .clk    (noc_clk),
-    .rst_n  (noc_rst_n),
-    .tdata  (col_tdata),
-    .tvalid (col_tvalid),
-    .tlast  (col_tlast),
-    .tready (col_tready)
+    .clk         (noc_clk),
+    .rst_n       (noc_rst_n),
+    .core_rst_n  (core_rst_n),
+    .close_edges (close_edges),
+    .tdata       (col_tdata),
+    .tvalid      (col_tvalid),
+    .tlast       (col_tlast),
+    .tag         (col_tag),
+    .tready      (col_tready)
   );
 
   write_sink #(.PORT(3)) u_write_sink (
@@ -148,6 +164,28 @@ module lintel_agg_tb;
     .tvalid (wr_tvalid),
     .tlast  (wr_tlast),
     .tready (wr_tready)
+  );
+
+  router_reset_check #(.PORT("adj")) u_adj_reset_check (
+    .clk          (noc_clk),
+    .rst_n        (noc_rst_n),
+    .core_rst_n   (core_rst_n),
+    .close_edges  (close_edges),
+    .reset_active (reset_active),
+    .tvalid       (adj_tvalid),
+    .tready       (adj_tready),
+    .tag          (adj_tag)
+  );
+
+  router_reset_check #(.PORT("col")) u_col_reset_check (
+    .clk          (noc_clk),
+    .rst_n        (noc_rst_n),
+    .core_rst_n   (core_rst_n),
+    .close_edges  (close_edges),
+    .reset_active (reset_active),
+    .tvalid       (col_tvalid),
+    .tready       (col_tready),
+    .tag          (col_tag)
   );
 
   longint col_sequence;
@@ -190,6 +228,28 @@ module lintel_agg_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Reset requests at the router
+  // ---------------------------------------------------------------------------
+  // Each source places a request at the first noc edge after it, so both
+  // have placed it by the next falling edge
+  always @(negedge noc_clk)
+    while (u_adj_source.place_texts.size() > 0 && u_col_source.place_texts.size() > 0) begin
+      if (u_adj_source.place_kinds[0] != u_col_source.place_kinds[0]
+          || u_adj_source.place_times[0] != u_col_source.place_times[0])
+        fail($sformatf("sources placed different requests: %s reset at %0.3f ns on adj, %s reset at %0.3f ns on col",
+                       u_adj_source.place_kinds[0], u_adj_source.place_times[0], u_col_source.place_kinds[0],
+                       u_col_source.place_times[0]));
+      $display("ROUTER %s reset request at %0.3f ns: adj %s, col %s", u_adj_source.place_kinds[0],
+               u_adj_source.place_times[0], u_adj_source.place_texts[0], u_col_source.place_texts[0]);
+      void'(u_adj_source.place_kinds.pop_front());
+      void'(u_adj_source.place_times.pop_front());
+      void'(u_adj_source.place_texts.pop_front());
+      void'(u_col_source.place_kinds.pop_front());
+      void'(u_col_source.place_times.pop_front());
+      void'(u_col_source.place_texts.pop_front());
+    end
+
+  // ---------------------------------------------------------------------------
   // Tile construction
   // ---------------------------------------------------------------------------
   int next_tile_id = 1;
@@ -224,14 +284,30 @@ module lintel_agg_tb;
   // Stream helpers
   // ---------------------------------------------------------------------------
   function automatic void push_config(tile t);
+    u_adj_source.name_unit($sformatf("tile %0d configuration", t.id));
     u_adj_source.push(t.config_beat());
+  endfunction
+
+  // The first count beats of one pass, tagged with their rows. A pass cut
+  // short leaves its unit open.
+  function automatic void push_pass_part(tile t, beat_t pass [$], int count);
+    int row [$];
+    int place [$];
+    int size [$];
+    t.pass_rows(row, place, size);
+    if (row.size() != pass.size())
+      fail($sformatf("tile %0d: pass of %0d beats, its rows hold %0d", t.id, pass.size(), row.size()));
+    u_adj_source.name_unit($sformatf("tile %0d pass %0d", t.id, t.passes_pushed));
+    t.passes_pushed++;
+    for (int i = 0; i < count; i++)
+      u_adj_source.push_pass_beat(pass[i], row[i], place[i], size[i], i == pass.size() - 1);
   endfunction
 
   function automatic void push_passes(tile t, int count);
     beat_t pass [$];
     t.pass_packet(pass);
     repeat (count)
-      u_adj_source.push_all(pass);
+      push_pass_part(t, pass, pass.size());
   endfunction
 
   // Every pass of the tile, taking the adj_tlast modes in turn
@@ -241,13 +317,14 @@ module lintel_agg_tb;
       pass.delete();
       t.tlast_mode = modes[p % modes.size()];
       t.pass_packet(pass);
-      u_adj_source.push_all(pass);
+      push_pass_part(t, pass, pass.size());
     end
   endfunction
 
   function automatic void push_layer0(tile t, int g);
     beat_t beats [$];
     t.layer0_packet(g, beats);
+    u_col_source.name_unit($sformatf("tile %0d layer-0 column %0d", t.id, g));
     u_col_source.push_all(beats);
     t.layer0_last_beat[g] = u_col_source.pushed;
   endfunction
@@ -255,6 +332,7 @@ module lintel_agg_tb;
   function automatic void push_comb(tile t, int g);
     beat_t beats [$];
     t.comb_packet(g, beats);
+    u_col_source.name_unit($sformatf("tile %0d combination packet %0d", t.id, g));
     u_col_source.push_all(beats);
   endfunction
 
@@ -626,9 +704,9 @@ module lintel_agg_tb;
     push_layer0(sixth, 0);
     sixth.pass_packet(pass);
     cut = row_position(sixth, 20) + 1;
-    for (int i = 0; i < cut; i++)
-      u_adj_source.push(pass[i]);
+    push_pass_part(sixth, pass, cut);
     sixth.layer0_packet(1, column);
+    u_col_source.name_unit($sformatf("tile %0d layer-0 column 1", sixth.id));
     for (int i = 0; i < 3; i++)
       u_col_source.push(column[i]);
     if (pass[cut - 1][128] || column[2][128])
@@ -641,10 +719,11 @@ module lintel_agg_tb;
     seventh = random_tile(48, 2, 4.0, 0, 1);
     decoy = random_tile(48, 2, 4.0, 0, 1);
     decoy.slope = seventh.slope ^ 1;
-    u_adj_source.push(decoy.config_beat());
+    u_adj_source.push_continuation(decoy.config_beat());
     column.delete();
     decoy.layer0_packet(0, column);
-    u_col_source.push_all(column);
+    foreach (column[i])
+      u_col_source.push_continuation(column[i]);
     u_scoreboard.expect_tile(seventh);
     wait_ns(10.0);
     core_rst_n = 1'b1;
@@ -686,8 +765,7 @@ module lintel_agg_tb;
     push_layer0(cut_tile, 0);
     cut_tile.pass_packet(pass);
     cut = row_position(cut_tile, row) + 2;
-    for (int i = 0; i < cut; i++)
-      u_adj_source.push(pass[i]);
+    push_pass_part(cut_tile, pass, cut);
     if (cut_tile.row_length[row] < 17 || pass[cut - 1][128] || !pass[cut - 3][128])
       fail("pass not cut inside a long row that follows a row end with adj_tlast");
     wait_sources_idle(5000.0);
@@ -698,7 +776,7 @@ module lintel_agg_tb;
     next  = random_tile(48, 2, 6.0, 0, 1);
     decoy = random_tile(48, 2, 6.0, 0, 1);
     decoy.slope = next.slope ^ 1;
-    u_adj_source.push(decoy.config_beat());
+    u_adj_source.push_continuation(decoy.config_beat());
     u_scoreboard.expect_tile(next);
     wait_ns(10.0);
     core_rst_n = 1'b1;
@@ -1072,6 +1150,7 @@ module lintel_agg_tb;
     push_passes(late, late.features + 2);
     push_layer0(late, 0);
     late.layer0_packet(1, column);
+    u_col_source.name_unit($sformatf("tile %0d layer-0 column 1", late.id));
     for (int i = 0; i < column.size() - 28; i++)
       u_col_source.push(column[i]);
     wait_layer_count(late, 1, 0, late.nodes, 20000.0);

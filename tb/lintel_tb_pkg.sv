@@ -28,6 +28,38 @@ package lintel_tb_pkg;
   tlast_mode_t adj_tlast_mode = TLAST_ROWS;
 
   // ---------------------------------------------------------------------------
+  // Beat tags
+  // ---------------------------------------------------------------------------
+  // A unit is what the router sends whole once it has started it: a pass on
+  // adj, whatever its row ends, or a packet. Units are numbered from 1 over
+  // both sources, and 0 stands for none. Row fields are -1 outside a pass.
+  typedef struct packed {
+    int unit;
+    int position;
+    int row;
+    int row_place;
+    int row_beats;
+    bit row_end;
+    bit unit_end;
+  } beat_tag_t;
+
+  localparam beat_tag_t NO_TAG = '{unit: 0, position: 0, row: -1, row_place: 0, row_beats: 0,
+                                   row_end: 1'b0, unit_end: 1'b1};
+
+  int    units = 0;
+  string unit_names [int];
+
+  function automatic int open_unit(string name);
+    units++;
+    unit_names[units] = name;
+    return units;
+  endfunction
+
+  function automatic string unit_name(int unit);
+    return unit_names.exists(unit) ? unit_names[unit] : "none";
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Failure reporting
   // ---------------------------------------------------------------------------
   int failures     = 0;
@@ -253,6 +285,9 @@ package lintel_tb_pkg;
     // Column stream sequence numbers of each layer-0 packet's last beat
     longint      layer0_last_beat [];
 
+    // Passes given to the adjacency source, which name them
+    int          passes_pushed;
+
     function new(int id, int nodes, int features);
       this.id          = id;
       this.nodes       = nodes;
@@ -271,7 +306,8 @@ package lintel_tb_pkg;
       layer0_last_beat = new[features];
       foreach (layer0_last_beat[g])
         layer0_last_beat[g] = 0;
-      nonzeros = 0;
+      nonzeros      = 0;
+      passes_pushed = 0;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -527,6 +563,19 @@ package lintel_tb_pkg;
                                     slot[7], row_last && (remaining <= 8)));
           position  += 8;
           remaining -= (remaining > 8) ? 8 : remaining;
+        end
+      end
+    endfunction
+
+    // Row of each beat of a pass, its place in the row and the row's beats
+    function void pass_rows(ref int row [$], ref int place [$], ref int size [$]);
+      int beats;
+      for (int i = 0; i < nodes; i++) begin
+        beats = 1 + (row_length[i] + 7) / 8;
+        for (int b = 0; b < beats; b++) begin
+          row.push_back(i);
+          place.push_back(b);
+          size.push_back(beats);
         end
       end
     endfunction
