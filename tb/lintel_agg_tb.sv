@@ -230,8 +230,8 @@ module lintel_agg_tb;
   // ---------------------------------------------------------------------------
   // Reset requests at the router
   // ---------------------------------------------------------------------------
-  // Each source places a request at the first noc edge after it, so both
-  // have placed it by the next falling edge
+  // The sources place a core reset request at the first noc edge after it
+  // and a noc reset at once, so the next falling edge finds both placed
   always @(negedge noc_clk)
     while (u_adj_source.place_texts.size() > 0 && u_col_source.place_texts.size() > 0) begin
       if (u_adj_source.place_kinds[0] != u_col_source.place_kinds[0]
@@ -284,7 +284,7 @@ module lintel_agg_tb;
   // Stream helpers
   // ---------------------------------------------------------------------------
   function automatic void push_config(tile t);
-    u_adj_source.name_unit($sformatf("tile %0d configuration", t.id));
+    u_adj_source.name_unit($sformatf("tile %0d configuration", t.id), t.id, -1, t.pass_count());
     u_adj_source.push(t.config_beat());
   endfunction
 
@@ -297,7 +297,8 @@ module lintel_agg_tb;
     t.pass_rows(row, place, size);
     if (row.size() != pass.size())
       fail($sformatf("tile %0d: pass of %0d beats, its rows hold %0d", t.id, pass.size(), row.size()));
-    u_adj_source.name_unit($sformatf("tile %0d pass %0d", t.id, t.passes_pushed));
+    u_adj_source.name_unit($sformatf("tile %0d pass %0d", t.id, t.passes_pushed), t.id, t.passes_pushed,
+                           t.pass_count());
     t.passes_pushed++;
     for (int i = 0; i < count; i++)
       u_adj_source.push_pass_beat(pass[i], row[i], place[i], size[i], i == pass.size() - 1);
@@ -625,8 +626,9 @@ module lintel_agg_tb;
     int cut;
 
     // Core reset in the middle of pass 1 and of a combination packet. The
-    // router finishes both packets and then sends one more whole packet of
-    // the old tile on each stream, which the slice must drop.
+    // router finishes the pass and the packet and, once the ports have
+    // closed, sends one more whole pass and combination packet of the old
+    // tile, which the slice must drop.
     first = random_tile(96, 3, 6.0, 5, 1);
     u_scoreboard.expect_tile(first);
     push_config(first);
@@ -640,8 +642,6 @@ module lintel_agg_tb;
     push_comb(first, 2);
     wait_ns(6.37);
     core_rst_n = 1'b0;
-    u_adj_source.finish_packet_only();
-    u_col_source.finish_packet_only();
     push_passes(first, 1);
     push_comb(first, 0);
     second = random_tile(40, 2, 4.0, 10, 1);
@@ -733,6 +733,12 @@ module lintel_agg_tb;
     wait_tile(seventh, 20000.0);
 
     reset_in_row();
+
+    // The beats given so far are the whole of the test before the requests
+    // between passes were added, so their digests are printed here as well
+    $display("DIGEST stream adj %0d %016h", u_adj_source.pushed, u_adj_source.push_digest);
+    $display("DIGEST stream col %0d %016h", u_col_source.pushed, u_col_source.push_digest);
+    reset_between_passes();
   endtask
 
   // Core resets in a pass with adj_tlast at every row end, so each row is a
@@ -785,17 +791,15 @@ module lintel_agg_tb;
     start_tile_streams(next);
     wait_tile(next, 20000.0);
 
-    // Reset in pass 1 while both streams flow. The router ends the row in
-    // flight and then sends a whole pass of the old tile, row by row, which
-    // the slice must drop.
+    // Reset in pass 1 while both streams flow. The router finishes the pass
+    // and, once the ports have closed, sends a whole pass of the old tile,
+    // row by row, which the slice must drop.
     cut_tile = random_tile(128, 3, 10.0, 5, 1);
     cut_tile.tlast_mode = TLAST_ROWS;
     start_tile(cut_tile);
     wait_layer_count(cut_tile, 1, 1, 50, 20000.0);
     wait_ns(0.53);
     core_rst_n = 1'b0;
-    u_adj_source.finish_packet_only();
-    u_col_source.finish_packet_only();
     push_passes(cut_tile, 1);
     next = random_tile(40, 2, 12.0, 5, 1);
     wait_ns(0.05);
@@ -805,6 +809,70 @@ module lintel_agg_tb;
     start_tile_streams(next);
     wait_reopen(2000.0);
     wait_tile(next, 20000.0);
+  endtask
+
+  // Core resets right after a pass and a layer-0 column end, with the next
+  // pass and column queued but not yet offered. The router must drop both,
+  // since it sends a pass from its first row only after the ports reopen.
+  // Once with adj_tlast at every row end and once per pass.
+  task automatic reset_between_passes();
+    tile         cut_tile;
+    tile         next;
+    tlast_mode_t modes [2];
+    int          features [2];
+    int          last_pass;
+    longint      adj_queued;
+    longint      col_queued;
+    longint      adj_flushed;
+    longint      col_flushed;
+
+    modes    = '{TLAST_ROWS, TLAST_PASS};
+    features = '{3, 2};
+    foreach (modes[m]) begin
+      cut_tile = random_tile(24, features[m], 3.0, 0, 1);
+      cut_tile.tlast_mode = modes[m];
+      last_pass = features[m] - 2;
+      u_scoreboard.expect_tile(cut_tile);
+      push_config(cut_tile);
+      push_passes(cut_tile, last_pass + 1);
+      for (int g = 0; g <= last_pass; g++)
+        push_layer0(cut_tile, g);
+      wait_sources_idle(5000.0);
+
+      // Push and request off the noc edge, in one time step, so that the
+      // queued pass cannot reach the port before the request
+      wait_ns(0.3);
+      adj_flushed = u_adj_source.flushed;
+      col_flushed = u_col_source.flushed;
+      adj_queued  = u_adj_source.pushed;
+      col_queued  = u_col_source.pushed;
+      push_passes(cut_tile, 1);
+      push_layer0(cut_tile, last_pass + 1);
+      adj_queued  = u_adj_source.pushed - adj_queued;
+      col_queued  = u_col_source.pushed - col_queued;
+      core_rst_n = 1'b0;
+
+      wait_ports_closed(100.0);
+      next = random_tile(16, 2, 3.0, 0, 1);
+      u_scoreboard.expect_tile(next);
+      wait_ns(10.0);
+      core_rst_n = 1'b1;
+      wait_reopen(2000.0);
+      wait_sources_idle(2000.0);
+
+      // Request placed between units, queued beats dropped
+      if (u_adj_source.last_place.substr(0, 13) != "between passes"
+          || u_col_source.last_place.substr(0, 14) != "between packets")
+        fail($sformatf("tile %0d: request not between passes and packets: adj %s, col %s", cut_tile.id,
+                       u_adj_source.last_place, u_col_source.last_place));
+      if (u_adj_source.flushed - adj_flushed != adj_queued || u_col_source.flushed - col_flushed != col_queued)
+        fail($sformatf("tile %0d: router dropped %0d of %0d queued adj beats and %0d of %0d col beats",
+                       cut_tile.id, u_adj_source.flushed - adj_flushed, adj_queued,
+                       u_col_source.flushed - col_flushed, col_queued));
+
+      start_tile_streams(next);
+      wait_tile(next, 20000.0);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -875,8 +943,6 @@ module lintel_agg_tb;
     held_data = wr_tdata;
     wait_ns(0.41);
     core_reset(3.0);
-    u_adj_source.finish_packet_only();
-    u_col_source.finish_packet_only();
     second = random_tile(48, 2, 4.0, 0, 1);
     u_scoreboard.expect_tile(second);
     start_tile_streams(second);
@@ -915,8 +981,6 @@ module lintel_agg_tb;
     end
     wait_ns(3.3);
     core_reset(3.0);
-    u_adj_source.finish_packet_only();
-    u_col_source.finish_packet_only();
     wait_ns(1000.0);
     noc_reset(5.0);
     fourth = random_tile(16, 1, 3.0, 0, 1);
@@ -951,8 +1015,6 @@ module lintel_agg_tb;
     held_data = wr_tdata;
     wait_ns(0.37);
     core_reset(3.0);
-    u_adj_source.finish_packet_only();
-    u_col_source.finish_packet_only();
     sixth = random_tile(24, 1, 3.0, 0, 1);
     u_scoreboard.expect_tile(sixth);
     start_tile_streams(sixth);

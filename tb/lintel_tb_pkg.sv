@@ -46,17 +46,32 @@ package lintel_tb_pkg;
   localparam beat_tag_t NO_TAG = '{unit: 0, position: 0, row: -1, row_place: 0, row_beats: 0,
                                    row_end: 1'b0, unit_end: 1'b1};
 
-  int    units = 0;
-  string unit_names [int];
+  // Tile of an adjacency unit, 0 for none, and the unit's pass, -1 for the
+  // configuration, out of the tile's passes
+  typedef struct {
+    string name;
+    int    tile;
+    int    pass;
+    int    passes;
+  } unit_info_t;
 
-  function automatic int open_unit(string name);
-    units++;
-    unit_names[units] = name;
-    return units;
+  localparam unit_info_t NO_UNIT = '{name: "packet", tile: 0, pass: -1, passes: 0};
+
+  int         unit_count = 0;
+  unit_info_t units [int];
+
+  function automatic int open_unit(unit_info_t info);
+    unit_count++;
+    units[unit_count] = info;
+    return unit_count;
   endfunction
 
   function automatic string unit_name(int unit);
-    return unit_names.exists(unit) ? unit_names[unit] : "none";
+    return units.exists(unit) ? units[unit].name : "none";
+  endfunction
+
+  function automatic unit_info_t unit_info(int unit);
+    return units.exists(unit) ? units[unit] : NO_UNIT;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -565,6 +580,12 @@ package lintel_tb_pkg;
           remaining -= (remaining > 8) ? 8 : remaining;
         end
       end
+    endfunction
+
+    // Engine e takes feature p - e in pass p, so the three engines need F + 2
+    // passes
+    function int pass_count();
+      return features + 2;
     endfunction
 
     // Row of each beat of a pass, its place in the row and the row's beats

@@ -34,7 +34,6 @@ module stream_source
   int        gap_percent = 0;
   int        gap_max     = 0;
   int        gap_left    = 0;
-  bit        in_packet   = 0;
 
   // Gaps that apply while the test sets none: +gap_percent and +gap_max
   int        base_percent = 0;
@@ -46,11 +45,11 @@ module stream_source
   longint unsigned draw_state;
   longint unsigned push_digest = DIGEST_START;
 
-  // Unit of the pushes, open until its last beat is pushed
-  int        unit_open     = 0;
-  bit        unit_is_pass  = 0;
-  int        unit_position = 0;
-  string     unit_next     = "packet";
+  // Unit being pushed
+  int         unit_open     = 0;
+  bit         unit_is_pass  = 0;
+  int         unit_position = 0;
+  unit_info_t unit_next     = NO_UNIT;
 
   // Beat on the port and the last beat taken. tvalid and tag change only
   // after the edge, so these follow the port at once.
@@ -59,7 +58,7 @@ module stream_source
   bit        taken         = 0;
   beat_tag_t taken_tag     = NO_TAG;
 
-  // Core reset request and the hold that follows it
+  // Core reset request and hold
   bit        core_high        = 0;
   bit        request_noted    = 0;
   realtime   request_time     = 0;
@@ -69,10 +68,11 @@ module stream_source
   int        interrupted      = 0;
   bit        noc_high         = 0;
 
-  // Where each reset request fell, for the bench's ROUTER lines
+  // Places of the requests, for the ROUTER lines
   string     place_kinds [$];
   realtime   place_times [$];
   string     place_texts [$];
+  string     last_place = "";
 
   initial begin
     tdata  = '0;
@@ -105,14 +105,14 @@ module stream_source
     pending_sequence.push_back(pushed);
   endfunction
 
-  // Tag of the next beat, in the open unit if it is of the same kind
+  // Tag of the next beat pushed
   function automatic beat_tag_t next_tag(bit pass, bit last);
     beat_tag_t beat_tag;
     if (unit_open == 0 || unit_is_pass != pass) begin
       unit_open     = open_unit(unit_next);
       unit_is_pass  = pass;
       unit_position = 0;
-      unit_next     = "packet";
+      unit_next     = NO_UNIT;
     end
     beat_tag          = NO_TAG;
     beat_tag.unit     = unit_open;
@@ -124,10 +124,15 @@ module stream_source
     return beat_tag;
   endfunction
 
-  // The next push opens a unit of this name
-  function automatic void name_unit(string name);
-    unit_open = 0;
-    unit_next = name;
+  // The next push opens a unit of this name. Units of a tile's adjacency
+  // stream also give the tile, the pass (-1 for the configuration) and the
+  // tile's passes.
+  function automatic void name_unit(string name, int tile_id = 0, int pass = -1, int passes = 0);
+    unit_open        = 0;
+    unit_next.name   = name;
+    unit_next.tile   = tile_id;
+    unit_next.pass   = pass;
+    unit_next.passes = passes;
   endfunction
 
   // A packet pushed beat by beat ends its unit at tlast
@@ -167,6 +172,62 @@ module stream_source
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Place of a request
+  // ---------------------------------------------------------------------------
+  // The place follows the last beat taken. After a tile's configuration or a
+  // pass with passes to come, the port is between packets or passes even
+  // with nothing queued, and the next pass is named. It is idle only with
+  // nothing queued after a tile's last pass or a packet of no tile, or with
+  // nothing taken since the noc reset. Beats pushed after sequence limit do
+  // not count as queued.
+  function automatic string place(longint limit);
+    beat_tag_t  next;
+    bit         queued;
+    unit_info_t last;
+    string      last_name;
+    string      next_name;
+
+    if (taken && !taken_tag.unit_end) begin
+      if (taken_tag.row < 0)
+        return $sformatf("inside a packet (%s, beat %0d)", unit_name(taken_tag.unit),
+                         taken_tag.position + 1);
+      if (taken_tag.row_end)
+        return $sformatf("between rows (%s, after row %0d)", unit_name(taken_tag.unit), taken_tag.row);
+      return $sformatf("inside a row (%s row %0d, beat %0d of %0d)", unit_name(taken_tag.unit),
+                       taken_tag.row, taken_tag.row_place + 1, taken_tag.row_beats);
+    end
+
+    queued    = offered || (pending.size() > 0 && pending_sequence[0] <= limit);
+    next      = offered ? offered_tag : (pending.size() > 0) ? pending_tag[0] : NO_TAG;
+    next_name = queued ? unit_name(next.unit) : "";
+    if (!taken)
+      return queued ? $sformatf("idle (nothing taken since the noc reset, before %s)", next_name)
+                    : "idle (nothing taken since the noc reset)";
+
+    last      = unit_info(taken_tag.unit);
+    last_name = unit_name(taken_tag.unit);
+    if (last.tile != 0 && last.pass + 1 < last.passes) begin
+      if (!queued)
+        next_name = $sformatf("tile %0d pass %0d, not yet queued", last.tile, last.pass + 1);
+      if (last.pass < 0)
+        return $sformatf("between packets (after %s, before %s)", last_name, next_name);
+      return $sformatf("between passes (after %s, before %s)", last_name, next_name);
+    end
+    if (queued)
+      return $sformatf("between packets (after %s, before %s)", last_name, next_name);
+    if (last.tile != 0)
+      return $sformatf("idle (after %s, no pass to come)", last_name);
+    return $sformatf("idle (after %s, nothing queued)", last_name);
+  endfunction
+
+  function automatic void record_place(string kind, realtime at, longint limit);
+    last_place = place(limit);
+    place_kinds.push_back(kind);
+    place_times.push_back(at);
+    place_texts.push_back(last_place);
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Core reset request
   // ---------------------------------------------------------------------------
   // A request is a fall of core_rst_n while rst_n is high. A push in the
@@ -193,61 +254,51 @@ module stream_source
   always @(posedge rst_n)
     noc_high = 1;
 
-  // Where the port stands: inside a row or packet, between them, or idle
-  function automatic string place();
-    beat_tag_t next;
-    if (taken && !taken_tag.unit_end) begin
-      if (taken_tag.row < 0)
-        return $sformatf("inside a packet (%s, beat %0d)", unit_name(taken_tag.unit),
-                         taken_tag.position + 1);
-      if (taken_tag.row_end)
-        return $sformatf("between rows (%s, after row %0d)", unit_name(taken_tag.unit), taken_tag.row);
-      return $sformatf("inside a row (%s row %0d, beat %0d of %0d)", unit_name(taken_tag.unit),
-                       taken_tag.row, taken_tag.row_place + 1, taken_tag.row_beats);
-    end
-    if (!offered && pending.size() == 0)
-      return "idle";
-    next = offered ? offered_tag : pending_tag[0];
-    if (!taken)
-      return $sformatf("between packets (before %s)", unit_name(next.unit));
-    return $sformatf("between %s (after %s, before %s)", (taken_tag.row < 0) ? "packets" : "passes",
-                     unit_name(taken_tag.unit), unit_name(next.unit));
-  endfunction
-
-  function automatic void record_place(string kind, realtime at);
-    place_kinds.push_back(kind);
-    place_times.push_back(at);
-    place_texts.push_back(place());
-  endfunction
-
+  // The interrupted unit is the one on the port, or the one whose last beat
+  // taken did not end it. Its rest, which leads the queue, stays in order,
+  // every other beat queued at the request is dropped, and later beats wait
+  // for the close bound.
   function automatic void take_request();
-    record_place("core", request_time);
-    request_noted = 0;
+    beat_t     kept          [$];
+    beat_tag_t kept_tag      [$];
+    longint    kept_sequence [$];
+    int        rest;
+    if (offered)
+      interrupted = offered_tag.unit;
+    else if (taken && !taken_tag.unit_end)
+      interrupted = taken_tag.unit;
+    else
+      interrupted = 0;
+    record_place("core", request_time, request_sequence);
+
+    rest = 0;
+    while (interrupted != 0 && rest < pending.size() && pending_tag[rest].unit == interrupted)
+      rest++;
+    foreach (pending[i])
+      if (i < rest || pending_sequence[i] > request_sequence) begin
+        kept.push_back(pending[i]);
+        kept_tag.push_back(pending_tag[i]);
+        kept_sequence.push_back(pending_sequence[i]);
+      end
+    flushed += pending.size() - kept.size();
+    pending          = kept;
+    pending_tag      = kept_tag;
+    pending_sequence = kept_sequence;
+    request_noted    = 0;
+    holding          = 1;
+    hold_edges       = 0;
   endfunction
 
+  // Only what was queued before a request waits for it to take effect, and
+  // only the interrupted unit passes during the hold
   function automatic bit may_offer();
-    return pending.size() > 0;
-  endfunction
-
-  // Keep only the rest of the packet in flight, as a router does after the
-  // slice's core-only reset, since AXI4-Stream forbids withdrawing a beat.
-  function automatic void finish_packet_only();
-    int keep;
-    if (tvalid ? tlast : !in_packet) begin
-      keep = 0;
-    end
-    else begin
-      keep = pending.size();
-      foreach (pending[i])
-        if (pending[i][128] && keep == pending.size())
-          keep = i + 1;
-    end
-    flushed += pending.size() - keep;
-    while (pending.size() > keep) begin
-      void'(pending.pop_back());
-      void'(pending_tag.pop_back());
-      void'(pending_sequence.pop_back());
-    end
+    if (pending.size() == 0)
+      return 0;
+    if (request_noted)
+      return pending_sequence[0] <= request_sequence;
+    if (holding)
+      return interrupted != 0 && pending_tag[0].unit == interrupted;
+    return 1;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -256,7 +307,7 @@ module stream_source
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       if (noc_high)
-        record_place("noc", $realtime);
+        record_place("noc", $realtime, pushed);
       noc_high      = 0;
       tvalid        <= 1'b0;
       tag           <= NO_TAG;
@@ -265,7 +316,6 @@ module stream_source
       pending_tag.delete();
       pending_sequence.delete();
       gap_left      = 0;
-      in_packet     = 0;
       offered       = 0;
       taken         = 0;
       unit_open     = 0;
@@ -276,11 +326,17 @@ module stream_source
     else begin
       if (request_noted && $realtime > request_time)
         take_request();
+      if (holding) begin
+        hold_edges++;
+        if (hold_edges >= close_edges) begin
+          holding     = 0;
+          interrupted = 0;
+        end
+      end
 
       if (tvalid && tready) begin
         accepted++;
         accepted_sequence = presented_sequence;
-        in_packet = !tlast;
         taken     = 1;
         taken_tag = offered_tag;
         offered   = 0;
