@@ -49,17 +49,22 @@ def read_log(path, failures):
     return keys[0], digests
 
 
-def compare(key, logs, failures):
-    """Every log of one stimulus against the first."""
-    reference_path, reference = logs[0]
-    for path, digests in logs[1:]:
+def compare(key, logs, extended, failures):
+    """Every log of one stimulus against the first. A reference log of an
+    extended stimulus must equal the start of the first log."""
+    reference_path, reference, _ = logs[0]
+    for path, digests, name in logs[1:]:
+        prefix = extended and name.startswith("reference_")
         for index, (want, got) in enumerate(zip(reference, digests), 1):
             if want != got:
                 failures.append(f"{key}: {path} differs from {reference_path} at digest {index}: "
                                 f"'{got}' against '{want}'")
                 break
         else:
-            if len(digests) != len(reference):
+            if prefix and len(digests) > len(reference):
+                failures.append(f"{key}: {path} has {len(digests)} digests, more than {reference_path} "
+                                f"({len(reference)})")
+            elif not prefix and len(digests) != len(reference):
                 failures.append(f"{key}: {path} has {len(digests)} digests, {reference_path} "
                                 f"{len(reference)}")
 
@@ -70,6 +75,9 @@ def main():
                         help="a named set of logs, as a glob pattern; repeat the name to add patterns")
     parser.add_argument("--expect", action="append", required=True,
                         help="a stimulus that every set must hold, as 'test=T seed=S adj_tlast=row'")
+    parser.add_argument("--extended", action="append", default=[],
+                        help="a stimulus whose runs go on after the end of an earlier release's: in sets "
+                             "named reference_*, its logs are compared with the start of the others")
     args = parser.parse_args()
 
     failures = []
@@ -88,7 +96,7 @@ def main():
             if result is None:
                 continue
             key, digests = result
-            runs.setdefault(key, []).append((path, digests))
+            runs.setdefault(key, []).append((path, digests, name))
             table.setdefault(key, {}).setdefault(name, 0)
             table[key][name] += 1
 
@@ -101,7 +109,7 @@ def main():
         if len(runs[key]) < 2:
             failures.append(f"{key}: one log, compared with nothing ({runs[key][0][0]})")
             continue
-        compare(key, runs[key], failures)
+        compare(key, runs[key], key in args.extended, failures)
 
     names = list(sets)
     width = max([len(key) for key in runs] + [9])
@@ -110,6 +118,11 @@ def main():
         counts = "  ".join(f"{table[key].get(name, 0):>{len(name)}}" for name in names)
         print(f"{key:<{width}}  {len(runs[key][0][1]):>7}  {counts}")
 
+    for key in args.extended:
+        if key not in runs:
+            failures.append(f"extended stimulus {key}: no log")
+        else:
+            print(f"digests: {key}: logs of the earlier release compared with the start of this release's")
     for failure in failures:
         print(f"FAIL digests: {failure}")
     logs = sum(len(logs) for logs in runs.values())

@@ -45,11 +45,12 @@ endmodule
 endef
 export BENCH_CLOCK_GATES
 
-# $(1) folder, $(2) RTL files, $(3) checks bound into the design, if any
+# $(1) folder, $(2) RTL files, $(3) checks bound into the design, if any,
+# $(4) bench files, if not the design file's
 BENCH_BUILD = mkdir -p $(1) && $(SIM_VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
   --build-jobs $(THREADS) -O1 --Mdir $(1)/obj --top-module $(BENCH_TOP) -o bench \
-  $(BENCH_DIR)/clock_gates.sv $(BENCH_MACROS) $(2) $(BENCH_TB) $(3) > $(1)/build.log 2>&1 || \
+  $(BENCH_DIR)/clock_gates.sv $(BENCH_MACROS) $(2) $(or $(4),$(BENCH_TB)) $(3) > $(1)/build.log 2>&1 || \
   { tail -20 $(1)/build.log; echo "FAIL bench: no bench build in $(1)"; exit 1; }
 
 # $(1) folder, $(2) RTL file, $(3) sed script, $(4) checks bound into the
@@ -375,7 +376,17 @@ DIGEST_SETS = $(foreach grade,1100 1200,$(foreach group,$(DIGEST_GROUPS_$(grade)
   --set $(group)_$(grade) '$(DIGEST_SIGNOFF_$(grade))/$(group)/$(DIGEST_PATTERN_$(group))')) \
   $(foreach grade,1100 1200,$(if $(DIGEST_REF_$(grade)),$(foreach group,$(DIGEST_REF_GROUPS),\
   --set reference_$(group)_$(grade) '$(DIGEST_REF_$(grade))/$(group)/$(DIGEST_PATTERN_$(group))'))) \
-  --set gaps_streams '$(DIGEST_DIR)/gaps/*.log'
+  --set gaps_streams '$(DIGEST_DIR)/gaps/*.log' \
+  $(foreach kind,$(DIGEST_NETLIST_GAPS),--set gaps_streams_$(kind) '$(BENCH_DIR)/netlist_$(kind)/gaps/*.log')
+
+# The gap runs on the netlists (make check-gap-runs-netlist), synth or final,
+# as sets of their own when named here
+DIGEST_NETLIST_GAPS ?=
+
+# Stimuli whose runs go on past the end of the earlier release's runs, with
+# commas for spaces. Their earlier logs are compared with the start of this
+# release's.
+DIGEST_EXTENDED ?= test=reset_core,seed=1,adj_tlast=row
 
 .PHONY: digest-runs check-digests check-digests-selftest ci-check-digests
 
@@ -390,7 +401,8 @@ digest-runs: $(BENCH_DIR)/obj/bench scripts/bench_runs.py
 	  echo $$? > $(DIGEST_DIR)/gaps_status.txt; cat $(DIGEST_DIR)/gaps_summary.txt
 
 check-digests: digest-runs scripts/check_digests.py
-	@$(PYTHON) scripts/check_digests.py $(DIGEST_SETS) $(DIGEST_EXPECT) > $(DIGEST_DIR)/report.txt 2>&1; \
+	@$(PYTHON) scripts/check_digests.py $(DIGEST_SETS) $(DIGEST_EXPECT) \
+	  $(foreach key,$(DIGEST_EXTENDED),--extended "$(subst $(comma), ,$(key))") > $(DIGEST_DIR)/report.txt 2>&1; \
 	  status=$$?; cat $(DIGEST_DIR)/report.txt; exit $$status
 
 # In CI, on the function checks' runs: the bench at both periods, and the
@@ -405,6 +417,7 @@ ci-check-digests:
 DIGEST_CASES    := tests/cases/digests
 DIGEST_SELFTEST := $(DIGEST_DIR)/selftest
 DIGEST_GOOD     := --expect "test=small seed=1 adj_tlast=row"
+DIGEST_GOOD_EXTENDED := --extended "test=small seed=1 adj_tlast=row"
 
 # $(1) case, $(2) arguments, $(3) message that it must print
 DIGEST_EXPECT_FAIL = if $(PYTHON) scripts/check_digests.py $(2) > $(DIGEST_SELFTEST)/$(1).log 2>&1; then \
@@ -426,8 +439,18 @@ check-digests-selftest: scripts/check_digests.py
 	@$(call DIGEST_EXPECT_FAIL,missing,--set a $(DIGEST_CASES)/small_a.log --set b $(DIGEST_CASES)/small_b.log \
 	  $(DIGEST_GOOD) --expect "test=idle seed=1 adj_tlast=row",^FAIL digests: set a: no log of test=idle)
 	@$(call DIGEST_EXPECT_FAIL,alone,--set a $(DIGEST_CASES)/small_a.log $(DIGEST_GOOD),^FAIL digests: .*one log$(comma) compared with nothing)
+	@$(PYTHON) scripts/check_digests.py --set a $(DIGEST_CASES)/small_a.log --set reference_b $(DIGEST_CASES)/small_short.log \
+	  $(DIGEST_GOOD) $(DIGEST_GOOD_EXTENDED) > $(DIGEST_SELFTEST)/extended.log 2>&1 || \
+	  { cat $(DIGEST_SELFTEST)/extended.log; echo "selftest: the digest check failed an earlier release's shorter run"; exit 1; }
+	@$(call DIGEST_EXPECT_FAIL,extended_differ,--set a $(DIGEST_CASES)/small_a.log --set reference_b \
+	  $(DIGEST_CASES)/small_differ.log $(DIGEST_GOOD) $(DIGEST_GOOD_EXTENDED),^FAIL digests: .*small_differ.log differs .* at digest 11)
+	@$(call DIGEST_EXPECT_FAIL,extended_longer,--set a $(DIGEST_CASES)/small_short.log --set reference_b \
+	  $(DIGEST_CASES)/small_a.log $(DIGEST_GOOD) $(DIGEST_GOOD_EXTENDED),^FAIL digests: .*small_a.log has 15 digests$(comma) more than)
+	@$(call DIGEST_EXPECT_FAIL,extended_same_release,--set a $(DIGEST_CASES)/small_a.log --set b \
+	  $(DIGEST_CASES)/small_short.log $(DIGEST_GOOD) $(DIGEST_GOOD_EXTENDED),^FAIL digests: .*small_short.log has 10 digests)
 	@echo "selftest: the digest check failed two logs whose digests differ, a log cut short, a log without its" \
-	  "stimulus, a set without an expected run and a run with nothing to compare, as it must"
+	  "stimulus, a set without an expected run, a run with nothing to compare, and an extended run that differs" \
+	  "from an earlier release's, is shorter than it or is cut short in the same release, as it must"
 
 # ---------------------------------------------------------------------------
 # Runs under gaps and stalls
@@ -450,7 +473,7 @@ RESET_RUNS_LIST = for period in $(BENCH_PERIODS); do for test in $(RESET_TESTS);
 # Design review K2: reset_core seed 1 with the digest runs' gaps and stalls
 K2_DIR := $(BENCH_DIR)/k2
 
-.PHONY: check-gap-runs check-k2 check-reset-seeds check-gap-runs-netlist check-reset-seeds-netlist
+.PHONY: check-gap-runs check-k2 check-reset-seeds check-reset-requests-selftest check-gap-runs-netlist check-reset-seeds-netlist
 
 check-gap-runs: digest-runs
 	@[ "$$(cat $(DIGEST_DIR)/gaps_status.txt 2>/dev/null)" = 0 ] || \
@@ -466,33 +489,94 @@ check-k2: $(BENCH_DIR)/obj/bench scripts/bench_runs.py
 
 RESET_DIR := $(BENCH_DIR)/reset_seeds
 
-check-reset-seeds: $(BENCH_DIR)/obj/bench scripts/bench_runs.py
+# reset_core must see a core reset request inside a row, between rows and
+# between passes of the adjacency stream at each period
+RESET_COVER  = $(PYTHON) scripts/reset_requests.py --cover reset_core
+
+# Two gathered tables that must fail: one without a request between passes,
+# one with a place that the bench never prints
+RESET_SELFTEST := $(BENCH_DIR)/reset_requests_selftest
+
+check-reset-requests-selftest: scripts/reset_requests.py tests/cases/reset_requests_missing.txt \
+                               tests/cases/reset_requests_unparsed.txt
+	@mkdir -p $(RESET_SELFTEST)
+	@if $(RESET_COVER) tests/cases/reset_requests_missing.txt > $(RESET_SELFTEST)/missing.log 2>&1; then \
+	  cat $(RESET_SELFTEST)/missing.log; echo "selftest: the request table passed without a request between passes"; exit 1; fi
+	@grep -q "^FAIL reset requests: reset_core at 0.909 ns: no core reset request between passes" $(RESET_SELFTEST)/missing.log
+	@if $(RESET_COVER) tests/cases/reset_requests_unparsed.txt > $(RESET_SELFTEST)/unparsed.log 2>&1; then \
+	  cat $(RESET_SELFTEST)/unparsed.log; echo "selftest: the request table passed an unparsed line"; exit 1; fi
+	@grep -q "^FAIL reset requests: .* line 4: unparsed line" $(RESET_SELFTEST)/unparsed.log
+	@echo "selftest: the request table failed a run without a request between passes and an unparsed line, as it must"
+
+check-reset-seeds: $(BENCH_DIR)/obj/bench scripts/bench_runs.py scripts/reset_requests.py
 	@rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
 	@$(RESET_RUNS_LIST) > $(RESET_DIR)/runs.txt
-	@$(BENCH_RUNS) --runs $(RESET_DIR)/runs.txt --out $(RESET_DIR)/logs --label "reset seeds" --collect ROUTER \
-	  --command "$(BENCH_DIR)/obj/bench +verilator+seed+1"
+	@status=0; $(BENCH_RUNS) --runs $(RESET_DIR)/runs.txt --out $(RESET_DIR)/logs --label "reset seeds" --collect ROUTER \
+	  --command "$(BENCH_DIR)/obj/bench +verilator+seed+1" || status=1; \
+	$(RESET_COVER) $(RESET_DIR)/logs/collected.txt --seeds $(RESET_DIR)/requests.txt || status=1; \
+	exit $$status
 
-# The same runs on a netlist, synth or final, in the four-state simulator
+# The same runs on a netlist, synth or final, in the four-state simulator.
+# Both are read as they stand, so these runs never start synthesis or a
+# layout step.
 NETLIST_RUNS     ?= final
 NETLIST_RUNS_DIR  = $(BENCH_DIR)/netlist_$(NETLIST_RUNS)
 NETLIST_RUNS_FILE = $(if $(filter synth,$(NETLIST_RUNS)),$(BUILD)/synth.v,$(CHECKS)/6_final.v)
+NETLIST_SECONDS  ?= 600
+NETLIST_RUNS_DEPS = $(if $(filter synth,$(NETLIST_RUNS)),,$(CHECKS)/6_final.v) $(CELL_MODELS) \
+                    $(NETLIST_RUNS_DIR)/files.f scripts/bench_runs.py scripts/reset_requests.py
 
 $(BENCH_DIR)/netlist_%/files.f: FORCE
 	@case $* in synth|final) ;; *) echo "FAIL netlist runs: NETLIST_RUNS is synth or final, not $*"; exit 1;; esac
+	@test -f $(NETLIST_RUNS_FILE) || { echo "FAIL netlist runs: no $(NETLIST_RUNS_FILE)"; exit 1; }
 	@mkdir -p $(@D)
 	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(NETLIST_RUNS_FILE) $(BENCH_TB) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-check-gap-runs-netlist: $(NETLIST_RUNS_FILE) $(CELL_MODELS) $(NETLIST_RUNS_DIR)/files.f scripts/bench_runs.py
+check-gap-runs-netlist: $(NETLIST_RUNS_DEPS)
 	@rm -rf $(NETLIST_RUNS_DIR)/gaps && mkdir -p $(NETLIST_RUNS_DIR)/gaps
 	@$(GAP_RUNS_LIST) > $(NETLIST_RUNS_DIR)/gaps_runs.txt
 	@$(BENCH_RUNS) --runs $(NETLIST_RUNS_DIR)/gaps_runs.txt --out $(NETLIST_RUNS_DIR)/gaps \
 	  --label "gap runs on the $(NETLIST_RUNS) netlist" \
-	  --command "$(call SIM_NETLIST,$(NETLIST_RUNS_DIR)/files.f,$(BENCH_TOP))"
+	  --timeout $(NETLIST_SECONDS) --command "$(call SIM_NETLIST,$(NETLIST_RUNS_DIR)/files.f,$(BENCH_TOP))"
 
-check-reset-seeds-netlist: $(NETLIST_RUNS_FILE) $(CELL_MODELS) $(NETLIST_RUNS_DIR)/files.f scripts/bench_runs.py
+check-reset-seeds-netlist: $(NETLIST_RUNS_DEPS)
 	@rm -rf $(NETLIST_RUNS_DIR)/reset_seeds && mkdir -p $(NETLIST_RUNS_DIR)/reset_seeds
 	@$(RESET_RUNS_LIST) > $(NETLIST_RUNS_DIR)/reset_runs.txt
-	@$(BENCH_RUNS) --runs $(NETLIST_RUNS_DIR)/reset_runs.txt --out $(NETLIST_RUNS_DIR)/reset_seeds \
+	@status=0; $(BENCH_RUNS) --runs $(NETLIST_RUNS_DIR)/reset_runs.txt --out $(NETLIST_RUNS_DIR)/reset_seeds \
 	  --label "reset seeds on the $(NETLIST_RUNS) netlist" --collect ROUTER \
-	  --command "$(call SIM_NETLIST,$(NETLIST_RUNS_DIR)/files.f,$(BENCH_TOP))"
+	  --timeout $(NETLIST_SECONDS) --command "$(call SIM_NETLIST,$(NETLIST_RUNS_DIR)/files.f,$(BENCH_TOP))" || status=1; \
+	$(RESET_COVER) $(NETLIST_RUNS_DIR)/reset_seeds/collected.txt --seeds $(NETLIST_RUNS_DIR)/reset_requests.txt || \
+	  status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Router rule after a core reset
+# ---------------------------------------------------------------------------
+# A router that offers the next packet at once after the one in flight, as
+# the bench's did before, must trip the rule's assertion in reset_core at
+# sign-off's settings, at each period.
+ROUTER_SELFTEST := $(BENCH_DIR)/router_selftest
+ROUTER_SOURCE   := tb/stream_source.sv
+ROUTER_FAULT    := 's/hold_edges >= close_edges/1/; s/pending_tag\[rest\]\.unit == interrupted/!(rest > 0 \&\& pending[rest - 1][128])/'
+ROUTER_MESSAGE  := ^BENCH FAIL.*adj: beat [0-9]* of unit [0-9]* (.*) offered [0-9]* edges after the core reset request, expected
+
+.PHONY: check-router-selftest
+
+$(ROUTER_SELFTEST)/obj/bench: $(BENCH_DIR)/sources.txt $(BENCH_DIR)/clock_gates.sv $(BENCH_RTL) $(BENCH_TB) $(BENCH_MACROS)
+	@{ mkdir -p $(ROUTER_SELFTEST) && sed $(ROUTER_FAULT) $(ROUTER_SOURCE) > $(ROUTER_SELFTEST)/$(notdir $(ROUTER_SOURCE)) && \
+	  ! cmp -s $(ROUTER_SOURCE) $(ROUTER_SELFTEST)/$(notdir $(ROUTER_SOURCE)); } || \
+	  { echo "FAIL bench: the router fault was not patched into $(ROUTER_SOURCE)"; exit 1; }
+	@$(call BENCH_BUILD,$(ROUTER_SELFTEST),$(BENCH_RTL),,$(patsubst $(ROUTER_SOURCE),$(ROUTER_SELFTEST)/$(notdir $(ROUTER_SOURCE)),$(BENCH_TB)))
+
+check-router-selftest: $(ROUTER_SELFTEST)/obj/bench
+	@for period in $(BENCH_PERIODS); do \
+	  log=$(ROUTER_SELFTEST)/reset_core_$$period.log; \
+	  if { $(call BENCH_RUN,$(ROUTER_SELFTEST),$$log,+test=reset_core +seed=1 +period_ns=$$period); }; then \
+	    echo "selftest: reset_core passed with the router fault at $$period ns"; exit 1; fi; \
+	  grep -q '$(ROUTER_MESSAGE)' $$log || \
+	    { grep -m3 FAIL $$log; echo "selftest: no broken router rule reported at $$period ns, see $$log"; exit 1; }; \
+	  grep -m1 '$(ROUTER_MESSAGE)' $$log; \
+	done
+	@echo "selftest: the router rule's assertion failed a router that offers the next packet at once after a" \
+	  "core reset request, at $(BENCH_PERIODS) ns, as it must"
