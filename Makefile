@@ -593,6 +593,28 @@ correlate: $(BUILD)/6_final.v $(BUILD)/6_final.spef $(HANDOFF_VIEW).v $(HANDOFF_
 	  flow=$(CORRELATE)/flow.json handoff=$(CORRELATE)/handoff.json > $(CORRELATE)/report.txt; \
 	  status=$$?; cat $(CORRELATE)/report.txt; exit $$status
 
+# ---------------------------------------------------------------------------
+# Timing study at another core period
+# ---------------------------------------------------------------------------
+# The final layout at SS with core_clk at STUDY_PERIOD ps and the rest of
+# the func constraints unchanged. No limit is judged: the figures are a study.
+STUDY_PERIOD ?= 769
+STUDY_DIR     = $(BUILD)/study_$(STUDY_PERIOD)
+
+.PHONY: study-period
+study-period: scripts/study_period.tcl scripts/study_classes.py
+	@test -f $(BUILD)/6_final.odb && test -f $(BUILD)/6_final.spef || \
+	  { echo "FAIL study: no 6_final.odb and 6_final.spef in $(BUILD)"; exit 1; }
+	@mkdir -p $(STUDY_DIR)
+	@THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) GRADE=$(LAYOUT_GRADE) STUDY_DESIGN=$(BUILD)/6_final.odb \
+	  STUDY_SPEF=$(BUILD)/6_final.spef STUDY_SDC=$(FUNC_SDC) STUDY_CORNER=SS STUDY_PERIOD=$(STUDY_PERIOD) \
+	  STUDY_COUNT=50 STUDY_OUT=$(STUDY_DIR)/paths.json STUDY_ENDPOINTS=$(STUDY_DIR)/endpoints.tsv \
+	  $(LAYOUT) scripts/study_period.tcl > $(STUDY_DIR)/study.log 2>&1 || { tail -5 $(STUDY_DIR)/study.log; exit 1; }
+	@grep "^study:" $(STUDY_DIR)/study.log
+	@$(PYTHON) scripts/study_classes.py --count 50 $(STUDY_DIR)/endpoints.tsv > $(STUDY_DIR)/classes.txt || \
+	  { cat $(STUDY_DIR)/classes.txt; exit 1; }
+	@cat $(STUDY_DIR)/classes.txt
+
 # The bad session has one endpoint 12 ps off and one within the limit; a
 # session without the reference's endpoints fails too.
 .PHONY: check-correlate-selftest
