@@ -21,8 +21,9 @@ adj_tlast rule (LINTEL-AGG Specification, Section 9.7), and J1 to J4 from the
 review of the plan for release 2.0, the full-mask revision that carries that
 rule in its RTL and recovers standard-cell power (LINTEL-AGG Specification,
 Sections 7.4 and 12). K1 and K2 are faults of the testbench found after
-release 2.0, when its row-end test stopped on its own guard, and fixed or
-listed in release 2.0.1, which keeps release 2.0's layout. L1 to L4 come from
+release 2.0, when its row-end test stopped on its own guard. K1 is fixed in
+release 2.0.1, which keeps release 2.0's layout, and K2 in release 2.1.1,
+which keeps release 2.1's. L1 to L4 come from
 the review of the plan for release 2.1, the same netlist on an outline drawn
 for 52% starting utilization (LINTEL-AGG Specification, Section 9.1). Each
 row of the following table is a fault shown with a
@@ -377,15 +378,18 @@ are recorded in runs/.
 |      | and the test stopped on its guard before |          | beats.                                       |                            |
 |      | judging the design.                      |          |                                              |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+
-| K2   | With gaps and stalls where a test sets   | medium   | None in release 2.0.1, whose RTL and layout  | make digest-runs (the      |
-|      | none (20% of 1 to 4 cycles, port stream  |          | are release 2.0's. The run stops no check of | reset_core run fails); the |
-|      | seed 5), reset_core seed 1 sees sb_error |          | sign-off. The bench's router sends a whole   | decoder's fault was read   |
-|      | rise at 558.6 ns: the core reset waits   |          | pass after the reset, which with adj_tlast   | in an uncommitted debug    |
-|      | for a stalled write packet, and the row  |          | at every row end starts at row 0 where the   | copy of the RTL            |
-|      | decoder meanwhile reads the restarted    |          | old pass would go on at row 68; whether the  |                            |
-|      | pass that the port took before it        |          | decoder should stop at the reset request or  |                            |
-|      | closed.                                  |          | the bench's router go on with the pass is    |                            |
-|      |                                          |          | open (README, open items).                   |                            |
+| K2   | With gaps and stalls where a test sets   | medium   | None in the slice: the bench's router was at | make check-k2,             |
+|      | none (20% of 1 to 4 cycles, port stream  |          | fault. After a core reset request it now     | check-gap-runs,            |
+|      | seed 5), reset_core seed 1 sees sb_error |          | offers only the rest of the interrupted pass | check-reset-seeds (20      |
+|      | rise at 558.6 ns: the core reset waits   |          | (adjacency) or packet (column), in order,    | seeds of each reset test   |
+|      | for a stalled write packet, and the row  |          | drops the old tile's later beats and holds   | at each period) and their  |
+|      | decoder meanwhile reads the restarted    |          | every other beat until the ports have        | runs on both netlists;     |
+|      | pass that the port took before it        |          | closed, so that a new tile's packets and a   | check-router-selftest; the |
+|      | closed.                                  |          | pass from its first row are taken only after | assertion and the K2 case  |
+|      |                                          |          | the ports reopen (interface, reset table).   | failed the old router      |
+|      |                                          |          | An assertion of the bench states the rule.   | (r22)                      |
+|      |                                          |          | Fixed in release 2.1.1, on release 2.1's     |                            |
+|      |                                          |          | layout.                                      |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+
 | L1   | The outline changes to 206.064 x 171.720 | high     | The read-back compares the abstract with     | make handoff-readback and  |
 |      | um, and files that hold the old one as   |          | release 1.1's in a derivative mode, which    | handoff-readback-selftest  |

@@ -53,6 +53,9 @@ d1     (trial)   sign-off (part)  +27.5      0        +12.7     n/a             
 d2     (trial)   sign-off (part)  +49.6      0        +10.6     n/a               0      n/a
 r21    ce8c2b2   sign-off, 1.2G   +49.6      0        +10.6     4 gcell edges     0      13,704
 r21    ce8c2b2   sign-off         +125.6     0        +10.6     4 gcell edges     0      13,704
+s22    ce8c2b2   study, 0.769 ns  -14.4      -146.2   n/a       n/a               n/a    13,704
+r22    d0f0109   sign-off, 1.2G   +49.6      0        +10.6     4 gcell edges     0      13,704
+r22    d0f0109   sign-off         +125.6     0        +10.6     4 gcell edges     0      13,704
 =====  ========  ===============  =========  =======  ========  ================  =====  =============
 
 Area marked (fp) is the floorplan's standard-cell area with flip-flops at
@@ -101,7 +104,14 @@ release 2.0.1's netlist on an outline drawn for 52% starting utilization,
 signed off at both grades; the trials d1, the first layout on the new core
 with the tool's own clock tree, and d2, the tree of 16-register sink
 clusters, ran sign-off's slack and clock checks on the layout before the
-trunk buffer).
+trunk buffer) and s22_study_1300.rst (a study, not a sign-off: release
+2.1's routed layout timed by the flow's timer at a core_clk period of
+0.769 ns, with the classes of the failing paths and the causes of the port
+skew and of the correlation miss) and r22_release_2_1_1.rst (the release
+run of release 2.1.1: release 2.1's layout, equal by hash and XOR, signed
+off at both grades with the corrected bench router, and the bench's runs
+under gaps and stalls; r22_reset_requests.txt lists where each reset
+request of those runs fell).
 
 The pictures are place_2_1.png and layout_2_1.png (release 2.1's placed
 and routed design, r21), place_2_0.png and layout_2_0.png (release 2.0's placed

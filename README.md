@@ -25,7 +25,8 @@ standard-cell energy in the workload run, and release 2.0.1 signs its layout
 off with a testbench whose stimulus for a seed no longer follows the
 design's timing. Release 2.1 puts the same netlist on an outline drawn for
 it, 52% full at the floorplan as the specification asks, on a die 2.5%
-smaller.
+smaller, and release 2.1.1 signs that layout off again with a testbench
+whose router keeps the interface's rule after a core reset request.
 
 ![Placed LINTEL-AGG release 2.1: north band with the three crossing FIFOs, three engine stripes below with their vector-bank and queue macros](runs/place_2_1.png)
 
@@ -35,18 +36,28 @@ formats in `doc/interface.rst`, the integration notes in
 
 ## Status
 
-Release 2.1 is commit ce8c2b2, built and checked from a clean clone in the
-release run r21 (`runs/r21_release_2_1.rst`). **Both grades are signed off:
-sign-off gives SIGNOFF PASS for `lintel_agg` (1.1 GHz) and `lintel_agg_1200`
-(1.2 GHz)** on the new layout, 28 checks passing at each period with an
-empty pending list, and every project check that `make signoff` runs
-passes, as do the read-back of both grades, the spare stage, the energy
-comparisons and the digest check. `make correlate` fails at both grades:
-the flow's own timer reads 7 of sign-off's 50 worst endpoints 6.6 to
-6.9 ps pessimistic, over its 5 ps limit (Release, open).
+Release 2.1.1 is commit d0f0109, built and checked from a clean clone in
+the release run r22 (`runs/r22_release_2_1_1.rst`). **Both grades are
+signed off on release 2.1's layout: sign-off gives SIGNOFF PASS for
+`lintel_agg` (1.1 GHz) and `lintel_agg_1200` (1.2 GHz)**, 28 checks passing
+at each period with an empty pending list, and every project check that
+`make signoff` runs passes. The synthesized netlist, the final DEF and the
+GDS are release 2.1's (`make compare-layout`), and every sign-off figure
+equals run r21's. Release 2.1.1 changes only the testbench: after a core
+reset request its router offers only the rest of the interrupted pass or
+packet and sends a new tile's packets, or a pass from its first row, only
+after the ports reopen, as the interface's reset table requires (design
+review, K2). reset_core with gaps and stalls where a test sets none, which
+failed with the old router, passes at both periods, as do all 12 runs
+under those gaps and stalls and the three reset tests over 20 seeds each,
+in the RTL and on the synthesized and final netlists. `make correlate`
+still fails at both grades: the flow's own timer reads 7 of sign-off's 50
+worst endpoints 6.6 to 6.9 ps pessimistic, over its 5 ps limit (Release,
+open).
 
-Release 2.1 is release 2.0.1's synthesized netlist, equal by SHA-256 to run
-r20's, on a new floorplan:
+Release 2.1 (commit ce8c2b2, run r21, `runs/r21_release_2_1.rst`) is
+release 2.0.1's synthesized netlist, equal by SHA-256 to run r20's, on a
+new floorplan:
 
 - The core is derived from the netlist at every build: its cells, each
   flip-flop at its scan twin's size, and the 21 macros, 17,554 um2 in all,
@@ -67,7 +78,7 @@ r20's, on a new floorplan:
   both sign-off configurations' feed points are written from the final
   layout (`make power-sources`).
 
-The RTL, the model, the bench and the constraints are release 2.0.1's. The
+Release 2.1's RTL, model, bench and constraints are release 2.0.1's. The
 standard cells' workload energy is 1.1% below release 2.0.1's at both
 grades and 14.7% and 14.9% below release 1.3's, and u_col_fifo, which had
 116 endpoints below a spare stage's cost in release 2.0.1, has none. The
@@ -77,20 +88,24 @@ open).
 
 ## Targets and results
 
-The table gives each target of the specification for release 2.1 in the
-release run r21, beside release 2.0.1's in run r20. Both grades of a release
-are one layout. Register-file paths rest on the kit's typical-only
+The table gives each target of the specification for release 2.1.1 in the
+release run r22, beside release 2.0.1's in run r20. Release 2.1.1 is
+release 2.1's layout, and run r22's sign-off figures equal run r21's, so
+the figures that the run did not measure again (energy, spare stage,
+correlation) are r21's. Both grades of a release are one layout. Register-file paths rest on the kit's typical-only
 fakeregfile views, derated by 10%, so their slacks, power and drop are
 estimates.
 
-| Target | Limit | 2.1, 1.1 GHz | 2.1, 1.2 GHz | 2.0.1, 1.1 GHz | 2.0.1, 1.2 GHz |
+| Target | Limit | 2.1.1, 1.1 GHz | 2.1.1, 1.2 GHz | 2.0.1, 1.1 GHz | 2.0.1, 1.2 GHz |
 |---|---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 | core_clk period, func | as the grade | 0.909 ns | 0.833 ns | 0.909 ns | 0.833 ns |
 | Function, bench at the grade's period | 12 runs pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
+| Runs under gaps and stalls where a test sets none (`make check-gap-runs`, `check-k2`, `check-reset-seeds`) | every run passes, RTL and both netlists | 24 of 24 runs of the design file, 120 of 120 reset seeds, K2 case 2 of 2, on each | the same runs, both periods | reset_core fails (K2) | the same |
 | Gate simulation, synthesized and final netlists | 24 runs pass, 4 starts each | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
-| Stimulus of a seed the same in every run (`make check-digests`) | every log of a run equal | 420 logs of 12 runs in 15 sets, both grades and release 2.0.1's bench and final-netlist runs, all equal | the same check | 300 logs of 12 runs, both grades, all equal | the same check |
-| Synthesized netlist | equal to release 2.0.1's | SHA-256 equal to r20's | the same | release 2.0's | the same |
+| Stimulus of a seed the same in every run (`make check-digests`) | every log of a run equal | 480 logs of 12 runs in 17 sets, both grades, the gap runs in the RTL and on both netlists, and release 2.1's bench and final-netlist runs, all equal; reset_core's stimulus adds two requests after release 2.1's, whose 15 digests it repeats | the same check | 300 logs of 12 runs, both grades, all equal | the same check |
+| Synthesized netlist | equal to release 2.0.1's | SHA-256 equal to r20's and r21's | the same | release 2.0's | the same |
+| Layout | release 2.1's | final DEF equal by SHA-256 to r21's, GDS apart from header dates (XOR of 43 layers empty) | the same | release 2.0's | the same |
 | Sustained gather rate, slowest engine, `adj_tlast` at every row end | at least 3.2 nonzeros per cycle | 3.397 | 3.400 | 3.397 | 3.400 |
 | Setup at SS, 0.63 V, 100 C, 5% OCV | at least 0; at least +20 ps at 0.833 ns | +125.6 ps | +49.6 ps | +112.0 ps | +36.0 ps |
 | Setup at SS, flat with the hand-off SPEF | at least 0 | +125.6 ps | +49.6 ps | +112.0 ps | +36.0 ps |
@@ -116,7 +131,7 @@ estimates.
 | DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass |
 | Coverage | 90% of lines and branches | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| Mutants of the changed lines (`make changed-mutants`) | every one killed | 66 of 66, control passing | the same run | 66 of 66 | the same run |
+| Mutants of the changed lines (`make changed-mutants`) | every one killed | 66 of 66, control passing (r22) | the same run | 66 of 66 | the same run |
 | Scan shift through every chain | 16 chains, unused spares exempt | 16 of 16 at 5 ns | the same | 16 of 16 | the same |
 | No unknown control output after reset | four-state | all 6 known, netlist and RTL | the same | all 6 known | the same |
 | Floorplan check of the final layout | utilization, outline, pins, macros, keep-outs, chains, scan_en tree, layers | all pass | the same | all pass | the same |
@@ -159,6 +174,12 @@ folder (`build/checks`, `build/checks_1200`) and the grade's timing views.
 | `make throughput` | The bench's workload run at each grade's core period with `adj_tlast` at every row end and once per pass (table in `build/lintel_agg/bench/throughput.txt`); fails when the row-end figure is under the goal in `signoff/lintel_agg.limits.toml` |
 | `make power-breakdown` | The workload power of sign-off's run by cell class, placement region, flip-flop clock pins and register-file port, with the energy over sign-off's window (`build/checks*/breakdown/breakdown.txt`) |
 | `make check-fetch` | The fetch-stop checks of the front end's beat buffer on the bench |
+| `make check-k2` | reset_core seed 1 under the digest runs' gaps and stalls at both periods (design review, K2) |
+| `make check-gap-runs` | Fails when any of the digest runs fails: the 12 runs of the design file at both periods with gaps and stalls where a test sets none (20% of 1 to 4 cycles on each port, port stream seed 5) |
+| `make check-reset-seeds` | reset_core, reset_noc and reset_stall with seeds 1 to 20 (`RESET_SEEDS`) at both periods under the same gaps and stalls, port stream seed + 4; tabulates where every reset request fell (`build/lintel_agg/bench/reset_seeds/requests.txt`) and fails unless reset_core sees a core reset request inside a row, between rows and between passes at each period |
+| `make check-gap-runs-netlist`, `make check-reset-seeds-netlist` | The same runs on the synthesized or final netlist (`NETLIST_RUNS=synth` or `final`) in the four-state simulator |
+| `make check-router-selftest` | A bench whose router offers the next packet at once after a core reset request must fail the assertion of the router rule in reset_core at both periods |
+| `make study-period STUDY_PERIOD=PS` | Times the final layout at SS with core_clk at another period and sorts the 50 worst endpoints into units and classes; no limit is judged |
 | `make digest-runs`, `make check-digests` | The bench's runs with gaps and stalls where a test sets none, then the comparison of every run's STIMULUS and DIGEST lines over sign-off's runs of both grades (bench, gate-level runs, coverage, mutant control), those runs and, given `DIGEST_REF_1100` and `DIGEST_REF_1200`, an earlier release's sign-off bench and final-netlist runs (`build/lintel_agg/bench/digests/report.txt`); fails on any difference or a missing run |
 | `make compare-layout LAYOUT_REF_GDS=GDS` | The synthesized netlist and final DEF against a release's hashes (`LAYOUT_HASHES`, by default release 2.1's, `runs/r21_layout.sha256`), and the GDS against a reference GDS by bytes or by an XOR of every layer |
 | `make pin-positions-derivative` | Writes `flow/pin_positions_derivative.tcl` (committed): release 1.0's pins placed for the outline in `flow/settings.tcl`, each keeping its name, layer, size, edge and order |
@@ -172,21 +193,25 @@ folder (`build/checks`, `build/checks_1200`) and the grade's timing views.
 
 `.ci/run` installs what it needs and calls `make ci`. CI also runs the
 fetch-stop checks, the digest check on the function checks' runs and its
-self-test, the self-tests of the throughput comparison, the changed-line
-mutants, the power breakdown, the layout, view and energy comparisons, and
-the self-tests of the metal fix's spare, scan, floorplan and slack checks,
-38 steps in all. Its function steps pass on SIGNOFF PARTIAL. A fix's
-layout and checks, the throughput, the power breakdown, the energy
-comparison and the mutants of the changed lines (about 14 minutes) run on
-request, as in the release run, not in CI, so that CI stays under its
-20-minute aim. At release 2.1 the 38 steps passed in 940 s (15.7 minutes) from a fresh
-clone of commit a9fad6d with an empty HOME on an otherwise idle machine
-(sign-off of lock, design, bench, coverage and mutants 212 s, the 1.2 GHz
-grade's lock, design and bench 33 s, synthesis 72 s, the early sign-off run
-81 s, the digest check on the function runs 12 s, the read-back self-test
-196 s); a clone of commit b59ba5d passed them in 1,034 s beside the release
-run r21. Build results go to `build/`, which is never
-committed.
+self-test, the runs under gaps and stalls (`make check-gap-runs`, the K2
+case, the reset seeds with their request table), the self-tests of the
+request table and of the router rule's assertion, the self-tests of the
+throughput comparison, the changed-line mutants, the power breakdown, the
+layout, view and energy comparisons, and the self-tests of the metal fix's
+spare, scan, floorplan and slack checks, 43 steps in all. Its function
+steps pass on SIGNOFF PARTIAL. A fix's layout and checks, the throughput,
+the power breakdown, the energy comparison, the runs on the netlists (7
+minutes in run r22) and the mutants of the changed lines (17 minutes) run
+on request, as in
+the release run, not in CI, so that CI stays under its 20-minute aim. At
+release 2.1.1 the 43 steps passed in 1,045 s (17.4 minutes) from a fresh
+clone of commit 5de463b with an empty HOME on an otherwise idle machine
+(sign-off of lock, design, bench, coverage and mutants 293 s, the 1.2 GHz
+grade's lock, design and bench 51 s, synthesis 73 s, the early sign-off run
+82 s, the five steps of the runs under gaps and stalls 22 s, the read-back
+self-test 188 s). At release 2.1 the 38 steps then in CI passed in 940 s
+from a clone of commit a9fad6d on an idle machine. Build results go to
+`build/`, which is never committed.
 
 ## Hand-off views
 
@@ -212,7 +237,9 @@ spare map marking the used spare and the mask change list beside them.
 Section 13 of the integration notes gives what changed in release 1.3
 against release 1.2, Section 14 what changes in release 2.0 against
 release 1.3, Section 15 that release 2.0.1's views equal release 2.0's,
-and Section 16 what changes in release 2.1.
+and Section 16 what changes in release 2.1. Release 2.1.1's views are
+release 2.1's: in run r22 `make compare-views` found 19 of the 33 files
+equal and the other 14 equal apart from the date written.
 
 ## RTL freeze
 
@@ -233,10 +260,33 @@ final database of the build folder.
 The repository holds no tags; each release is named by its commit and the
 run that rebuilt it.
 
+Release 2.1.1 is commit d0f0109: release 2.1's RTL, constraints, layout and
+masks with the corrected testbench (bench only), signed off as `lintel_agg`
+and `lintel_agg_1200` with SIGNOFF PASS at both grades from one commit
+(Status). It replaces release 2.1 on the main line. From a clean checkout of
+that commit with the lock beside it, `make signoff GRADE=1200
+SIGNOFF_FLAGS=--record`, `make compare-layout` against release 2.1's GDS,
+`make check-k2`, `check-gap-runs`, `check-reset-seeds` and
+`check-router-selftest`, the gap runs and reset seeds on both netlists,
+`make handoff handoff-readback` for each grade, `make compare-views`
+against release 2.1's views, `make signoff SIGNOFF_FLAGS=--record`, `make
+check-digests` (with release 2.1's sign-off runs as `DIGEST_REF_1100` and
+`DIGEST_REF_1200`), `make throughput` and `make changed-mutants` rebuild
+every result of release 2.1.1. Run r22 (`runs/r22_release_2_1_1.rst`) did
+all of that from a clean clone in 2 hours 1 minute, with release 2.1's
+GDS, hand-off views and bench and final-netlist runs rebuilt beside it from
+a clean clone of ce8c2b2 (its netlist and final DEF equal by SHA-256 to
+r21's recorded hashes), since r21's build folder no longer existed. Release
+2.1's other results
+(spare stage, power breakdown, energy comparisons, correlation, pin and
+grade tables) stand for release 2.1.1, since its layout is release 2.1's
+by hash. Release 2.1 rebuilds from a clean checkout of ce8c2b2 with the
+lock as it stood at release 2.1, which held its bench, beside the clone.
+
 Release 2.1 is commit ce8c2b2: release 2.0.1's netlist on a new outline,
 layout and masks, signed off as `lintel_agg` and `lintel_agg_1200` with
-SIGNOFF PASS at both grades from one commit (Status). It replaces release
-2.0.1 on the main line. From a clean checkout of that commit with the lock
+SIGNOFF PASS at both grades from one commit, superseded by release 2.1.1.
+From a clean checkout of that commit with the lock
 beside it, `make signoff GRADE=1200 SIGNOFF_FLAGS=--record`, `make
 spare-stage`, `make handoff handoff-readback` for each grade, `make signoff
 SIGNOFF_FLAGS=--record`, `make check-digests` (with release 2.0.1's sign-off
@@ -289,17 +339,22 @@ rebuilt in run r13 (`runs/r13_release_1_1.rst`); its two layouts come from
 commit d267bdd: the 1.1 GHz grade, signed off in run r09 and rebuilt in run
 r10 (`runs/r10_release.rst`).
 
-Open in release 2.1, each with its best figure and cause:
+Open in releases 2.1.1 and 2.1, each with its best figure and cause:
 
 - The core_clk port skew is 12.1 ps at SS, over the 10 ps aim (noc_clk
   3.9 ps); release 2.0.1 had 17.3 ps and release 1.3 7.7 ps. The 30
   port registers of core_clk are the scan chains' first and last
-  flip-flops and the two sideband registers, spread over the core, three
-  of them directly on merged clock gates, and they spread with the tree's
-  own skew of 41 ps over all its pins. The arrivals hold within 10 ps of
-  release 1.1's (340.2 and 190.0 ps), and every port budget passes. A
-  clock delay buffer on each early port register added 18 to 30 ps and
-  was not kept (run r21, Section 3).
+  flip-flops and the two sideband registers, spread from the north FIFOs
+  to the south lanes behind 0 to 3 clock gates, and the tree builder
+  balances all 20,800 clock pins to its own target, not the port
+  registers as a group. The latest, u_col_fifo.read_gray[0] at 352.2 ps,
+  has one buffer level more than its neighbour 1 um away. The arrivals
+  hold within 10 ps of release 1.1's (340.2 and 190.0 ps), and every port
+  budget passes. A clock delay buffer on each early port register added 18
+  to 30 ps and was not kept (run r21, Section 3). A new layout would take
+  the chain ends from ungated leaves near the scan pins, place the
+  sideband registers near their pins and balance the port registers as a
+  group (study s22, Section 4).
 - In the read-back's flat timing with the stand-alone constraints, the
   worst hold at FF is +9.6 ps on adj_tdata[24] (and +9.9 ps on
   adj_tdata[59]), 0.4 ps under the 10 ps margin that a metal fix keeps;
@@ -309,10 +364,14 @@ Open in release 2.1, each with its best figure and cause:
 - The flow's timing of 7 of sign-off's 50 worst endpoints at SS (in
   u_engine_2's row-end multiply) is 6.6 to 6.9 ps pessimistic against
   sign-off's, over the 5 ps limit of `make correlate`, which fails at both
-  grades. Each of them runs through an AO221x2_ASAP7_75t_SL whose A1 arc
-  the layout tool's timer reads 6.6 ps slower than sign-off's timer at the
-  same slew and load (the cell has conditional arcs); the hand-off SPEF in
-  sign-off's timer agrees within 0.0 ps.
+  grades. Each of them runs through an AO221x2_ASAP7_75t_SL whose A1 and
+  A2 share one net. The flow's timer times such inputs as switching
+  together and adds 6.37 ps to the rising A1 arc (57.2 against 50.5 ps
+  after derate); no conditional arc is the cause, since both timers take
+  the worst of the cell's four A1 arcs. A setting of the flow's timer
+  times the inputs one at a time and then agrees within 0.1 ps on all 50
+  endpoints, but neither the flow nor `make correlate` uses it (study s22,
+  Section 5). The hand-off SPEF in sign-off's timer agrees within 0.0 ps.
 - Hold at FF is +10.6 ps at both grades, 0.6 ps above its margin, and
   setup at SS +49.6 ps at 0.833 ns.
 - A fix through a spare costs up to 144.0 ps of setup at SS, and 1,323
@@ -332,27 +391,22 @@ Open in release 2.1, each with its best figure and cause:
 - Mutants 1 and 106 survive the sign-off mutant check (28 of 30, 19 of 20,
   above the bars of 26 and 14), because the sign-off bench may not bind
   into the design. They fail `make check-bound`.
-- The testbench is locked in this release, so its router model's fault
-  under background gaps and stalls (design review, K2, below) stays listed.
 
 ## Open items
 
 The following weaknesses are known. None fails a check of the release.
 
-- With gaps and stalls where a test sets none (`make digest-runs`: 20% of
-  1 to 4 cycles on each port, port stream seed 5), the reset_core run
-  fails: sb_error rises at 558.6 ns while a core reset waits for a stalled
-  write packet, because the row decoder reads the pass that the bench's
-  router restarts after the reset and the input port took before it
-  closed (row 0 where row 68 was due). With `adj_tlast` at every row end
-  the router model restarts the pass at row 0 where a router would go on
-  with the old pass; whether the decoder should stop at the reset request
-  is open (design review, K2). The interface's reset table now states the
-  rule that the failing case breaks: the beats that the input ports take
-  after a core reset request continue the old stream in order, and a new
-  tile's packets wait until the ports reopen. The bench is locked in
-  release 2.1, so its router is not corrected here. Every run of sign-off
-  passes, and the run's digests equal the others'.
+- The bench's router keeps the reset table's rule since release 2.1.1
+  (design review, K2). A core reset request between passes with the next
+  pass queued is made only at two fixed places of reset_core, and the
+  slice never sees the dropped pass there, so the drop is checked in the
+  router model alone. No noc reset falls between passes. The assertion of
+  the rule judges the beats offered up to the scoreboard's bound of 5 noc
+  edges after the request, not up to the exact closing of the ports
+  (run r22, Section 7).
+- The hub_rows test asks for 300 distinct columns of a pool of 256, so row
+  10 gets 44 extra entries in column 0; the test passes, and changing it
+  would change its stimulus.
 - The bench's tiles come from a stream of its own since release 2.0.1, so
   its workload tile is not release 2.0's: release 2.0's figures (r19) and
   release 2.0.1's differ in the workload rate, window and energy, and the
