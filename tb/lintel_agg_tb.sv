@@ -157,7 +157,7 @@ module lintel_agg_tb;
     .tready (col_tready)
   );
 
-  stream_protocol_check u_wr_check (
+  stream_protocol_check #(.VALID_LOW_IN_RESET(1'b1)) u_wr_check (
     .clk    (noc_clk),
     .rst_n  (noc_rst_n),
     .tdata  (wr_tdata),
@@ -911,6 +911,167 @@ module lintel_agg_tb;
     start_tile_streams(fourth);
     expect_first_access(fourth, 2000.0);
     wait_tile(fourth, 20000.0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_noc_valid
+  // ---------------------------------------------------------------------------
+  // A noc reset of 3 to 6 ns falls while the router holds a write beat, at a
+  // point of the noc_clk cycle that each reset sets: six fixed points spread
+  // over the cycle, then points drawn from the tile stream. A noc reset clears
+  // wr_tvalid at once (Specification, Section 5.1; Interface, Sections 2 and
+  // 7), so wr_tvalid must be 0 at every rising noc_clk edge while noc_rst_n is
+  // low. adj_tready and col_tready close through the reset's synchronizer:
+  // they may be 1 at the first three rising edges after the fall and must be
+  // 0 from the fourth while noc_rst_n stays low. The held beat is dropped, and
+  // a following tile runs to sb_done.
+  localparam int NOC_VALID_FIXED      = 6;
+  localparam int NOC_VALID_DRAWN      = 4;
+  localparam int NOC_VALID_FREE_EDGES = 3;
+  localparam int NOC_VALID_MIN_EDGES  = 3;
+
+  bit    noc_valid_watch     = 0;
+  int    noc_valid_edges     = 0;
+  int    noc_valid_ready     = 0;
+  bit    noc_valid_wr_bad    = 0;
+  bit    noc_valid_ready_bad = 0;
+  string noc_valid_text      = "";
+
+  // Values before each rising noc_clk edge while noc_rst_n is low, from its
+  // fall. Each signal fails once per reset, at its first wrong edge.
+  always @(posedge noc_clk)
+    if (noc_valid_watch && noc_rst_n === 1'b0) begin
+      noc_valid_edges++;
+      noc_valid_text = {noc_valid_text, $sformatf(" %0d:%b/%b/%b", noc_valid_edges, wr_tvalid, adj_tready,
+                                                  col_tready)};
+      if (wr_tvalid !== 1'b0 && !noc_valid_wr_bad) begin
+        fail($sformatf("reset_noc_valid: wr_tvalid %b at rising noc_clk edge %0d after noc_rst_n fell, expected 0 while noc_rst_n is low",
+                       wr_tvalid, noc_valid_edges));
+        noc_valid_wr_bad = 1;
+      end
+      if (noc_valid_edges > NOC_VALID_FREE_EDGES) begin
+        noc_valid_ready++;
+        if ((adj_tready !== 1'b0 || col_tready !== 1'b0) && !noc_valid_ready_bad) begin
+          fail($sformatf("reset_noc_valid: adj_tready %b col_tready %b at rising noc_clk edge %0d after noc_rst_n fell, expected 0 from edge %0d while noc_rst_n is low",
+                         adj_tready, col_tready, noc_valid_edges, NOC_VALID_FREE_EDGES + 1));
+          noc_valid_ready_bad = 1;
+        end
+      end
+    end
+
+  task automatic run_reset_noc_valid();
+    tile     cut;
+    tile     following;
+    int      resets;
+    int      nodes;
+    int      features;
+    int      skip_beats;
+    int      held_edges;
+    int      width_ps;
+    int      phase_ps;
+    int      ready_resets;
+    string   kind;
+    string   held_text;
+    string   beat_text;
+    longint  target;
+    longint  beats_at_fall;
+    realtime deadline;
+
+    resets       = NOC_VALID_FIXED + NOC_VALID_DRAWN;
+    ready_resets = 0;
+    u_write_sink.stall_percent = 50;
+    u_write_sink.stall_max     = 1;
+    for (int r = 1; r <= resets; r++) begin
+      // Every draw in a fixed order, one a statement
+      nodes      = random_range(8, 47);
+      features   = random_range(2, 3);
+      cut        = random_tile(nodes, features, 4.0, 0, 1);
+      skip_beats = random_range(0, 2 * nodes * features - 1);
+      held_edges = random_range(1, 3);
+      width_ps   = random_range(3000, 6000);
+      if (r <= NOC_VALID_FIXED) begin
+        phase_ps = 50 + 180 * (r - 1);
+        kind     = "fixed";
+      end
+      else begin
+        phase_ps = random_range(1, 999);
+        kind     = "drawn";
+      end
+      // noc_rst_n rises between two rising edges as well
+      if ((phase_ps + width_ps) % 1000 == 0)
+        width_ps++;
+
+      // The tile's write stream runs with wr_tready at 1 on about half of the
+      // cycles. It has at least 3 N F beats. After skip_beats of them, the
+      // first beat found waiting at a falling edge is held for held_edges
+      // rising edges, and the reset falls phase_ps after the last of them,
+      // inside the noc_clk cycle of 1 ns.
+      start_tile(cut);
+      target   = u_write_sink.beats + skip_beats;
+      deadline = $realtime + 20000.0 * time_scale;
+      do
+        @(negedge noc_clk);
+      while (!(u_write_sink.beats >= target && wr_tvalid === 1'b1 && wr_tready === 1'b0)
+             && $realtime < deadline);
+      if (!(wr_tvalid === 1'b1 && wr_tready === 1'b0)) begin
+        fail($sformatf("reset_noc_valid reset %0d: no write beat of tile %0d waited for wr_tready", r, cut.id));
+        report_progress(cut);
+        return;
+      end
+      u_write_sink.hold = 1;
+      repeat (held_edges)
+        @(posedge noc_clk);
+      wait_ns(phase_ps / 1000.0);
+      if (!(wr_tvalid === 1'b1 && wr_tready === 1'b0))
+        fail($sformatf("reset_noc_valid reset %0d: no write beat shown when noc_rst_n fell: wr_tvalid %b wr_tready %b",
+                       r, wr_tvalid, wr_tready));
+
+      // The sink is reset with noc_rst_n, so its hold ends with the pulse
+      if (u_scoreboard.comb_open)
+        beat_text = "the second beat of a combination record";
+      else if (!wr_tlast)
+        beat_text = "a combination header";
+      else
+        beat_text = "a layer record";
+      beats_at_fall       = u_write_sink.beats;
+      noc_valid_edges     = 0;
+      noc_valid_ready     = 0;
+      noc_valid_wr_bad    = 0;
+      noc_valid_ready_bad = 0;
+      noc_valid_text      = "";
+      noc_valid_watch     = 1;
+      u_write_sink.release_hold();
+      noc_reset(width_ps / 1000.0);
+      noc_valid_watch     = 0;
+      if (held_edges == 1)
+        held_text = "1 edge";
+      else
+        held_text = $sformatf("%0d edges", held_edges);
+      note($sformatf("reset_noc_valid reset %0d of %0d: noc_rst_n fell %0.3f ns after a rising noc_clk edge (%s), low for %0.3f ns, while tile %0d (N %0d, F %0d) held %s for %s; %0d edges checked, readies at %0d, wr_tvalid/adj_tready/col_tready:%s",
+                     r, resets, phase_ps / 1000.0, kind, width_ps / 1000.0, cut.id, cut.nodes, cut.features,
+                     beat_text, held_text, noc_valid_edges, noc_valid_ready, noc_valid_text));
+      // A pulse of at least 3 ns that falls inside a cycle spans 3 rising edges
+      if (noc_valid_edges < NOC_VALID_MIN_EDGES)
+        fail($sformatf("reset_noc_valid reset %0d: %0d rising noc_clk edges checked while noc_rst_n was low, expected at least %0d",
+                       r, noc_valid_edges, NOC_VALID_MIN_EDGES));
+      if (noc_valid_ready > 0)
+        ready_resets++;
+
+      // The following tile runs to sb_done, and the held beat is never taken
+      nodes     = random_range(8, 47);
+      features  = random_range(2, 3);
+      following = random_tile(nodes, features, 4.0, 0, 1);
+      u_scoreboard.expect_tile(following);
+      start_tile_streams(following);
+      expect_first_access(following, 2000.0);
+      if (u_write_sink.beats != beats_at_fall)
+        fail($sformatf("reset_noc_valid reset %0d: %0d write beats taken from the fall of noc_rst_n to the configuration of tile %0d, expected none",
+                       r, u_write_sink.beats - beats_at_fall, following.id));
+      wait_tile(following, 20000.0);
+    end
+    u_write_sink.stall_percent = 0;
+    if (ready_resets == 0)
+      fail("reset_noc_valid: no reset lasted to a fourth rising noc_clk edge, so the readies were never checked");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2004,19 +2165,20 @@ module lintel_agg_tb;
 
     startup_reset();
     case (test_name)
-      "workload":     run_workload();
-      "idle":         run_idle();
-      "reset_core":   run_reset_core();
-      "reset_noc":    run_reset_noc();
-      "errors":       run_errors();
-      "done_hold":    run_done_hold();
-      "columns":      run_columns();
-      "small":        run_small();
-      "hub_rows":     run_hub_rows();
-      "model":        run_model();
-      "reset_stall":  run_reset_stall();
-      "backpressure": run_backpressure();
-      default:        fail($sformatf("unknown run %s", test_name));
+      "workload":        run_workload();
+      "idle":            run_idle();
+      "reset_core":      run_reset_core();
+      "reset_noc":       run_reset_noc();
+      "reset_noc_valid": run_reset_noc_valid();
+      "errors":          run_errors();
+      "done_hold":       run_done_hold();
+      "columns":         run_columns();
+      "small":           run_small();
+      "hub_rows":        run_hub_rows();
+      "model":           run_model();
+      "reset_stall":     run_reset_stall();
+      "backpressure":    run_backpressure();
+      default:           fail($sformatf("unknown run %s", test_name));
     endcase
 
     $display("DIGEST stream adj %0d %016h", u_adj_source.pushed, u_adj_source.push_digest);

@@ -3,7 +3,12 @@
 // ---------------------------------------------------------------------------
 `timescale 1ns/1ps
 
-module stream_protocol_check (
+// VALID_LOW_IN_RESET requires tvalid = 0 at every rising edge while rst_n is
+// low, from its fall, as AXI4-Stream and the specification's noc reset
+// require of the write port.
+module stream_protocol_check #(
+  parameter bit VALID_LOW_IN_RESET = 1'b0
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [127:0] tdata,
@@ -19,6 +24,8 @@ module stream_protocol_check (
   logic         waiting_last = 1'b0;
   bit           reset_seen   = 1'b1;
   longint       checked      = 0;
+  int           reset_edges  = 0;
+  bit           reset_failed = 1'b0;
 
   // A noc reset clears both ends of the port, so a pending beat may vanish
   always @(negedge rst_n)
@@ -27,6 +34,19 @@ module stream_protocol_check (
   always @(posedge clk) begin
     if (!rst_n)
       reset_seen = 1'b1;
+    if (VALID_LOW_IN_RESET) begin
+      if (rst_n === 1'b0) begin
+        reset_edges++;
+        if (tvalid !== 1'b0 && !reset_failed) begin
+          fail($sformatf("%m: tvalid %b at rising edge %0d while rst_n is low, expected 0", tvalid, reset_edges));
+          reset_failed = 1'b1;
+        end
+      end
+      else begin
+        reset_edges  = 0;
+        reset_failed = 1'b0;
+      end
+    end
     if (waiting && !reset_seen) begin
       checked++;
       if (!tvalid)

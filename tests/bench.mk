@@ -551,6 +551,63 @@ check-reset-seeds-netlist: $(NETLIST_RUNS_DEPS)
 	exit $$status
 
 # ---------------------------------------------------------------------------
+# Write port in a noc reset
+# ---------------------------------------------------------------------------
+# reset_noc_valid with seeds 1 to NOC_VALID_SEEDS at each period. Each run
+# drops noc_rst_n at points spread over the noc_clk cycle while the router
+# holds a write beat, and requires wr_tvalid = 0 at every rising noc_clk edge
+# while noc_rst_n is low, and adj_tready = col_tready = 0 from the fourth.
+NOC_VALID_DIR       := $(BENCH_DIR)/noc_reset_valid
+NOC_VALID_SEEDS     ?= 10
+NOC_VALID_RUNS_LIST  = for period in $(BENCH_PERIODS); do for seed in $$(seq 1 $(NOC_VALID_SEEDS)); do \
+  echo "test=reset_noc_valid,seed=$$seed,period=$$period +test=reset_noc_valid +seed=$$seed +period_ns=$$period"; \
+  done; done
+
+.PHONY: check-noc-reset-valid check-noc-reset-valid-netlist check-noc-reset-valid-selftest
+
+check-noc-reset-valid: $(BENCH_DIR)/obj/bench scripts/bench_runs.py
+	@rm -rf $(NOC_VALID_DIR) && mkdir -p $(NOC_VALID_DIR)
+	@$(NOC_VALID_RUNS_LIST) > $(NOC_VALID_DIR)/runs.txt
+	@$(BENCH_RUNS) --runs $(NOC_VALID_DIR)/runs.txt --out $(NOC_VALID_DIR)/logs --label "noc reset valid" \
+	  --command "$(BENCH_DIR)/obj/bench +verilator+seed+1"
+
+# The same runs on a netlist, synth or final, as the reset seeds above
+check-noc-reset-valid-netlist: $(NETLIST_RUNS_DEPS)
+	@rm -rf $(NETLIST_RUNS_DIR)/noc_reset_valid && mkdir -p $(NETLIST_RUNS_DIR)/noc_reset_valid
+	@$(NOC_VALID_RUNS_LIST) > $(NETLIST_RUNS_DIR)/noc_reset_valid_runs.txt
+	@$(BENCH_RUNS) --runs $(NETLIST_RUNS_DIR)/noc_reset_valid_runs.txt --out $(NETLIST_RUNS_DIR)/noc_reset_valid \
+	  --label "noc reset valid on the $(NETLIST_RUNS) netlist" \
+	  --timeout $(NETLIST_SECONDS) --command "$(call SIM_NETLIST,$(NETLIST_RUNS_DIR)/files.f,$(BENCH_TOP))"
+
+# A write port whose wr_tvalid is cleared only by the synchronized noc reset
+# shows a held beat at the first three rising edges of the reset. It must
+# fail reset_noc_valid seed 1 at each period, in the test's check of the
+# edges and in the write port's protocol check.
+NOC_VALID_SELFTEST := $(BENCH_DIR)/noc_reset_valid_selftest
+NOC_VALID_FAULT    := 's/^  assign m_tvalid       = port_valid && noc_rst_n;$$/  assign m_tvalid       = port_valid;/'
+NOC_VALID_MESSAGE  := ^BENCH FAIL at [0-9.]* ns: reset_noc_valid: wr_tvalid 1 at rising noc_clk edge 1 after noc_rst_n fell, expected 0 while noc_rst_n is low$$
+NOC_VALID_PORT     := ^BENCH FAIL at [0-9.]* ns: .*u_wr_check: tvalid 1 at rising edge 1 while rst_n is low, expected 0$$
+
+$(NOC_VALID_SELFTEST)/obj/bench: $(BENCH_DIR)/sources.txt $(BENCH_DIR)/clock_gates.sv $(BENCH_RTL) $(BENCH_TB) $(BENCH_MACROS)
+	@$(call FAULT_BUILD,$(NOC_VALID_SELFTEST),rtl/write_stream_fifo.sv,$(NOC_VALID_FAULT))
+
+check-noc-reset-valid-selftest: $(NOC_VALID_SELFTEST)/obj/bench
+	@for period in $(BENCH_PERIODS); do \
+	  log=$(NOC_VALID_SELFTEST)/reset_noc_valid_$$period.log; \
+	  if { $(call BENCH_RUN,$(NOC_VALID_SELFTEST),$$log,+test=reset_noc_valid +seed=1 +period_ns=$$period); }; then \
+	    echo "selftest: reset_noc_valid passed with the write port's fault at $$period ns"; exit 1; fi; \
+	  grep -q '$(NOC_VALID_MESSAGE)' $$log || \
+	    { grep -m3 FAIL $$log; echo "selftest: no wr_tvalid at the first edge of a noc reset reported at $$period ns, see $$log"; \
+	      exit 1; }; \
+	  grep -q '$(NOC_VALID_PORT)' $$log || \
+	    { grep -m3 FAIL $$log; echo "selftest: the write port's protocol check reported nothing at $$period ns, see $$log"; \
+	      exit 1; }; \
+	  grep -m1 '$(NOC_VALID_MESSAGE)' $$log; \
+	done
+	@echo "selftest: reset_noc_valid and the write port's protocol check failed a wr_tvalid that stays 1 into a noc" \
+	  "reset, at $(BENCH_PERIODS) ns, as they must"
+
+# ---------------------------------------------------------------------------
 # Router rule after a core reset
 # ---------------------------------------------------------------------------
 # A router that offers the next packet at once after the one in flight, as
