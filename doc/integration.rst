@@ -181,13 +181,20 @@ against its clock, with that corner's insertion delay already added.
 =========
 
 ``core_rst_n`` and ``noc_rst_n`` are asynchronous and active low. Each is
-synchronized into both domains, and either one resets the whole slice. The
-sequence is given in the LINTEL-AGG Specification (Section 5). The following
-table gives what the chip must provide for each reset alone.
+synchronized into both domains, and either one resets the whole slice once
+noc_rst_n has been asserted after power-up. At power-up noc_rst_n must be
+asserted, alone or with core_rst_n. The sequence is given in the LINTEL-AGG
+Specification (Section 5). The following table gives what the chip must
+provide for each reset alone.
 
 +------------------+----------------------------------------+----------------------------------------+
 | Rule             | Core reset alone                       | Noc reset alone                        |
 +==================+========================================+========================================+
+| Power-up         | Not enough. At power-up noc_rst_n must | Resets the whole slice, and the        |
+|                  | be asserted, alone or with core_rst_n  | router's stream ports with it.         |
+|                  | (LINTEL-AGG Specification, Section     |                                        |
+|                  | 5.1).                                  |                                        |
++------------------+----------------------------------------+----------------------------------------+
 | Clocks           | Both clocks run during the reset.      | Both clocks run during the reset.      |
 +------------------+----------------------------------------+----------------------------------------+
 | Pulse            | At least 3 periods of the slower       | The same.                              |
@@ -196,10 +203,12 @@ table gives what the chip must provide for each reset alone.
 +------------------+----------------------------------------+----------------------------------------+
 | Write port       | The router must go on accepting write  | wr_tvalid drops without waiting for    |
 |                  | beats after core_rst_n falls, because  | wr_tready. The chip must connect       |
-|                  | the slice first finishes the packet it | noc_rst_n to the reset of the router's |
-|                  | has started. While wr_tready stays 0   | stream ports as well.                  |
-|                  | the slice keeps its inputs closed and  |                                        |
-|                  | does not enter reset.                  |                                        |
+|                  | the slice first finishes the packet    | noc_rst_n to the reset of the router's |
+|                  | whose first beat the port has shown    | stream ports as well.                  |
+|                  | (LINTEL-AGG Specification, Section     |                                        |
+|                  | 5.1). While wr_tready stays 0 the      |                                        |
+|                  | slice keeps its inputs closed and does |                                        |
+|                  | not enter reset.                       |                                        |
 +------------------+----------------------------------------+----------------------------------------+
 | Input ports      | Closed from the request until both     | The same.                              |
 |                  | domains have left reset.               |                                        |

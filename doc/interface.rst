@@ -78,8 +78,12 @@ of the router are reset by the same signal.
 
 Each input port feeds a crossing FIFO of 64 beats. Its ready falls when the
 FIFO is full and while a reset closes the port (LINTEL-AGG Specification,
-Section 5). After an error both readies stay 1 and every input beat is
-discarded.
+Section 5). After an error every input beat is discarded. Both readies are 1
+by the third rising noc_clk edge after ``sb_error`` rises (within 3 noc_clk
+cycles), whether or not the FIFOs have room, and stay 1 until reset. The error
+is passed to the ports through a two-stage synchronizer on noc_clk, one
+core_clk cycle before it reaches ``sb_error``. A first stage that resolves
+late adds one edge.
 
 3. Packet formats
 =================
@@ -216,11 +220,15 @@ their layout.
 +------------------+------------------------------------+------------------------------------------+
 
 A layer-0 packet is 129 beats long and a combination packet 513 beats at
-N = 1,024. Layer-0 packets come in feature order g = 0 to F - 1, exactly one
-of each, and so do combination packets. The two kinds may interleave at packet
-boundaries. Data beats are arbitrary. A header is recognized only at a packet
-start, which is the beat after one with ``col_tlast`` = 1, or the first beat
-taken after a reset (LINTEL-AGG Specification, Section 5.3).
+N = 1,024. Layer-0 packets come in feature order g = 0 to F - 1, exactly one of
+each, and so do combination packets. The two kinds may interleave at packet
+boundaries, except in the first tile after a reset, where the layer-0 column of
+feature 0 must come before any combination packet. The front end discards
+column packets until that column (LINTEL-AGG Specification, Section 5.3), so a
+combination packet sent earlier is lost and the tile does not complete. Data
+beats are arbitrary. A header is recognized only at a packet start, which is
+the beat after one with ``col_tlast`` = 1, or the first beat taken after a
+reset (LINTEL-AGG Specification, Section 5.3).
 
 3.4 Write stream
 ----------------
@@ -285,7 +293,8 @@ taken behind a held header. The following table lists when a packet is held.
 +--------------------------------+----------------------------------------------------------+
 | Packet                         | Held until                                               |
 +================================+==========================================================+
-| Layer-0 column, g = 0          | The configuration packet of the tile has been accepted.  |
+| Layer-0 column, g = 0          | The configuration packet of the tile has been accepted,  |
+|                                | also when it arrives before sb_done of the tile before.  |
 +--------------------------------+----------------------------------------------------------+
 | Layer-0 column, g >= 2         | Pass g - 1 has started, because the column overwrites    |
 |                                | the half that pass g - 2 read.                           |
@@ -340,8 +349,8 @@ Where the order is free, the testbench must accept any order.
 | Three engines and the          | Round robin among the four sources at packet boundaries. The two beats |
 | combination at the packer      | of a combination record are never separated. The order between sources |
 |                                | is free. Within one engine, layer records leave in the order in which  |
-|                                | the rows complete, which is free. Combination records of one packet    |
-|                                | leave in node order.                                                   |
+|                                | the rows complete, which is free. Combination records leave in feature |
+|                                | order, and those of one packet in node order.                          |
 +--------------------------------+------------------------------------------------------------------------+
 | Full nonzero queue             | The front end writes a queue word or a row message only when every     |
 |                                | active engine has space, so one full queue stalls the shared stream    |
@@ -360,25 +369,43 @@ Where the order is free, the testbench must accept any order.
 |                                | ordering.                                                              |
 +--------------------------------+------------------------------------------------------------------------+
 | Layer-0 and combination        | They interleave at packet boundaries in any order between the two      |
-| packets on the column stream   | kinds. Each kind keeps its own feature order.                          |
+| packets on the column stream   | kinds, except in the first tile after a reset, where the layer-0       |
+|                                | column of feature 0 must come before any combination packet. The front |
+|                                | end discards column packets until that column (LINTEL-AGG              |
+|                                | Specification, Section 5.3), so a combination packet sent earlier is   |
+|                                | lost and the tile does not complete. Each kind keeps its own feature   |
+|                                | order.                                                                 |
 +--------------------------------+------------------------------------------------------------------------+
 | Configuration packet during a  | Error (LINTEL-AGG Specification, Section 4).                           |
 | tile                           |                                                                        |
 +--------------------------------+------------------------------------------------------------------------+
-| Reset request while the write  | A core reset lets the write port finish the packet, for as long as     |
-| port is mid-packet             | wr_tready keeps it waiting, before the slice enters reset. A noc reset |
-|                                | clears wr_tvalid at once and abandons the packet, and the stream ports |
-|                                | of the router are reset with it.                                       |
+| Reset request while the write  | A core reset lets the write port finish the packet whose first beat    |
+| port is mid-packet             | the port has shown, for as long as wr_tready keeps it waiting, before  |
+|                                | the slice enters reset. A packet starts only if its first beat is      |
+|                                | shown by the third rising noc_clk edge after core_rst_n falls          |
+|                                | (LINTEL-AGG Specification, Section 5.1), and the packets still in the  |
+|                                | write FIFO are dropped. A noc reset clears wr_tvalid at once and       |
+|                                | abandons the packet, and the stream ports of the router are reset with |
+|                                | it.                                                                    |
 +--------------------------------+------------------------------------------------------------------------+
-| Reset request while an input   | A core reset closes the port, inside a packet if need be. The beats    |
-| port is mid-packet             | that an input port takes between the reset request and its closing     |
+| Reset request while an input   | A core reset closes the port, inside a packet if need be. The port     |
+| port is mid-packet             | takes beats on at most the first three rising noc_clk edges after      |
+|                                | core_rst_n falls (LINTEL-AGG Specification, Section 5.1). The beats    |
+|                                | that an input port takes between the reset request and its closing     |
 |                                | continue the old stream in order, and the router sends a new tile's    |
 |                                | packets, or a pass from its first row, only after the ports reopen.    |
 |                                | After the reset the noc side accepts and discards the rest of the      |
-|                                | interrupted packet, up to its tlast. A noc reset also resets the       |
-|                                | packet trackers and discards nothing at the port. After either reset   |
-|                                | the front end discards whole packets until a configuration packet, and |
-|                                | until a layer-0 header of feature 0.                                   |
+|                                | interrupted packet, up to its tlast. A beat that the router shows at a |
+|                                | packet start when the port closes stays shown, as AXI4-Stream          |
+|                                | requires, and is taken when the port reopens as the first beat of a    |
+|                                | packet, which the router completes. A configuration packet or a        |
+|                                | layer-0 packet of feature 0 taken this way is the first such packet    |
+|                                | after the reset, so the router sends the rest of that tile after it    |
+|                                | and does not send the packet again. Any other packet taken this way is |
+|                                | discarded. A noc reset also resets the packet trackers and discards    |
+|                                | nothing at the port. After either reset the front end discards whole   |
+|                                | packets until a configuration packet, and until a layer-0 header of    |
+|                                | feature 0.                                                             |
 +--------------------------------+------------------------------------------------------------------------+
 | Core reset and noc reset       | The noc reset governs. All three ports close at once and no port waits |
 | together                       | for the write packet. Both domains stay in reset while either input is |

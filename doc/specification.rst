@@ -216,11 +216,14 @@ A tile is in progress from the acceptance of its configuration packet until
 |              | early, see below).                                                     |
 +--------------+------------------------------------------------------------------------+
 | Adjacency    | Any beat outside a tile other than a configuration packet. Packets     |
-|              | discarded after a reset (Section 5.3) are not errors.                  |
+|              | discarded after a reset (Section 5.3) are not errors. A configuration  |
+|              | beat without adj_tlast is an error also as the first packet after a    |
+|              | reset.                                                                 |
 +--------------+------------------------------------------------------------------------+
 | Column       | Unknown type code at a packet start.                                   |
 +--------------+------------------------------------------------------------------------+
-| Column       | Layer-0 feature out of order, or F or more.                            |
+| Column       | Layer-0 feature out of order, or F or more (the next tile's layer-0    |
+|              | column of feature 0 is held, LINTEL-AGG Interface, Section 5).         |
 +--------------+------------------------------------------------------------------------+
 | Column       | Combination feature out of order, or F or more.                        |
 +--------------+------------------------------------------------------------------------+
@@ -261,8 +264,9 @@ L = 300 and 1,024 at N = 64.
 Each error sets ``sb_error``, which stays 1 until the next reset. After an
 error all processing stops. The write FIFO still sends the whole packets it
 holds, and a packet that was only partly written into it is never sent. Both
-``adj_tready`` and ``col_tready`` stay 1 and every input beat is discarded, so
-the router is never blocked.
+``adj_tready`` and ``col_tready`` then go to 1 (LINTEL-AGG Interface,
+Section 2) and stay 1, and every input beat is discarded, so the router is
+never blocked.
 
 4.2 Done
 --------
@@ -280,6 +284,29 @@ to core_clk in Gray code. The write FIFO is drained when this count equals the
 core-side count of beats pushed into the FIFO, so ``sb_done`` cannot rise while
 a beat waits in the FIFO or in the output register. ``sb_done`` falls when the
 next configuration packet is accepted.
+
+The following table gives the largest delay of each edge of ``sb_done``,
+derived from the RTL. Each bound takes the synchronizer on the path to capture
+on the first core_clk edge after its input changes. A first stage that
+resolves late adds one core_clk cycle.
+
++------------------------+------------------------------------+---------------------------------------------+
+| Edge of sb_done        | Largest delay                      | Path                                        |
++========================+====================================+=============================================+
+| Rise, after the last   | 1 noc_clk cycle plus 5 core_clk    | The accepted count is updated at the next   |
+| write handshake of the | cycles (5.5 ns at 0.909 ns, 5.2 ns | noc_clk edge and crosses a two-stage        |
+| tile                   | at 0.833 ns)                       | synchronizer. Three more core_clk edges     |
+|                        |                                    | convert it, compare it with the pushed      |
+|                        |                                    | count and set sb_done.                      |
++------------------------+------------------------------------+---------------------------------------------+
+| Fall, after the next   | 1 noc_clk cycle plus 8 core_clk    | The beat is written into the adjacency FIFO |
+| configuration beat is  | cycles (8.3 ns at 0.909 ns, 7.7 ns | at the next noc_clk edge, and its write     |
+| taken at the adjacency | at 0.833 ns)                       | pointer crosses a two-stage synchronizer.   |
+| port                   |                                    | The pointer conversion, the macro read, the |
+|                        |                                    | prefetch buffer, the front end's beat       |
+|                        |                                    | buffer and decoder and the pass control     |
+|                        |                                    | take the other six core_clk cycles.         |
++------------------------+------------------------------------+---------------------------------------------+
 
 The host must wait for ``sb_done`` before it sends the next configuration
 packet. A configuration packet that arrives earlier, even after the last pass
@@ -302,11 +329,15 @@ outputs then keep their values until the next reset. Both ``sb_done`` and
 
 ``core_rst_n`` and ``noc_rst_n`` are asynchronous active-low inputs. Each is
 synchronized into both domains by ``sync_2ff``, and either one resets the whole
-slice, because the crossing FIFOs and the tile state cannot stay consistent
-across a reset of one side. The only state that a core reset leaves alone is
-the noc-side packet tracker of each input stream (Section 5.3). Registers use
-synchronous resets, because no ASAP7 scan flip-flop has an asynchronous one.
-Both clocks must run during reset.
+slice once noc_rst_n has been asserted after power-up. At power-up noc_rst_n
+must be asserted, alone or with core_rst_n, because a core reset alone keeps
+the packet trackers and finishes a write packet that the port shows, and no
+logic can tell their power-up state from a packet in flight. Both domains are
+always reset together, because the crossing FIFOs and the tile state cannot
+stay consistent across a reset of one side. The only state that a core reset
+leaves alone is the noc-side packet tracker of each input stream (Section 5.3).
+Registers use synchronous resets, because no ASAP7 scan flip-flop has an
+asynchronous one. Both clocks must run during reset.
 
 A reset sequencer in ``u_control``, in the noc domain, orders the steps. The
 following table compares a reset of each domain alone.
@@ -317,13 +348,23 @@ following table compares a reset of each domain alone.
 | Request          | Synchronized into noc_clk and latched, | Acted on without waiting.              |
 |                  | so that a short pulse is not lost.     |                                        |
 +------------------+----------------------------------------+----------------------------------------+
-| Input ports      | adj_tready and col_tready are 0 from   | adj_tready and col_tready are 0 at     |
-|                  | the noc_clk edge after the             | once.                                  |
-|                  | synchronized request.                  |                                        |
+| Input ports      | adj_tready and col_tready fall at the  | adj_tready and col_tready are 0 at     |
+|                  | third rising noc_clk edge after        | once.                                  |
+|                  | core_rst_n falls, so beats are taken   |                                        |
+|                  | on at most the first three of these    |                                        |
+|                  | edges and on none from the fourth. A   |                                        |
+|                  | synchronizer stage that resolves late  |                                        |
+|                  | adds one edge.                         |                                        |
 +------------------+----------------------------------------+----------------------------------------+
-| Write port       | Finishes the packet it has started,    | wr_tvalid is 0 at once. The router's   |
-|                  | for as long as wr_tready keeps it      | ports are reset by the same signal.    |
-|                  | waiting.                               |                                        |
+| Write port       | Finishes the packet whose first beat   | wr_tvalid is 0 at once. The router's   |
+|                  | the port has shown, for as long as     | ports are reset by the same signal.    |
+|                  | wr_tready keeps it waiting. A packet   |                                        |
+|                  | starts only if its first beat is shown |                                        |
+|                  | by the third rising noc_clk edge after |                                        |
+|                  | core_rst_n falls, or the fourth if a   |                                        |
+|                  | synchronizer stage resolves late. The  |                                        |
+|                  | packets still in the write FIFO are    |                                        |
+|                  | dropped.                               |                                        |
 +------------------+----------------------------------------+----------------------------------------+
 | Entry            | Both domains enter reset together      | Both domains enter reset without       |
 |                  | after the write packet ends. The core  | waiting.                               |
@@ -336,10 +377,22 @@ following table compares a reset of each domain alone.
 +------------------+----------------------------------------+----------------------------------------+
 | Exit             | Both domains leave reset. The input    | The same.                              |
 |                  | ports reopen only after both have left |                                        |
-|                  | it.                                    |                                        |
+|                  | it, at most 13 noc_clk cycles plus 9   |                                        |
+|                  | core_clk cycles after both reset       |                                        |
+|                  | inputs are high and the write packet   |                                        |
+|                  | has ended, or 16 plus 15 if core_rst_n |                                        |
+|                  | falls while the slice leaves reset.    |                                        |
 +------------------+----------------------------------------+----------------------------------------+
 | Packet trackers  | Kept.                                  | Reset.                                 |
 +------------------+----------------------------------------+----------------------------------------+
+
+The reopening bounds in the table are derived from the RTL. At core_clk
+periods of 0.909 and 0.833 ns they come to 21.2 and 20.5 ns, and the larger
+one to 29.6 and 28.5 ns. They hold for reset pulses of at least the minimum
+length (Section 5.2) and take each synchronizer on the path to capture on the
+first edge of its clock after its input changes. A first stage that resolves
+late adds one cycle of its own clock. A core reset request that arrives while
+the slice leaves reset starts a second entry, which gives the larger figure.
 
 When both resets are asserted together, the noc reset governs and no port
 waits for the write packet. No port accepts a transfer while the logic behind
