@@ -176,6 +176,7 @@ module lintel_agg
     .core_clk         (core_clk),
     .core_rst         (core_rst),
     .noc_clk          (noc_clk),
+    .noc_rst_n        (noc_rst_n),
     .noc_rst          (noc_rst),
     .noc_wr_kill      (noc_wr_kill),
     .noc_inputs_open  (noc_inputs_open),

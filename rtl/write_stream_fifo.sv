@@ -5,6 +5,7 @@ module write_stream_fifo (
   input  logic         core_clk,
   input  logic         core_rst,
   input  logic         noc_clk,
+  input  logic         noc_rst_n,
   input  logic         noc_rst,
   input  logic         noc_wr_kill,
   input  logic         noc_inputs_open,
@@ -180,8 +181,10 @@ module write_stream_fifo (
   logic [127:0] head_data;
   logic         head_last;
   logic         load;
+  logic         port_valid;
   logic         port_in_packet;
   logic         port_clk;
+  logic         shown_transfer;
   logic         transfer;
   logic [7:0]   accepted;
   logic [7:0]   accepted_next;
@@ -191,7 +194,7 @@ module write_stream_fifo (
                             && (issue_in_packet || noc_inputs_open);
   assign read_ptr_next    = read_ptr + {6'd0, issue};
   assign accepted_next    = accepted + {7'd0, transfer};
-  assign noc_wr_in_packet = m_tvalid || port_in_packet;
+  assign noc_wr_in_packet = port_valid || port_in_packet;
 
   sync_2ff #(.WIDTH(7)) u_sync_publish (
     .clk (noc_clk),
@@ -227,7 +230,7 @@ module write_stream_fifo (
       if (issue) begin
         issue_in_packet <= !last_bits[read_ptr[5:0]];
       end
-      transfer        <= m_tvalid && m_tready;
+      transfer        <= shown_transfer;
       accepted        <= accepted_next;
       accepted_gray   <= accepted_next ^ (accepted_next >> 1);
     end
@@ -253,19 +256,24 @@ module write_stream_fifo (
 
   // Output register. A new packet is presented only while the input ports are
   // open, so a reset request waits for at most the packet already shown at the
-  // port. A noc reset drops the port's valid at once.
-  assign load = head_valid && (!m_tvalid || m_tready) && (port_in_packet || noc_inputs_open);
+  // port. The noc reset input clears the port's valid at once, before its
+  // synchronizer, and the port's handshake counts only a beat that the port
+  // shows, so a beat held when that reset falls is neither taken nor counted.
+  // The synchronized reset then drops the port.
+  assign m_tvalid       = port_valid && noc_rst_n;
+  assign shown_transfer = m_tvalid && m_tready;
+  assign load           = head_valid && (!port_valid || shown_transfer) && (port_in_packet || noc_inputs_open);
 
   always_ff @(posedge noc_clk) begin
     if (noc_rst || noc_wr_kill) begin
-      m_tvalid       <= 1'b0;
+      port_valid     <= 1'b0;
       port_in_packet <= 1'b0;
     end else begin
       if (load) begin
-        m_tvalid       <= 1'b1;
+        port_valid     <= 1'b1;
         port_in_packet <= !head_last;
-      end else if (m_tready) begin
-        m_tvalid       <= 1'b0;
+      end else if (shown_transfer) begin
+        port_valid     <= 1'b0;
       end
     end
   end
