@@ -43,9 +43,13 @@ set_false_path -hold -from [get_clocks noc_clk]  -to [get_clocks core_clk]
 # ---------------------------------------------------------------------------
 set reset_ports [get_ports {core_rst_n noc_rst_n}]
 
-# Both resets are asynchronous inputs that reach only the first stages of
-# their reset synchronizers in both domains. Their wire to those stages is
-# bounded so that the release is seen within one core cycle.
+# Both resets are asynchronous inputs into the first stages of their reset
+# synchronizers in both domains. noc_rst_n also clears wr_tvalid through one
+# gate, because AXI4-Stream wants TVALID low from the start of a reset, and
+# the write port's handshake registers take the valid as the port shows it.
+# Every path from the two inputs is bounded so that the release is seen
+# within one core cycle, and the gate's path to wr_tvalid also meets the
+# write port's output budget.
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 
 # The synchronizers absorb any arrival of an asynchronous reset, so no hold

@@ -23,7 +23,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ---------------------------------------------------------------------------
 # Case analysis
 # ---------------------------------------------------------------------------
-# Scan shift is off in functional mode. The shift mode times the chains.
+# Scan shift is off in functional mode. The shift mode times the chains and
+# scan_en.
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] lintel_agg_common.sdc]
@@ -67,6 +68,7 @@ set core_scan_out    [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
 set noc_scan_in      [get_ports {scan_in[14] scan_in[15]}]
 set noc_scan_out     [get_ports {scan_out[14] scan_out[15]}]
 
+# scan_en is held at 0 above, so its delays bind in shift mode only.
 set_input_delay  {*}$core_arrival -max $core_scan_budget [get_ports scan_en]
 set_input_delay  {*}$core_arrival -min 0                 [get_ports scan_en]
 set_input_delay  {*}$noc_arrival  -max $noc_scan_budget  -add_delay [get_ports scan_en]

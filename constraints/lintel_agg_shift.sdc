@@ -24,9 +24,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ---------------------------------------------------------------------------
 # Case analysis
 # ---------------------------------------------------------------------------
-# Every flip-flop takes its scan input while shifting, and every clock gate
-# stays open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds noc_rst_n released while it shifts and captures. Its gate
+# to wr_tvalid is timed in functional mode, since no bound of one core cycle
+# can meet this mode's output budget of 1.5 ns.
+set_case_analysis 1 [get_ports noc_rst_n]
 
 source [file join [file dirname [info script]] lintel_agg_common.sdc]
 
@@ -59,10 +60,21 @@ set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sc
 set noc_scan_in   [get_ports {scan_in[14] scan_in[15]}]
 set noc_scan_out  [get_ports {scan_out[14] scan_out[15]}]
 
+# scan_en stays free in this mode, because the tester switches it between
+# shift and capture at the shift period. Its budget then times it to every
+# scan enable and clock-gate test enable.
 set_input_delay  {*}$core_arrival -max $port_budget [get_ports scan_en]
 set_input_delay  {*}$core_arrival -min 0            [get_ports scan_en]
 set_input_delay  {*}$noc_arrival  -max $port_budget -add_delay [get_ports scan_en]
 set_input_delay  {*}$noc_arrival  -min 0            -add_delay [get_ports scan_en]
+
+# Each of scan_en's delays binds the registers of its own clock. Its pairing
+# with the other clock's registers is no crossing, and the common bound on
+# crossings would time it against one core cycle, so it is cut for setup.
+# Hold between the clocks is cut in the common constraints.
+set_false_path -setup -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks noc_clk]
+set_false_path -setup -from [get_clocks noc_clk]  -through [get_ports scan_en] -to [get_clocks core_clk]
+
 set_input_delay  {*}$core_arrival -max $port_budget $core_scan_in
 set_input_delay  {*}$core_arrival -min 0            $core_scan_in
 set_output_delay {*}$core_arrival -max $port_budget $core_scan_out
