@@ -41,7 +41,7 @@ DONT_USE    := $(CELL_LIST)/dont_use.txt
 NETLIST     := $(BUILD)/synth.v
 FUNC_SDC    := constraints/lintel_agg_func.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/scan.tcl flow/pins.tcl flow/reports.tcl flow/checks.tcl \
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/scan.tcl flow/pins.tcl flow/reports.tcl flow/checks.tcl flow/modes.tcl \
                flow/pin_positions_derivative.tcl
 MAX_SLVT    := 28
 

@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/libraries.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/modes.tcl
 
 # ---------------------------------------------------------------------------
 # Placed design
@@ -90,9 +91,10 @@ read_sdc $func_sdc
 
 # Setup is repaired in functional mode, with scan_en held at 0 as the
 # constraints say, so that the scan enable's tree to the clock gates' test
-# pins is not timed at the functional period.
+# pins is not timed at the functional period. The shift mode times that tree.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+repair_shift_setup cts $setup_margin
 
 # Hold is repaired with scan_en free, so that shift paths get their repair.
 unset_case_analysis [get_ports $scan_enable_port]

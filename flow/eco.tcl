@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/libraries.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/modes.tcl
 
 # ---------------------------------------------------------------------------
 # Routed design and its parasitics
@@ -177,6 +178,7 @@ repair_design
 # mode, with the margin that a metal-only fix needs kept above sign-off's.
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $eco_setup_margin
+repair_shift_setup eco $eco_setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
 
 # Routing takes a few ps of the hold margin that global routing left, and

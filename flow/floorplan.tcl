@@ -20,8 +20,10 @@ read_checked_sdc floorplan $func_sdc
 # at the size of its scan twin, which replaces it below, and the macros fill
 # the core to the settings' starting utilization. The die has the settings'
 # aspect with the long side north, and the core is snapped to whole rows and
-# sites. The settings hold the derived figures, so that the checks read
-# them; a netlist that derives another core stops here.
+# sites. The settings hold the core, so that the checks read it. A netlist
+# that derives another core keeps it, so that pins and abstract stay, while
+# it fills that core within the band around the starting utilization, and
+# stops here otherwise.
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -64,8 +66,14 @@ set derived_width [expr {$core_sites * $site_width}]
 puts [format "floorplan: core derived for %.1f%% of %.1f um2 is %d sites by %d rows, %.3f x %.3f um" \
   [expr {100 * $utilization}] [expr {$cell_area + $macro_area}] $core_sites $core_rows $derived_width $derived_height]
 if {abs($derived_width - $core_width) > 0.001 || abs($derived_height - $core_height) > 0.001} {
-  error [format "floorplan: the netlist derives a core of %.3f x %.3f um, the settings hold %.3f x %.3f um" \
-    $derived_width $derived_height $core_width $core_height]
+  set filled [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+  if {abs($filled - $utilization) > $utilization_band} {
+    error [format "floorplan: the netlist derives a core of %.3f x %.3f um and fills the settings' %.3f x %.3f um to %.2f%%, outside %.1f%% +/- %.1f" \
+      $derived_width $derived_height $core_width $core_height [expr {100 * $filled}] \
+      [expr {100 * $utilization}] [expr {100 * $utilization_band}]]
+  }
+  puts [format "floorplan: the settings' core of %.3f x %.3f um is kept, filled to %.2f%% (the netlist derives %.3f x %.3f um)" \
+    $core_width $core_height [expr {100 * $filled}] $derived_width $derived_height]
 }
 
 set die_width  [expr {$core_width + 2 * $core_margin}]

@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/libraries.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/modes.tcl
 
 # ---------------------------------------------------------------------------
 # Design behind the clock tree
@@ -29,6 +30,7 @@ global_route -start_incremental
 set_max_fanout $max_fanout [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+repair_shift_setup global_route $setup_margin
 
 # Hold is repaired with scan_en free, so that shift paths get their repair.
 unset_case_analysis [get_ports $scan_enable_port]

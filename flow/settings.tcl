@@ -12,6 +12,7 @@ set build_dir         $::env(BUILD_DIR)
 set netlist           $::env(NETLIST)
 set dont_use_file     $::env(DONT_USE)
 set func_sdc          $project_dir/constraints/lintel_agg_func.sdc
+set shift_sdc         $project_dir/constraints/lintel_agg_shift.sdc
 set thread_count      $::env(THREADS)
 
 # ---------------------------------------------------------------------------
@@ -32,14 +33,15 @@ set corners           {ss SS ff FF}
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# The core is drawn for the netlist (floorplan.tcl derives it and stops if
-# the figures below differ): cells and macros fill it to 52% at the
+# The core is drawn for the netlist: cells and macros fill it to 52% at the
 # floorplan, with a die of aspect 1.2 and the long side north, snapped to
-# 3,736 sites by 620 rows (specification, Sizes).
+# 3,736 sites by 620 rows (specification, Sizes). floorplan.tcl keeps it for
+# a netlist that fills it within the band and stops otherwise.
 set core_width        201.744
 set core_height       167.400
 set core_margin       2.16
 set utilization       0.52
+set utilization_band  0.005
 set max_utilization   0.62
 set aspect_ratio      1.2
 set band_depth        34.0
