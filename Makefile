@@ -773,7 +773,8 @@ CI_STEPS := ci-signoff ci-signoff-1200 synth floorplan place equiv early check-f
             check-celllist-selftest check-floorplan-selftest check-xprop-selftest check-scan-selftest \
             check-idle-power-selftest check-ir-selftest check-bound check-bound-selftest check-fetch \
             check-fetch-selftest check-digests-selftest ci-check-digests check-gap-runs check-k2 check-reset-seeds \
-            check-reset-requests-selftest check-router-selftest compare-layout-selftest compare-views-selftest energy-compare-selftest throughput-selftest changed-mutants-selftest power-breakdown-selftest \
+            check-reset-requests-selftest check-router-selftest check-noc-reset-valid check-noc-reset-valid-selftest \
+            compare-layout-selftest compare-views-selftest energy-compare-selftest throughput-selftest changed-mutants-selftest power-breakdown-selftest \
             check-correlate-selftest spare-stage-selftest equiv-mutant25 equiv-mutant25-selftest eco check-spares-selftest \
             handoff-readback-selftest eco-check-spares-selftest eco-check-scan-selftest eco-check-floorplan-selftest \
             eco-compare-slack-selftest

@@ -57,7 +57,6 @@
       "+test=idle +seed=1",
       "+test=reset_core +seed=1",
       "+test=reset_noc +seed=1",
-      "+test=reset_noc_valid +seed=1",
       "+test=errors +seed=1",
       "+test=done_hold +seed=1",
       "+test=columns +seed=1",
