@@ -24,17 +24,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 # ---------------------------------------------------------------------------
 # Clock-domain crossings
 # ---------------------------------------------------------------------------
-# The bound, crossing_bound, is the speed grade's core_clk period
-# (lintel_agg_grade.tcl, sourced by each mode's constraints).
-# core_clk and noc_clk are asynchronous. Every crossing is a Gray pointer or a
-# flag into a two-stage synchronizer, so its data path is bounded by the
-# shorter period instead of being cut, to keep pointer bits skewed by less
-# than one capture cycle.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks noc_clk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks noc_clk]  -to [get_clocks core_clk]
-
-# Hold between the two clocks has no meaning for asynchronous capture, and the
-# synchronizers tolerate any arrival.
+# Every path between the two clocks ends in a two-stage synchronizer or in a
+# FIFO word read behind one, and no scan chain changes clock. Hold between
+# the clocks therefore has no meaning in either mode, and the synchronizers
+# tolerate any arrival. Each mode bounds the setup side.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks noc_clk]
 set_false_path -hold -from [get_clocks noc_clk]  -to [get_clocks core_clk]
 

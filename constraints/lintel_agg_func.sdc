@@ -30,6 +30,17 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] lintel_agg_common.sdc]
 
 # ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+# core_clk and noc_clk are asynchronous. Every crossing is a Gray pointer or a
+# flag into a two-stage synchronizer, so its data path is bounded by the
+# shorter period instead of being cut, to keep pointer bits skewed by less
+# than one capture cycle. The bound, crossing_bound, is the speed grade's
+# core_clk period (lintel_agg_grade.tcl).
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks noc_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks noc_clk]  -to [get_clocks core_clk]
+
+# ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl

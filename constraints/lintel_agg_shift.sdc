@@ -32,6 +32,14 @@ set_case_analysis 1 [get_ports noc_rst_n]
 source [file join [file dirname [info script]] lintel_agg_common.sdc]
 
 # ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+# The tester drives both clocks from one 200 MHz source in this mode, so the
+# paths between them are timed for setup as synchronous paths of one shift
+# period. That includes scan_en, whose delay against each clock reaches the
+# other clock's registers as well.
+
+# ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
@@ -67,13 +75,6 @@ set_input_delay  {*}$core_arrival -max $port_budget [get_ports scan_en]
 set_input_delay  {*}$core_arrival -min 0            [get_ports scan_en]
 set_input_delay  {*}$noc_arrival  -max $port_budget -add_delay [get_ports scan_en]
 set_input_delay  {*}$noc_arrival  -min 0            -add_delay [get_ports scan_en]
-
-# Each of scan_en's delays binds the registers of its own clock. Its pairing
-# with the other clock's registers is no crossing, and the common bound on
-# crossings would time it against one core cycle, so it is cut for setup.
-# Hold between the clocks is cut in the common constraints.
-set_false_path -setup -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks noc_clk]
-set_false_path -setup -from [get_clocks noc_clk]  -through [get_ports scan_en] -to [get_clocks core_clk]
 
 set_input_delay  {*}$core_arrival -max $port_budget $core_scan_in
 set_input_delay  {*}$core_arrival -min 0            $core_scan_in
