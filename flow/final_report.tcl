@@ -7,6 +7,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/libraries.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/modes.tcl
 
 read_db $build_dir/6_final.odb
 foreach corner [dict keys $corners] {
@@ -32,8 +33,7 @@ puts "final: worst paths in $report"
 # Shift mode
 # ---------------------------------------------------------------------------
 # The parasitics are read again behind the new constraints' port loads.
-unset_case_analysis [get_ports $scan_enable_port]
-read_sdc $shift_sdc
+read_shift_constraints
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $build_dir/6_final.spef
 }

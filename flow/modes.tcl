@@ -9,9 +9,8 @@
 # for area against the slow shift clocks. After a repair the functional
 # constraints are read again and functional setup is repaired once more.
 proc repair_shift_setup {stage margin} {
-  global shift_sdc func_sdc scan_enable_port
-  unset_case_analysis [get_ports $scan_enable_port]
-  read_sdc $shift_sdc
+  global func_sdc
+  read_shift_constraints
   set worst [worst_slack -max]
   set repaired [expr {$worst < $margin}]
   if {$repaired} {
@@ -27,4 +26,15 @@ proc repair_shift_setup {stage margin} {
   }
   puts [format "%s: shift mode setup WNS %.1f ps before repair, %s" $stage $worst \
     [expr {$repaired ? "repaired" : "no repair needed"}]]
+}
+
+# The shift constraints are read over the functional ones, whose bounds on
+# the paths between the clocks would otherwise stay, since the shift mode
+# times those paths as synchronous ones.
+proc read_shift_constraints {} {
+  global shift_sdc scan_enable_port
+  unset_case_analysis [get_ports $scan_enable_port]
+  read_sdc $shift_sdc
+  unset_path_exceptions -setup -from [get_clocks core_clk] -to [get_clocks noc_clk]
+  unset_path_exceptions -setup -from [get_clocks noc_clk]  -to [get_clocks core_clk]
 }

@@ -115,12 +115,17 @@ set place_seed        1
 set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root          BUFx12_ASAP7_75t_L
 set cts_wire_layer    M5
-set cts_max_skew      30
+set cts_max_skew      40
 
 # Sink clusters of at most 16 registers. On this core the tool's own choice
-# built 2,077 leaf buffers where 1,472 serve, and left 4,116 endpoints below
-# a spare stage's cost against 1,323.
+# built 2,077 leaf buffers for release 2.1's netlist where 1,472 served, and
+# left 4,116 endpoints below a spare stage's cost against 1,323.
 set cts_cluster_size  16
+
+# With a skew goal of 30 ps the tree builder padded the early branches of
+# core_clk to the deepest one (12 levels, 393 to 421 ps at the tree), and
+# the port registers came in 36 ps after release 1.1's insertion delay.
+# At 40 ps it keeps its own balance (7 to 10 levels, 346 to 390 ps).
 
 # Buffers at the root of each clock, by count, and levels below the root
 # whose buffers are one size stronger, that bring its insertion delay at the
