@@ -26,6 +26,19 @@ set ::clock_tree_built 1
 read_sdc $project_dir/constraints/${design_top}_$mode.sdc
 write_sdc -digits 4 $sdc_file.written
 
+# Paths from the reset inputs to output ports are bounded by set_max_delay,
+# and their required time takes off the output's delay as counted from its
+# reference register. Each one's required time is kept here, so that the
+# bound can follow the output delay that the conversion below moves.
+set bounded {}
+foreach path [find_timing_paths -from [get_ports $async_ports] -to [all_outputs] -path_delay max \
+                -group_path_count 1000 -endpoint_path_count 1] {
+  set start [get_full_name [get_property $path startpoint]]
+  set end   [get_full_name [get_property $path endpoint]]
+  set last  [lindex [get_property $path points] end]
+  dict set bounded $start,$end [expr {[get_property $path slack] + [get_property $last arrival]}]
+}
+
 # ---------------------------------------------------------------------------
 # Port delays against the clock sources
 # ---------------------------------------------------------------------------
@@ -80,10 +93,26 @@ foreach line $written {
     set shift [expr {-$shift}]
   }
   lappend lines [format "%s %.4f %s %s" $command [expr {$delay + $shift}] $before $after]
+  if {$command eq "set_output_delay" && $side eq "max" && [regexp {\[get_ports \{([^\}]+)\}\]} $after -> port_name]} {
+    dict set output_max $port_name [list $delay $shift]
+  }
   incr converted
 }
 if {!$converted} {
   error "handoff: $sdc_file.written has no port delay with a reference pin"
+}
+
+# A bound from a reset input to an output keeps its required time against
+# the moved output delay, as a bound of that pair alone.
+dict for {pair required} $bounded {
+  lassign [split $pair ,] start end
+  if {![info exists output_max] || ![dict exists $output_max $end]} {
+    error "handoff: no converted output delay of $end for the bound from $start"
+  }
+  lassign [dict get $output_max $end] delay shift
+  lappend lines [format "set_max_delay %.4f -ignore_clock_latency -from \[get_ports \{%s\}\] -to \[get_ports \{%s\}\]" \
+    [expr {$required + $delay + $shift}] $start $end]
+  puts [format "handoff: bound from %s to %s kept at a required time of %.3f ps" $start $end $required]
 }
 
 set header [list \
