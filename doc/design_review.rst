@@ -25,7 +25,9 @@ release 2.0, when its row-end test stopped on its own guard. K1 is fixed in
 release 2.0.1, which keeps release 2.0's layout, and K2 in release 2.1.1,
 which keeps release 2.1's. L1 to L4 come from
 the review of the plan for release 2.1, the same netlist on an outline drawn
-for 52% starting utilization (LINTEL-AGG Specification, Section 9.1). Each
+for 52% starting utilization (LINTEL-AGG Specification, Section 9.1). M1
+and M2 are faults of the signed-off slice found after release 2.1.1, fixed
+in release 2.2 with a new layout of release 2.1's outline. Each
 row of the following table is a fault shown with a
 concrete failing case, with its severity, the fix now in the design and the
 LINTEL-AGG Specification or the reason for none, and the test or run that
@@ -422,4 +424,21 @@ are recorded in runs/.
 |      | um of a spare of each gate type exist    |          | (25 um), so cells of every gate type fall    |                            |
 |      | only in a strip about 0.36 um wide, and  |          | out of reach.                                |                            |
 |      | the self-test could pass a bad layout.   |          |                                              |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| M1   | A noc reset that falls while the router  | high     | wr_tvalid is the output register's valid     | make check-noc-reset-valid |
+|      | holds a write beat leaves wr_tvalid at 1 |          | ANDed with noc_rst_n, and the port's pop,    | (10 seeds at each period,  |
+|      | at the first three rising noc_clk edges, |          | load, transfer flag and accepted count take  | RTL and both netlists, 0   |
+|      | against AXI4-Stream and the reset table: |          | the valid as the port shows it. The common   | of 20 before the fix) and  |
+|      | noc_rst_n reached the port only through  |          | reset bound times the gate against the write | its self-test; the write   |
+|      | its two-stage synchronizer.              |          | port's output budget, and the gate's         | port's protocol check in   |
+|      |                                          |          | crossings into the port are listed. The      | every test (r23)           |
+|      |                                          |          | readies fall at the third edge, as the reset |                            |
+|      |                                          |          | table now gives.                             |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| M2   | Both modes held scan_en at a constant,   | medium   | Shift mode leaves scan_en free at 5.0 ns     | Sign-off's slack,          |
+|      | so no mode timed it to the 20,779 scan   |          | with its budget and times the paths between  | constrained and exceptions |
+|      | enables or the clock gates' test         |          | the clocks as synchronous, and holds         | checks at both grades, the |
+|      | enables, and its port budget constrained |          | noc_rst_n at 1. The flow checks shift-mode   | flow's shift-mode figures  |
+|      | nothing.                                 |          | setup in each repair stage and repairs it    | in each repair stage (r23) |
+|      |                                          |          | where it misses.                             |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+

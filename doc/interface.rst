@@ -45,7 +45,7 @@ resets, and scan ports. The following table lists every port.
 | wr_tdata     | out   | 128    | noc_clk    | Write stream of layer and combination records, from        |
 |              |       |        |            | flip-flops.                                                |
 +--------------+-------+--------+------------+------------------------------------------------------------+
-| wr_tvalid    | out   | 1      | noc_clk    | Write beat valid, from a flip-flop.                        |
+| wr_tvalid    | out   | 1      | noc_clk    | Write beat valid, from a flip-flop ANDed with noc_rst_n.   |
 +--------------+-------+--------+------------+------------------------------------------------------------+
 | wr_tlast     | out   | 1      | noc_clk    | Last beat of a record, from a flip-flop.                   |
 +--------------+-------+--------+------------+------------------------------------------------------------+
@@ -73,8 +73,14 @@ for any number of cycles between beats.
 
 The slice never lowers ``wr_tvalid``, and never changes ``wr_tdata`` or
 ``wr_tlast``, while ``wr_tvalid`` is 1 and ``wr_tready`` is 0. The one
-exception is a noc reset, which clears ``wr_tvalid`` at once. The stream ports
-of the router are reset by the same signal.
+exception is a noc reset, which clears ``wr_tvalid`` at once, because the
+port's valid is ANDed with ``noc_rst_n``. ``wr_tvalid`` is therefore 0 at
+every rising noc_clk edge while ``noc_rst_n`` is low, and a beat shown when it
+falls is neither taken nor counted. The stream ports of the router are reset
+by the same signal. ``adj_tready`` and ``col_tready`` fall at the third rising
+noc_clk edge after ``noc_rst_n`` falls and are 0 from the fourth, or the fifth
+if a synchronizer stage resolves late. AXI4-Stream allows any TREADY during
+reset, and the router, in reset as well, offers no beat then.
 
 Each input port feeds a crossing FIFO of 64 beats. Its ready falls when the
 FIFO is full and while a reset closes the port (LINTEL-AGG Specification,
@@ -407,10 +413,11 @@ Where the order is free, the testbench must accept any order.
 |                                | packets until a configuration packet, and until a layer-0 header of    |
 |                                | feature 0.                                                             |
 +--------------------------------+------------------------------------------------------------------------+
-| Core reset and noc reset       | The noc reset governs. All three ports close at once and no port waits |
-| together                       | for the write packet. Both domains stay in reset while either input is |
-|                                | low and for at least 4 cycles of each clock. The input ports reopen    |
-|                                | only after both domains have left reset.                               |
+| Core reset and noc reset       | The noc reset governs. wr_tvalid is 0 at once, the input ports close   |
+| together                       | as Section 2 gives, and no port waits for the write packet. Both       |
+|                                | domains stay in reset while either input is low and for at least 4     |
+|                                | cycles of each clock. The input ports reopen only after both domains   |
+|                                | have left reset.                                                       |
 +--------------------------------+------------------------------------------------------------------------+
 | Error while traffic is in      | Processing stops, and the write port sends only the packets that       |
 | flight                         | Section 8 allows. The input ports accept and discard every beat.       |

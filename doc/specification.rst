@@ -348,19 +348,19 @@ following table compares a reset of each domain alone.
 | Request          | Synchronized into noc_clk and latched, | Acted on without waiting.              |
 |                  | so that a short pulse is not lost.     |                                        |
 +------------------+----------------------------------------+----------------------------------------+
-| Input ports      | adj_tready and col_tready fall at the  | adj_tready and col_tready are 0 at     |
-|                  | third rising noc_clk edge after        | once.                                  |
-|                  | core_rst_n falls, so beats are taken   |                                        |
-|                  | on at most the first three of these    |                                        |
-|                  | edges and on none from the fourth. A   |                                        |
-|                  | synchronizer stage that resolves late  |                                        |
-|                  | adds one edge.                         |                                        |
+| Input ports      | adj_tready and col_tready fall at the  | adj_tready and col_tready fall at the  |
+|                  | third rising noc_clk edge after        | third rising noc_clk edge after        |
+|                  | core_rst_n falls, so beats are taken   | noc_rst_n falls and are 0 from the     |
+|                  | on at most the first three of these    | fourth. A synchronizer stage that      |
+|                  | edges and on none from the fourth. A   | resolves late adds one edge. The       |
+|                  | synchronizer stage that resolves late  | router's ports, reset by the same      |
+|                  | adds one edge.                         | signal, offer no beat meanwhile.       |
 +------------------+----------------------------------------+----------------------------------------+
-| Write port       | Finishes the packet whose first beat   | wr_tvalid is 0 at once. The router's   |
-|                  | the port has shown, for as long as     | ports are reset by the same signal.    |
-|                  | wr_tready keeps it waiting. A packet   |                                        |
-|                  | starts only if its first beat is shown |                                        |
-|                  | by the third rising noc_clk edge after |                                        |
+| Write port       | Finishes the packet whose first beat   | wr_tvalid is 0 at once, because the    |
+|                  | the port has shown, for as long as     | port's valid is gated by noc_rst_n. A  |
+|                  | wr_tready keeps it waiting. A packet   | beat shown when it falls is neither    |
+|                  | starts only if its first beat is shown | taken nor counted. The router's ports  |
+|                  | by the third rising noc_clk edge after | are reset by the same signal.          |
 |                  | core_rst_n falls, or the fourth if a   |                                        |
 |                  | synchronizer stage resolves late. The  |                                        |
 |                  | packets still in the write FIFO are    |                                        |
@@ -449,9 +449,14 @@ their periods and uncertainties in both modes.
 1.2 GHz grade; see the table of speed grades below.
 
 In func mode both clocks run at speed and ``scan_en`` is 0. In shift mode both
-clocks run at 5.0 ns and ``scan_en`` is 1. Every crossing uses Gray
-pointers or ``sync_2ff``, and its path is bounded by ``set_max_delay`` of at
-most one core_clk period of the speed grade.
+clocks run at 5.0 ns and ``noc_rst_n`` is held at 1. ``scan_en`` is free in
+shift mode, because a tester switches it between shift and capture at that
+period, so its paths to every scan enable and clock-gate test enable are timed
+against its budget. Every crossing uses Gray pointers or ``sync_2ff``, and its
+path is bounded by ``set_max_delay`` of at most one core_clk period of the
+speed grade. The same bound holds the paths of both reset inputs, and in func
+mode the gate from ``noc_rst_n`` to ``wr_tvalid`` also meets the write port's
+output budget.
 
 The slice comes in two speed grades, which are speed bins of one layout.
 The layout is closed at the faster grade's period, and each grade signs the
@@ -840,13 +845,17 @@ combination packets against F + 2 passes.
 ---------
 
 The following table derives the main sizes. The outline of release 2.1 is
-drawn for the netlist of release 2.0, which is unchanged: its cells, each
-flip-flop counted at the size of its scan twin, and its macros fill the
-core to 52% at the floorplan. The floorplan derives the core from the
-netlist at every build and stops if the figures in the flow settings
-differ. Release 2.0.1 and earlier kept the outline fixed at RTL freeze from
-the frozen netlist of run r08, which the netlist of release 2.0 fills to
-50.7%. The instance counts come from the first placement at six lanes.
+drawn for the netlist of release 2.0: its cells, each flip-flop counted at
+the size of its scan twin, and its macros fill the core to 52% at the
+floorplan. The floorplan derives the core from the netlist at every build.
+It keeps the core of the flow settings, and with it the pins and the
+abstract, while the netlist fills that core within half a percentage point
+of 52%, and stops otherwise. Release 2.2's netlist, about 50 um2 larger, derives
+a core one row taller and fills release 2.1's to 52.1%, so release 2.2 keeps
+release 2.1's outline. Release 2.0.1 and earlier kept the outline fixed at
+RTL freeze from the frozen netlist of run r08, which the netlist of release
+2.0 fills to 50.7%. The instance counts come from the first placement at six
+lanes.
 
 +----------------------+--------------------------+--------------------------+--------------------------------------------+
 | Item                 | Release 2.0.1            | Release 2.1              | Derivation                                 |
@@ -857,8 +866,8 @@ the frozen netlist of run r08, which the netlist of release 2.0 fills to
 +----------------------+--------------------------+--------------------------+--------------------------------------------+
 | Macro area           | 5,618 um2                | the same                 | Sum of the two rows above.                 |
 +----------------------+--------------------------+--------------------------+--------------------------------------------+
-| Standard cells       | 12,378 um2 (r08)         | 11,936 um2               | Cells of the netlist, each flip-flop       |
-|                      |                          |                          | counted at the size of its scan twin.      |
+| Standard cells       | 12,378 um2 (r08)         | 11,936 um2 (release      | Cells of the netlist, each flip-flop       |
+|                      |                          | 2.2: 11,987 um2)         | counted at the size of its scan twin.      |
 +----------------------+--------------------------+--------------------------+--------------------------------------------+
 | Core outline         | 204.336 x 169.560 um     | 201.744 x 167.400 um     | (cells + macros) / 0.52, in a die of       |
 |                      | (3,784 sites, 628 rows)  | (3,736 sites, 620 rows)  | aspect 1.2 with the long side north. The   |
@@ -868,7 +877,8 @@ the frozen netlist of run r08, which the netlist of release 2.0 fills to
 |                      |                          |                          | snapped die height.                        |
 +----------------------+--------------------------+--------------------------+--------------------------------------------+
 | Starting utilization | 51.9% (r08), 50.7%       | 52.0% (17,554 um2 of     | Cells and macros over the core.            |
-|                      | (release 2.0 netlist)    | 33,772 um2)              |                                            |
+|                      | (release 2.0 netlist)    | 33,772 um2), release     |                                            |
+|                      |                          | 2.2 52.1% (17,605 um2)   |                                            |
 +----------------------+--------------------------+--------------------------+--------------------------------------------+
 | Die                  | 208.656 x 173.880 um,    | 206.064 x 171.720 um,    | Core with a margin of 2.16 um on each      |
 |                      | 36,281 um2               | 35,385 um2, aspect 1.200 | side.                                      |
@@ -985,32 +995,44 @@ root buffer on noc_clk.
 On release 2.1's smaller core the tree builder's own choice of sink clusters
 gave 2,077 leaf buffers on core_clk, against 1,349 in release 2.0.1, and put
 4,116 endpoints below a spare stage's cost. Clusters of at most 16
-registers give 1,472 leaf buffers, as many as release 2.0.1's tree, and
+registers gave 1,472 leaf buffers, as many as release 2.0.1's tree, and
 1,323 endpoints below the cost. That tree came in at 345.4 ps on core_clk,
-10.3 ps late, so release 2.1 takes the first trunk buffer of core_clk one
-size stronger (BUFx8 to BUFx12). This is done in the ECO stage, on the routed
-tree, because the same change ahead of the repairs behind the tree gave them
-other paths and cost 14 ps of setup. noc_clk keeps its root buffer. The
+10.3 ps late, so the first trunk buffer of core_clk is one size stronger
+(BUFx8 to BUFx12). This is done in the ECO stage, on the routed tree,
+because the same change ahead of the repairs behind the tree gave them
+other paths and cost 14 ps of setup. noc_clk keeps its root buffer.
+
+On release 2.2's placement the same settings with a skew goal of 30 ps gave
+a tree of 12 levels on core_clk, 393 to 421 ps at the tree, whose early
+branches the builder had padded to the deepest one, and sign-off read the
+port registers 35.7 ps late. With a goal of 40 ps the builder keeps its own
+balance, 7 to 10 levels and 346 to 390 ps, and 1,656 leaf buffers. The
 following table gives the mean arrival and the port skew, the largest
 distance of a port register's arrival from that mean, at SS in sign-off.
 
 +-----------+--------------+-----------------------+-----------------------+-----------------------+
-| Clock     | Target (ps)  | Release 2.0.1, r20    | Release 2.1, without  | Release 2.1 as built  |
-|           |              | (ps)                  | the trunk buffer (ps) | (ps)                  |
+| Clock     | Target (ps)  | Release 2.1, r21 (ps) | Release 2.2, goal of  | Release 2.2 as built, |
+|           |              |                       | 30 ps (ps)            | r23 (ps)              |
 +===========+==============+=======================+=======================+=======================+
-| core_clk  | 335.1        | 339.8, skew 17.3      | 345.4, skew 12.3      | 340.2, skew 12.1      |
+| core_clk  | 335.1        | 340.2, skew 12.1      | 370.8, skew 22.2      | 331.1, skew 25.0      |
 +-----------+--------------+-----------------------+-----------------------+-----------------------+
-| noc_clk   | 190.2        | 184.7, skew 5.0       | 190.0, skew 3.9       | 190.0, skew 3.9       |
+| noc_clk   | 190.2        | 190.0, skew 3.9       | not read              | 185.2                 |
 +-----------+--------------+-----------------------+-----------------------+-----------------------+
+
+Sign-off gives the port skew of the two clocks together, and the figures
+above are the larger one. The flow's own timer reads the noc_clk port
+registers of release 2.2 within 12.6 ps of their mean and the core_clk ones
+within 24.4 ps.
 
 The 30 port registers of core_clk are the first and last flip-flops of its
 14 scan chains, which the stitching takes wherever the placement has them,
-and the two sideband registers, so they lie all over the core. Three of
-them hang directly on merged clock gates. Their arrivals spread with the tree's own skew of 41 ps over all
-its pins, and the port skew of 12.1 ps misses the 10 ps of Section 12. A
-clock delay buffer of its own on each early port register was tried and
-rejected, since the smallest buffer adds 18 to 20 ps at SS and would make
-those registers the latest.
+and the two sideband registers, so they lie all over the core. Some of them
+hang directly on merged clock gates. Their arrivals spread with the tree's
+own skew over all its pins (43.7 ps at the tree in release 2.2), and the
+port skew misses the 10 ps of Section 12. A clock delay buffer of its own
+on each early port register was tried on release 2.1 and rejected, since
+the smallest buffer adds 18 to 20 ps at SS and would make those registers
+the latest.
 
 9.5 Repair margins
 ------------------
