@@ -19,12 +19,14 @@ corrected testbench (Section 15). Release 2.1 puts the same netlist on an
 outline drawn for it, 2.5% smaller (Section 16). Its pins keep release
 1.0's names, directions, layers, widths, edges and order along each edge,
 placed for the new edges, so a chip floorplan that took an earlier release
-needs the new outline and pin positions, and no other change. Section 11
-gives each grade's timing, clocks, power and drop side by side. Figures
-without a named run come from run r21, the release run of 2.1, with the
-sign-off and read-back of its layout at both periods. Figures that rest on
-the register files' typical-only timing view or on their specified power
-are estimates.
+needs the new outline and pin positions, and no other change. Release 2.2
+is a new layout on release 2.1's outline, pins and abstract, in which a noc
+reset clears ``wr_tvalid`` at once and shift mode times ``scan_en``
+(Section 17). Section 11 gives each grade's timing, clocks, power and drop
+side by side. Figures without a named run come from run r23, the release run of
+2.2, with the sign-off and read-back of its layout at both periods. Figures
+that rest on the register files' typical-only timing view or on their
+specified power are estimates.
 
 1. Outline and layers
 =====================
@@ -80,8 +82,9 @@ groups.
 | Scan                 | scan_en, scan_in[15:0], scan_out[15:0]       | both         | West, beside the north band. |
 +----------------------+----------------------------------------------+--------------+------------------------------+
 
-Every ready and valid output comes straight from a flip-flop, and so do
-``wr_tdata``, ``wr_tlast``, ``sb_done`` and ``sb_error``.
+Every ready output comes straight from a flip-flop, and so do ``wr_tdata``,
+``wr_tlast``, ``sb_done`` and ``sb_error``. ``wr_tvalid`` comes from a
+flip-flop ANDed with ``noc_rst_n``, so that a noc reset clears it at once.
 
 The following table gives every signal pin as placed. The offset is the pin
 centre's distance from the south-west die corner along its edge (x on the
@@ -96,48 +99,55 @@ and the stand-alone func constraints.
 
 ``core_clk`` (0.909 ns in the 1.1 GHz grade, 0.833 ns in the 1.2 GHz grade)
 enters on the west edge and ``noc_clk`` (1.000 ns) on the north edge. The two
-clocks are asynchronous to each other, and every path between them inside
-the slice goes through a crossing FIFO or a synchronizer under a
-set_max_delay of one core_clk period of the grade. Each clock has its own tree inside the
-slice, built of LVT buffers, so the chip only brings each clock to its pin. In
-shift mode both clocks run at 5.0 ns.
+clocks are asynchronous to each other in func mode, and every path between
+them inside the slice goes through a crossing FIFO or a synchronizer under a
+set_max_delay of one core_clk period of the grade. Each clock has its own
+tree inside the slice, built of LVT buffers, so the chip only brings each
+clock to its pin. In shift mode both clocks run at 5.0 ns and the paths
+between them are timed as synchronous paths of that period, so the chip
+must then drive both clocks from one source.
 
 The following table gives the insertion delay of each tree, taken as the mean
 arrival at the registers that face the ports, and the largest distance of
-those arrivals from that mean (port skew), from sign-off run r21. Both grades
-share these trees. They differ from release 1.1's 1.1 GHz grade (core_clk
-335.1 ps, noc_clk 190.2 ps at SS) by +5.1 and -0.2 ps at SS, within the 10 ps
-that chips balanced to it allow, and from release 2.0.1's (339.8 and
-184.7 ps) by +0.4 and +5.3 ps. The chip tree must deliver each
-clock to its pin so that the slice's port registers and the router's
-registers see the same edge, which means the router's registers are balanced
-against the pin arrival plus this insertion delay. The Liberty models carry
-the range of each tree's insertion delay over all its registers (Section 8).
+those arrivals from that mean (port skew), from the func-mode clock checks of
+sign-off run r23. Both grades share these trees. They differ from release
+1.1's 1.1 GHz grade (core_clk 335.1 ps, noc_clk 190.2 ps at SS) by -4.0 and
+-5.0 ps at SS, within the 10 ps that chips balanced to it allow, and from
+release 2.1's (340.2 and 190.0 ps) by -9.1 and -4.8 ps. The chip tree must
+deliver each clock to its pin so that the slice's port registers and the
+router's registers see the same edge, which means the router's registers are
+balanced against the pin arrival plus this insertion delay. The Liberty
+models carry the range of each tree's insertion delay over all its registers
+(Section 8).
 
 +-----------+--------+------------------------+-----------------+
 | Clock     | Corner | Insertion delay (ps)   | Port skew (ps)  |
 +===========+========+========================+=================+
-| core_clk  | SS     | 340.2                  | 12.1            |
+| core_clk  | SS     | 331.1                  | 22.7            |
 +-----------+--------+------------------------+-----------------+
-| core_clk  | TT     | 251.1                  | 9.2             |
+| core_clk  | TT     | 244.5                  | 17.5            |
 +-----------+--------+------------------------+-----------------+
-| core_clk  | FF     | 200.0                  | 9.5             |
+| core_clk  | FF     | 194.9                  | 14.8            |
 +-----------+--------+------------------------+-----------------+
-| noc_clk   | SS     | 190.0                  | 3.9             |
+| noc_clk   | SS     | 185.2                  | 10.3            |
 +-----------+--------+------------------------+-----------------+
-| noc_clk   | TT     | 138.9                  | 3.0             |
+| noc_clk   | TT     | 134.6                  | 5.7             |
 +-----------+--------+------------------------+-----------------+
-| noc_clk   | FF     | 109.8                  | 2.9             |
+| noc_clk   | FF     | 105.8                  | 4.8             |
 +-----------+--------+------------------------+-----------------+
 
-The skew over all 20,800 clock pins is 41.3 ps, and the clock slew at the
-register and macro clock pins is at most 35.0 ps at TT (limit 60 ps). The
-core_clk port skew is 12.1 ps at SS, against 17.3 ps in release 2.0.1 and
-7.7 ps in release 1.3, and misses the 10 ps aim of release 2.1 (LINTEL-AGG
-Specification, Section 9.4); the stand-alone constraints carry each port
-register's own arrival, and every port slack is positive in them. The
-spare flip-flops and clock gates have their clock pins tied low and are on
-no tree.
+The trees are built with a skew goal of 40 ps and sink clusters of at most
+16 registers, and noc_clk has one BUFx4_ASAP7_75t_L at its root. The skew
+over all 20,800 clock pins is 43.1 ps, and the clock slew at the register
+and macro clock pins is at most 26.1 ps at TT (limit 60 ps). The port skew
+at SS is 22.7 ps on core_clk, over its 30 port registers, and 10.3 ps on
+noc_clk, over its 789, against 12.1 and 3.9 ps in release 2.1. Both miss
+the 10 ps aim (LINTEL-AGG Specification, Section 12). The stand-alone
+constraints carry each port register's own arrival, and every port slack is
+positive in them. In shift mode ``scan_en`` makes every scan flip-flop a
+port register, and the port skew at SS is 25.0 ps on core_clk and 12.8 ps on
+noc_clk. The spare flip-flops and clock gates have their clock pins tied low
+and are on no tree.
 
 4. Port budgets
 ===============
@@ -167,8 +177,11 @@ driven by BUFx2_ASAP7_75t_R and outputs to see 10 fF.
 +----------------------------------+------------+----------------+----------------+
 | sb_done, sb_error                | core_clk   |                | 500            |
 +----------------------------------+------------+----------------+----------------+
-| scan_en, scan_in, scan_out       | own chain  | 30% of the     | 30% of the     |
+| scan_in, scan_out                | own chain  | 30% of the     | 30% of the     |
 |                                  | clock      | period         | period         |
++----------------------------------+------------+----------------+----------------+
+| scan_en                          | both       | 30% of the     |                |
+|                                  |            | period         |                |
 +----------------------------------+------------+----------------+----------------+
 
 The constraints in constraints/ are the flow's source. They take the
@@ -201,17 +214,18 @@ provide for each reset alone.
 |                  | clock: 3 ns in func mode, 15 ns in     |                                        |
 |                  | shift mode.                            |                                        |
 +------------------+----------------------------------------+----------------------------------------+
-| Write port       | The router must go on accepting write  | wr_tvalid drops without waiting for    |
-|                  | beats after core_rst_n falls, because  | wr_tready. The chip must connect       |
-|                  | the slice first finishes the packet    | noc_rst_n to the reset of the router's |
-|                  | whose first beat the port has shown    | stream ports as well.                  |
+| Write port       | The router must go on accepting write  | wr_tvalid is 0 at once, without        |
+|                  | beats after core_rst_n falls, because  | waiting for wr_tready. The chip must   |
+|                  | the slice first finishes the packet    | connect noc_rst_n to the reset of the  |
+|                  | whose first beat the port has shown    | router's stream ports as well.         |
 |                  | (LINTEL-AGG Specification, Section     |                                        |
 |                  | 5.1). While wr_tready stays 0 the      |                                        |
 |                  | slice keeps its inputs closed and does |                                        |
 |                  | not enter reset.                       |                                        |
 +------------------+----------------------------------------+----------------------------------------+
-| Input ports      | Closed from the request until both     | The same.                              |
-|                  | domains have left reset.               |                                        |
+| Input ports      | Closed from the request until both     | Closed from the fourth rising noc_clk  |
+|                  | domains have left reset.               | edge after noc_rst_n falls until both  |
+|                  |                                        | domains have left reset.               |
 +------------------+----------------------------------------+----------------------------------------+
 | Restart          | Send the tile again from its           | The same.                              |
 |                  | configuration packet. The slice        |                                        |
@@ -253,12 +267,12 @@ run r09.
 
 The 3% limit covers the drop inside the slice from its M9 straps to every cell
 and macro. The chip grid and package up to those straps must fit in what
-remains of the chip's budget. The drop table above is release 1.0's; on
-release 2.1's layout, fed at the bump sites of its own die (Section 16.3),
-the drop is 1.63% (VDD) and 1.77% (VSS) in the 1.1 GHz grade and 1.75% and
-1.89% in the 1.2 GHz grade (run r21). The slice draws 122.9 mW in the
-workload window at TT in the 1.1 GHz grade, of which 96.0 mW is the
-register files' specified power (an estimate), and 131.2 mW in the 1.2 GHz
+remains of the chip's budget. The drop table above is release 1.0's. On
+release 2.2's layout, fed at the bump sites of release 2.1's die (Section
+16.3), the drop is 1.63% (VDD) and 1.76% (VSS) in the 1.1 GHz grade and
+1.75% and 1.88% in the 1.2 GHz grade (run r23). The slice draws 123.2 mW in
+the workload window at TT in the 1.1 GHz grade, of which 96.0 mW is the
+register files' specified power (an estimate), and 131.5 mW in the 1.2 GHz
 grade (101.9 mW).
 
 7. Scan
@@ -271,7 +285,7 @@ flip-flops of one clock, so no chain needs a lockup latch. Each scan
 flip-flop passes its QN to the next, and the chains also pass through
 inverting buffers, so a chain inverts its data when the count of inversions
 along it is odd. The following table gives each chain as stitched in run
-r21, with that polarity; the lengths and polarities are those of run r19.
+r23, with that polarity, from the trace of the final netlist.
 
 =====  ========  ===========  ========
 Chain  Clock     Flip-flops   Inverts
@@ -279,13 +293,13 @@ Chain  Clock     Flip-flops   Inverts
 0      core_clk  1,406        no
 1      core_clk  1,406        no
 2      core_clk  1,406        no
-3      core_clk  1,407        yes
-4      core_clk  1,413        yes
+3      core_clk  1,414        no
+4      core_clk  1,406        no
 5      core_clk  1,406        no
-6      core_clk  1,408        no
-7      core_clk  1,414        no
+6      core_clk  1,414        no
+7      core_clk  1,406        no
 8      core_clk  1,406        no
-9      core_clk  1,415        yes
+9      core_clk  1,417        yes
 10     core_clk  1,414        no
 11     core_clk  1,406        no
 12     core_clk  1,406        no
@@ -294,10 +308,18 @@ Chain  Clock     Flip-flops   Inverts
 15     noc_clk   517          yes
 =====  ========  ===========  ========
 
-Shift mode runs both clocks at 5.0 ns with ``scan_en`` at 1, and every scan
-port has 30% of the period as its budget. The scan shift simulation of run r21
-shifted 64 bits through each of the 16 chains of the final netlist at that
-period, with the polarity of the table.
+Shift mode runs both clocks at 5.0 ns with ``noc_rst_n`` held at 1, and
+every scan port has 30% of the period as its budget. ``scan_en`` is free in
+that mode, because the tester switches it between shift and capture at the
+shift period. Its budget counts against both clocks, and the paths between
+the clocks are timed as synchronous paths of the shift period, so its paths
+to every scan enable and clock-gate test enable of either clock are timed.
+Hold between the clocks stays cut. The chip must hold ``noc_rst_n`` at 1
+while it shifts and captures. In flat shift timing with the stand-alone
+constraints ``scan_en`` has +2,853.8 ps of setup and +95.5 ps of hold at SS
+(run r23). The scan shift simulation of run r23 shifted
+64 bits through each of the 16 chains of the final netlist at that period,
+with the polarity of the table.
 
 8. Hand-off views
 =================
@@ -353,13 +375,13 @@ reads each view back once. What the read-back saw is recorded in runs/.
 +-------------------------------+------------------------------------------------------+----------------------------------+
 
 The read-back of the 1.1 GHz grade's views saw the following figures (run
-r21). The 1.2 GHz grade's saw the same layout views, and its timing figures
-are in Section 11.
+r23). The 1.2 GHz grade's saw the same layout views, and its timing figures
+differ only where the core_clk period enters.
 
 +-------------------+-----------------------------------------------------------------------+
 | View              | Seen on read-back                                                     |
 +===================+=======================================================================+
-| GDS               | Top cell lintel_agg with 354 cells below it, 2 of them empty (the     |
+| GDS               | Top cell lintel_agg with 336 cells below it, 2 of them empty (the     |
 |                   | register files), 43 layers, outline 206.064 x 171.720 um, equal to    |
 |                   | the LEF's SIZE, with every shape inside it.                           |
 +-------------------+-----------------------------------------------------------------------+
@@ -367,44 +389,48 @@ are in Section 11.
 |                   | 21 M8 and 25 M9 straps, VSS on 21 M8 and 25 M9 straps, M1 to M7       |
 |                   | obstructed with no opening away from the pins. Every pin's name,      |
 |                   | direction, use, layer, shape size, edge and order, and the straps'    |
-|                   | layers, widths and pitch, equal to release 1.1's abstract; every      |
-|                   | offset reported (Section 16).                                         |
+|                   | layers, widths and pitch, equal to release 1.1's abstract, with the   |
+|                   | same offsets as release 2.1's (Section 16).                           |
 +-------------------+-----------------------------------------------------------------------+
-| Netlist and SPEF  | 92,297 nets read, no loaded net unannotated. 1,356 drivers have no    |
+| Netlist and SPEF  | 93,512 nets read, no loaded net unannotated. 1,352 drivers have no    |
 |                   | load and so no wire: the spares' open outputs, unused full-adder      |
 |                   | carry outputs and register-file read bits.                            |
 +-------------------+-----------------------------------------------------------------------+
 | Stand-alone SDC   | Read with no warning. At SS its worst slack per clock equals the      |
-|                   | flow's constraints' in both modes (func: core_clk setup +125.6 ps,    |
-|                   | hold +28.7 ps), and every port slack agrees within 0.001 ps.          |
+|                   | flow's constraints' in both modes (func: core_clk setup +113.1 ps,    |
+|                   | hold +35.5 ps), and every port slack agrees within 0.001 ps, that of  |
+|                   | wr_tvalid's path from noc_rst_n among them (+338.1 ps of setup).      |
 +-------------------+-----------------------------------------------------------------------+
 | Liberty and LEF   | A top that holds the block once, timed through the model with the     |
-| in a top          | stand-alone SDC, against the flat block: wr_tready setup +206.8 ps    |
-|                   | flat and +206.9 ps through the model at SS. Over 854 clocked port     |
-|                   | slacks the largest difference is 4.1 ps at SS, on input hold of       |
-|                   | col_tvalid, and 2.4 ps at FF; the shift models against flat shift     |
-|                   | timing differ by at most 2.3 ps at SS. The top reads the SDC's        |
-|                   | current_design line with one warning.                                 |
+| in a top          | stand-alone SDC, against the flat block: wr_tready setup +167.1 ps    |
+|                   | flat and +166.4 ps through the model at SS. Over 853 clocked port     |
+|                   | slacks the largest difference is 6.9 ps at SS and 3.9 ps at FF, on    |
+|                   | input hold of wr_tready. Over 856 in shift mode, scan_en's among      |
+|                   | them, the shift models differ from flat shift timing by at most       |
+|                   | 3.5 ps at SS and 3.9 ps at FF. The top reads the SDC's current_design |
+|                   | line with one warning.                                                |
 +-------------------+-----------------------------------------------------------------------+
-| Liberty           | 432 pins with 281 setup, 277 hold and 300 clock-to-output arcs.       |
-|                   | Insertion delay of core_clk 288 to 415 ps at SS, 216 to 304 ps at TT  |
-|                   | and 174 to 239 ps at FF; of noc_clk 172 to 267 ps at SS, 127 to 191   |
-|                   | ps at TT and 101 to 149 ps at FF. The shift models carry the same     |
-|                   | arcs (Section 10). Each model is written in a session of its own mode |
-|                   | and corner.                                                           |
+| Liberty           | 432 pins. The func models carry 281 setup, 277 hold and 300           |
+|                   | clock-to-output arcs and the arc from noc_rst_n to wr_tvalid. The     |
+|                   | shift models carry scan_en's setup and hold arcs against both clocks  |
+|                   | in place of noc_rst_n's arcs (Section 10). Insertion delay of         |
+|                   | core_clk 282 to 404 ps at SS, 208 to 297 ps at TT and 166 to 237 ps   |
+|                   | at FF, of noc_clk 160 to 246 ps at SS, 118 to 176 ps at TT and 93 to  |
+|                   | 136 ps at FF. Each model is written in a session of its own mode and  |
+|                   | corner.                                                               |
 +-------------------+-----------------------------------------------------------------------+
-| Clock arrival     | At SS the port-budget reference registers see core_clk at 340.3 ps    |
-|                   | and noc_clk at 190.2 ps, 5.2 ps after and 0.0 ps before release 1.1's |
-|                   | 1.1 GHz grade (limit 10 ps).                                          |
+| Clock arrival     | At SS the port-budget reference registers see core_clk at 331.2 ps    |
+|                   | and noc_clk at 185.3 ps, 3.9 and 4.9 ps before release 1.1's 1.1 GHz  |
+|                   | grade (limit 10 ps).                                                  |
 +-------------------+-----------------------------------------------------------------------+
 
-The flat block with the hand-off SPEF reads +125.6 ps of setup at SS at
-0.909 ns, +49.6 ps at 0.833 ns and +28.7 ps of hold at SS, equal to
-sign-off: the SPEF is sign-off's own extraction. At FF the stand-alone
-constraints give +9.6 ps of hold on the input adj_tdata[24], timed against
-its own port register's arrival, where sign-off's constraints, against the
-mean arrival, give +10.6 ps. The read-back fails on any negative flat slack
-at SS (setup and hold), at FF (hold) and in shift mode.
+The flat block with the hand-off SPEF reads +113.1 ps of setup at SS at
+0.909 ns, +37.1 ps at 0.833 ns, +35.5 ps of hold at SS and +10.9 ps at FF,
+equal to sign-off, because the SPEF is sign-off's own extraction. The
+lowest port slack in the stand-alone constraints is +15.8 ps of hold at FF,
+on the input adj_tdata[84]. The read-back fails on any negative flat slack
+at SS (setup and hold), at FF (hold) and in shift mode, and on any port
+slack of the stand-alone constraints more than 1 ps from the flow's at SS.
 
 9. Cell-list audit
 ==================
@@ -429,16 +455,19 @@ The views have the following known limits.
 - The register files have a typical-only timing view, derated by 10% at every
   corner. Every slack, model arc and power figure that passes through them is
   an estimate.
-- The shift-mode models carry the func-mode arcs, because the model writer
-  ignores the scan enable's case analysis. They hold every shift arc and
-  more, and agree with flat shift timing within 5.3 ps, but they also time
-  data inputs that shift mode does not capture.
+- The shift-mode models time shift and capture at 5.0 ns with ``scan_en``
+  free and ``noc_rst_n`` held at 1. They carry ``scan_en``'s setup and hold
+  arcs against both clocks and no arc of ``noc_rst_n``, so they hold only
+  while the chip keeps ``noc_rst_n`` at 1 in that mode. They agree with flat
+  shift timing within 3.5 ps at SS and 3.9 ps at FF (run r23).
 - The models' clock-to-output arcs carry no OCV derate. The chip must apply
   its 5% derate to the slice's arcs as to its own cells, as the stand-alone
   constraints do.
-- The models turn the set_max_delay of the reset inputs into setup arcs, which
-  read looser than the flat design (by about 160 ps at SS). The reset inputs
-  are asynchronous, so the chip should time them as the flat netlist does.
+- The models turn the set_max_delay of the reset inputs into setup arcs.
+  That of ``core_rst_n`` reads looser than the flat design (by 163.9 ps at
+  SS, run r23), while that of ``noc_rst_n``, which its path to
+  ``wr_tvalid`` sets, agrees within 0.3 ps. The reset inputs are
+  asynchronous, so the chip should time them as the flat netlist does.
 - The LEF abstract carries no antenna data, and ASAP7 has no antenna rules.
 - The SPEF comes from one set of RC rules for all corners.
 - Which of the two extractions that were compared (runs/ record r11) is
@@ -457,22 +486,22 @@ back each grade's timing views beside the one set of layout views (Section
 grades, and so are the clock trees and their arrivals (Section 3). Only the
 Liberty models and the stand-alone SDC differ, by the core_clk period.
 
-The following tables come from the release run r21 (runs/), sign-off and
-read-back of release 2.1's layout at both periods from a clean checkout of
-the release commit. They are generated by ``make grade-table``. Both grades
-are signed off (PASS). The workload figures and power are taken on release
-2.0.1's bench, which release 2.1 keeps (Section 15).
+The following tables come from the release run r23 (runs/). They hold the
+sign-off of release 2.2's layout at both periods and the read-back of its
+views at both periods, each from a clean checkout, and are generated by
+``make grade-table``. Both grades are signed off (PASS). The workload
+figures and power are taken on the bench of release 2.2.
 
 .. include:: integration_grades.rst
 
 What changed for the chip since release 1.1:
 
 - From release 1.2 on, one layout replaces the two, with 1,360 spare cells
-  (Section 12); release 2.0's layout is new again (Section 14), and so is
-  release 2.1's (Section 16). The netlist, DEF, GDS and SPEF are new for
-  both grades.
-- The clock arrivals at the port registers are 340.3 ps on core_clk and
-  190.2 ps on noc_clk at SS, against 335.1 and 190.2 ps in release 1.1's
+  (Section 12). Release 2.0's layout is new again (Section 14), and so are
+  release 2.1's (Section 16) and release 2.2's (Section 17). The netlist,
+  DEF, GDS and SPEF are new for both grades.
+- The clock arrivals at the port registers are 331.1 ps on core_clk and
+  185.2 ps on noc_clk at SS, against 335.1 and 190.2 ps in release 1.1's
   1.1 GHz grade and 343.1 and 222.5 ps in its 1.2 GHz grade.
 - Each grade has shift-mode Liberty models beside the func-mode ones, and
   the views sit in one folder (Section 8).
@@ -481,18 +510,19 @@ What changed for the chip since release 1.1:
   Release 2.1's outline is 2.592 um narrower and 2.16 um lower, and its
   pins keep release 1.1's names, directions, layers, widths, edges and
   order at new positions, which the read-back compares in its derivative
-  mode (Section 16).
+  mode (Section 16). Release 2.2 keeps release 2.1's outline, pins and
+  abstract (Section 17).
 
 12. Spare cells
 ===============
 
 The slice carries 80 clusters of spare cells on a grid of 10 by 8 over the
 core, for a functional fix made in metal only. Every logic cell lies within
-20 um of a spare of each gate type (17.57 um at most in r21) and within 30 um
-of a spare flip-flop (17.01 um). The spare map, build/lintel_agg/handoff/
+20 um of a spare of each gate type (17.79 um at most in r23) and within 30 um
+of a spare flip-flop (17.10 um). The spare map, build/lintel_agg/handoff/
 lintel_agg.spares.csv, gives each spare's instance, cell, centre and
 cluster, generated from the final DEF. The following table gives the spares
-by type (run r21).
+by type (run r23).
 
 +-------------+-------+-----------------------------------------+
 | Type        | Count | Cell                                    |
@@ -523,7 +553,7 @@ by type (run r21).
 +-------------+-------+-----------------------------------------+
 | Tie         | 160   | TIELOx1_ASAP7_75t_R, TIEHIx1_ASAP7_75t_R|
 +-------------+-------+-----------------------------------------+
-| Total       | 1,360 | 1.51% of 90,178 logic instances,        |
+| Total       | 1,360 | 1.49% of 91,372 logic instances,        |
 |             |       | 164.5 um2, 1.44 uW leakage at TT        |
 +-------------+-------+-----------------------------------------+
 
@@ -533,12 +563,14 @@ the spare flip-flops and clock gates are in no scan chain and on no clock
 tree. They count in the placed area, the leakage and the cell-list audit.
 
 A fix through a spare adds a stage and up to 40 um of wire. At SS that cost
-is up to 144.0 ps (90th percentile of the slowest spare gate on the 50 worst
-paths, r21), and 1,323 setup endpoints at 0.833 ns (34 at 0.909 ns) have
-less slack than that, against 1,632 and 291 below 151.9 ps in release 2.0.1
-and 1,997 and 324 in release 1.3, all on core_clk and most in the engines
-and u_combine. A fix at such an endpoint needs a
-cell change, not a metal-only one.
+is up to 153.8 ps (90th percentile of the slowest spare gate on the 50 worst
+paths, r23), and 2,214 setup endpoints at 0.833 ns (458 at 0.909 ns) have
+less slack than that, against 1,323 and 34 below 144.0 ps in release 2.1,
+1,632 and 291 below 151.9 ps in release 2.0.1 and 1,997 and 324 in release
+1.3. All of them are on core_clk, most in the engines and u_combine. The
+count at 0.833 ns is over the 1,632 that the LINTEL-AGG Specification
+(Section 12) allows. A fix at such an endpoint needs a cell change, not a
+metal-only one.
 
 13. ECO 1
 =========
@@ -839,7 +871,7 @@ as on release 2.0.1's die. The VSS bumps at x = 200 um now feed only the
 strap at x = 196.16 um. Both sign-off configurations take
 their feed points from the final layout's M9 straps (``make
 power-sources``). The drop is 1.75% on VDD and 1.89% on VSS at 1.2 GHz
-(Section 11 gives both grades), under the 3% limit.
+(run r21), under the 3% limit.
 
 16.4 Clocks
 -----------
@@ -877,3 +909,87 @@ in release 2.0.1, so the core_clk figure misses the 10 ps aim.
 |                             | every logic cell within 17.6 um of a spare gate of each type and |
 |                             | 17.0 um of a spare flip-flop.                                    |
 +-----------------------------+------------------------------------------------------------------+
+
+17. Release 2.2
+===============
+
+Release 2.2 is a new layout of a changed netlist on release 2.1's outline,
+pins and abstract. A noc reset clears ``wr_tvalid`` at once, and shift mode
+times ``scan_en``. The masks and every view are new, the LEF abstract
+keeps release 2.1's outline and pin shapes, one layout serves both grades as
+before, and release 2.2 replaces release 2.1.1, which kept release 2.1's
+layout. Both grades are signed off
+(SIGNOFF PASS). Figures in this section come from run r23, against run r21.
+
+17.1 What changes
+-----------------
+
+The following table gives what a chip that took release 2.1 must take from
+release 2.2.
+
++-----------------------------+------------------------------------------------------------------+
+| Item                        | Change against release 2.1                                       |
++=============================+==================================================================+
+| Write port in a noc reset   | ``wr_tvalid`` is the output register's valid ANDed with          |
+|                             | ``noc_rst_n``, so it is 0 at every rising noc_clk edge while     |
+|                             | ``noc_rst_n`` is low, where it stayed 1 for three edges. The     |
+|                             | readies still fall at the third edge (Section 5).                |
++-----------------------------+------------------------------------------------------------------+
+| Netlist and floorplan       | The synthesized netlist is about 50 um2 larger and fills release |
+|                             | 2.1's core to 52.1% at the floorplan, which keeps that core      |
+|                             | (LINTEL-AGG Specification, Section 9.1).                         |
++-----------------------------+------------------------------------------------------------------+
+| Layout views                | The netlist, the supply-connected netlist, DEF, GDS, SPEF, spare |
+|                             | map and cell-list audit are new.                                 |
++-----------------------------+------------------------------------------------------------------+
+| Timing views                | The Liberty models and stand-alone SDC of both grades are new.   |
+|                             | The func models add an arc from ``noc_rst_n`` to ``wr_tvalid``.  |
+|                             | The shift models carry ``scan_en``'s setup and hold arcs against |
+|                             | both clocks and no arc of ``noc_rst_n`` (Section 10).            |
++-----------------------------+------------------------------------------------------------------+
+| Shift mode                  | ``scan_en`` is free and ``noc_rst_n`` is held at 1, where        |
+|                             | ``scan_en`` was held at 1. The paths between the clocks are      |
+|                             | timed as synchronous paths of the 5.0 ns period, so the chip     |
+|                             | must drive both clocks from one source in that mode (Section 7). |
+|                             | Func mode is unchanged.                                          |
++-----------------------------+------------------------------------------------------------------+
+| Clock insertion delay       | The trees are built again with a skew goal of 40 ps. The mean    |
+|                             | arrival at the port registers is 331.1 ps on core_clk and        |
+|                             | 185.2 ps on noc_clk at SS, against 340.2 and 190.0 ps, and the   |
+|                             | port skew 22.7 and 10.3 ps, against 12.1 and 3.9 ps (Section 3). |
+|                             | A chip balanced to release 2.1's arrivals must take the new      |
+|                             | values.                                                          |
++-----------------------------+------------------------------------------------------------------+
+| Timing                      | Setup at SS +113.1 ps at 0.909 ns and +37.1 ps at 0.833 ns,      |
+|                             | against +125.6 and +49.6 ps. Hold +35.5 ps at SS and +10.9 ps    |
+|                             | at FF, against +28.7 and +10.6 ps.                               |
++-----------------------------+------------------------------------------------------------------+
+| Power and drop              | 123.2 and 131.5 mW at TT in the workload run, against 122.9 and  |
+|                             | 131.2 mW. The drop at 1.2 GHz is 1.75% on VDD and 1.88% on VSS,  |
+|                             | against 1.75% and 1.89%.                                         |
++-----------------------------+------------------------------------------------------------------+
+| Spares                      | The same 1,360 spares on the same grid, placed again. 2,214      |
+|                             | setup endpoints at 0.833 ns lie below one spare stage's cost,    |
+|                             | against 1,323 (Section 12).                                      |
++-----------------------------+------------------------------------------------------------------+
+
+17.2 What stays
+---------------
+
+The outline, the pins and their places, the macro sites, the M8 and M9
+straps, the LEF abstract's outline and pin shapes, the port budgets, the
+reset rules apart from ``wr_tvalid``, the scan chains' ports, the two speed grades and their
+periods, the names and kinds of the hand-off views, the approved cell list
+and the spare plan. The read-back compares the abstract with release 1.1's
+in its derivative mode and passes with release 2.1's offsets. The listing
+of Section 16.2, written in the same form from run r23's LEF by
+``scripts/compare_lef.py summary`` outside the run's steps, is equal line
+for line, and the pin table that run r23 generates from the final DEF equals
+release 2.1's.
+
+17.3 Open
+---------
+
+The port skew misses the 10 ps aim on both clocks (Section 3), and the
+count of endpoints below a spare stage's cost is over its bound (Section
+12).

@@ -997,10 +997,11 @@ gave 2,077 leaf buffers on core_clk, against 1,349 in release 2.0.1, and put
 4,116 endpoints below a spare stage's cost. Clusters of at most 16
 registers gave 1,472 leaf buffers, as many as release 2.0.1's tree, and
 1,323 endpoints below the cost. That tree came in at 345.4 ps on core_clk,
-10.3 ps late, so the first trunk buffer of core_clk is one size stronger
-(BUFx8 to BUFx12). This is done in the ECO stage, on the routed tree,
-because the same change ahead of the repairs behind the tree gave them
-other paths and cost 14 ps of setup. noc_clk keeps its root buffer.
+10.3 ps late, so the ECO stage takes the first trunk buffer of core_clk
+one size stronger (BUFx8 to BUFx12), on the routed tree, because the same
+change ahead of the repairs behind the tree gave them other paths and cost
+14 ps of setup. noc_clk keeps its root buffer. In release 2.2 the first
+trunk buffer is already a BUFx12, so that step changes nothing.
 
 On release 2.2's placement the same settings with a skew goal of 30 ps gave
 a tree of 12 levels on core_clk, 393 to 421 ps at the tree, whose early
@@ -1014,15 +1015,14 @@ distance of a port register's arrival from that mean, at SS in sign-off.
 | Clock     | Target (ps)  | Release 2.1, r21 (ps) | Release 2.2, goal of  | Release 2.2 as built, |
 |           |              |                       | 30 ps (ps)            | r23 (ps)              |
 +===========+==============+=======================+=======================+=======================+
-| core_clk  | 335.1        | 340.2, skew 12.1      | 370.8, skew 22.2      | 331.1, skew 25.0      |
+| core_clk  | 335.1        | 340.2, skew 12.1      | 370.8                 | 331.1, skew 22.7      |
 +-----------+--------------+-----------------------+-----------------------+-----------------------+
-| noc_clk   | 190.2        | 190.0, skew 3.9       | not read              | 185.2                 |
+| noc_clk   | 190.2        | 190.0, skew 3.9       | not read              | 185.2, skew 10.3      |
 +-----------+--------------+-----------------------+-----------------------+-----------------------+
 
-Sign-off gives the port skew of the two clocks together, and the figures
-above are the larger one. The flow's own timer reads the noc_clk port
-registers of release 2.2 within 12.6 ps of their mean and the core_clk ones
-within 24.4 ps.
+The skews above are func mode's. In shift mode scan_en makes every scan
+flip-flop a port register, and sign-off's port skew of release 2.2, the
+largest over both clocks and modes, is 25.0 ps (core_clk, shift mode).
 
 The 30 port registers of core_clk are the first and last flip-flops of its
 14 scan chains, which the stitching takes wherever the placement has them,
