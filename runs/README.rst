@@ -56,6 +56,8 @@ r21    ce8c2b2   sign-off         +125.6     0        +10.6     4 gcell edges   
 s22    ce8c2b2   study, 0.769 ns  -14.4      -146.2   n/a       n/a               n/a    13,704
 r22    d0f0109   sign-off, 1.2G   +49.6      0        +10.6     4 gcell edges     0      13,704
 r22    d0f0109   sign-off         +125.6     0        +10.6     4 gcell edges     0      13,704
+r23    1fac017   sign-off, 1.2G   +37.1      0        +10.9     4 gcell edges     0      13,793
+r23    1fac017   sign-off         +113.1     0        +10.9     4 gcell edges     0      13,793
 =====  ========  ===============  =========  =======  ========  ================  =====  =============
 
 Area marked (fp) is the floorplan's standard-cell area with flip-flops at
@@ -111,10 +113,14 @@ skew and of the correlation miss) and r22_release_2_1_1.rst (the release
 run of release 2.1.1: release 2.1's layout, equal by hash and XOR, signed
 off at both grades with the corrected bench router, and the bench's runs
 under gaps and stalls; r22_reset_requests.txt lists where each reset
-request of those runs fell).
+request of those runs fell) and r23_release_2_2.rst (the release run of
+release 2.2: the write port's valid gated by noc_rst_n and scan_en timed in
+shift mode, a new layout on release 2.1's outline and pins, signed off at
+both grades; r23_layout.sha256 holds its netlist's and DEF's hashes).
 
-The pictures are place_2_1.png and layout_2_1.png (release 2.1's placed
-and routed design, r21), place_2_0.png and layout_2_0.png (release 2.0's placed
+The pictures are place_2_2.png and layout_2_2.png (release 2.2's placed
+and routed design, r23), place_2_1.png and layout_2_1.png (release 2.1's
+placed and routed design, r21), place_2_0.png and layout_2_0.png (release 2.0's placed
 and routed design, supply wires hidden, r19; release 2.0.1's layout is the
 same, r20), place.png and layout.png (the
 base's final layout of r14, releases 1.2 and 1.3), and layout_1200.png

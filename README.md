@@ -27,8 +27,11 @@ design's timing. Release 2.1 puts the same netlist on an outline drawn for
 it, 52% full at the floorplan as the specification asks, on a die 2.5%
 smaller, and release 2.1.1 signs that layout off again with a testbench
 whose router keeps the interface's rule after a core reset request.
+Release 2.2 is a new layout on release 2.1's outline and pins with two
+fixes: a noc reset clears wr_tvalid at once, and the shift mode times
+scan_en.
 
-![Placed LINTEL-AGG release 2.1: north band with the three crossing FIFOs, three engine stripes below with their vector-bank and queue macros](runs/place_2_1.png)
+![Placed LINTEL-AGG release 2.2: north band with the three crossing FIFOs, three engine stripes below with their vector-bank and queue macros](runs/place_2_2.png)
 
 The specification is in `doc/specification.rst`, the ports and packet
 formats in `doc/interface.rst`, the integration notes in
@@ -36,115 +39,104 @@ formats in `doc/interface.rst`, the integration notes in
 
 ## Status
 
-Release 2.1.1 is commit d0f0109, built and checked from a clean clone in
-the release run r22 (`runs/r22_release_2_1_1.rst`). **Both grades are
-signed off on release 2.1's layout: sign-off gives SIGNOFF PASS for
-`lintel_agg` (1.1 GHz) and `lintel_agg_1200` (1.2 GHz)**, 28 checks passing
-at each period with an empty pending list, and every project check that
-`make signoff` runs passes. The synthesized netlist, the final DEF and the
-GDS are release 2.1's (`make compare-layout`), and every sign-off figure
-equals run r21's. Release 2.1.1 changes only the testbench: after a core
-reset request its router offers only the rest of the interrupted pass or
-packet and sends a new tile's packets, or a pass from its first row, only
-after the ports reopen, as the interface's reset table requires (design
-review, K2). reset_core with gaps and stalls where a test sets none, which
-failed with the old router, passes at both periods, as do all 12 runs
-under those gaps and stalls and the three reset tests over 20 seeds each,
-in the RTL and on the synthesized and final netlists. `make correlate`
-still fails at both grades: the flow's own timer reads 7 of sign-off's 50
-worst endpoints 6.6 to 6.9 ps pessimistic, over its 5 ps limit (Release,
-open).
+Release 2.2 is commit 96c125c. **Both grades are signed off on its layout:
+sign-off gives SIGNOFF PASS for `lintel_agg` (1.1 GHz) and
+`lintel_agg_1200` (1.2 GHz)**, 28 checks passing at each period with an
+empty pending list, with `--record`, in the release run r23
+(`runs/r23_release_2_2.rst`), and every project check that `make signoff`
+runs passes. Run r23 made the layout and both sign-offs from a clean clone
+of commit 1fac017, which differs from 96c125c only in the hand-off
+constraints' writer (`flow/handoff_sdc.tcl`), a file that neither the
+layout nor sign-off reads. A clean clone of 96c125c rebuilt the same
+synthesized netlist, final DEF and final netlist by SHA-256 (the SPEF
+differs only in its date) and made the hand-off views and both grades'
+read-backs. Release 2.2 changes the following:
 
-Release 2.1 (commit ce8c2b2, run r21, `runs/r21_release_2_1.rst`) is
-release 2.0.1's synthesized netlist, equal by SHA-256 to run r20's, on a
-new floorplan:
+- wr_tvalid is the write port's output register ANDed with noc_rst_n, so
+  a noc reset clears it at once, and the port's own handshake counts only
+  a beat that the port shows (specification, Section 5.1; interface,
+  Section 2). Before the fix wr_tvalid stayed 1 at the first three rising
+  noc_clk edges of a noc reset. The readies still fall at the third edge,
+  as the reset table now gives. `make check-noc-reset-valid` (a held write
+  beat and a noc reset at ten points of the noc_clk cycle, 10 seeds at
+  each period) failed 20 of 20 runs on the old RTL and passes 20 of 20 in
+  the RTL and on the synthesized and final netlists.
+- The shift mode leaves scan_en free at 5.0 ns with its 30% budget, holds
+  noc_rst_n at 1 and times the paths between the clocks as synchronous
+  ones, so scan_en is timed to all 20,779 scan enables and every clock
+  gate's test enable at both grades (worst setup +2,853.8 ps and hold
+  +95.5 ps at SS, read-back of the 1.2 GHz grade). The flow checks
+  the shift mode's setup in every repair stage.
+- The netlist is 50 um2 larger and fills release 2.1's core to 52.1%, so
+  the outline, pins and abstract stay release 2.1's (the read-back's
+  derivative comparison passes). The clock tree is built again with a skew
+  goal of 40 ps, which brings the port registers to 331.1 ps on core_clk
+  and 185.2 ps on noc_clk, within 10 ps of release 1.1's.
 
-- The core is derived from the netlist at every build: its cells, each
-  flip-flop at its scan twin's size, and the 21 macros, 17,554 um2 in all,
-  fill 201.744 x 167.400 um (3,736 sites by 620 rows) to 52.0%, in a die
-  of 206.064 x 171.720 um (aspect 1.200, 35,385 um2, inside the locked goal
-  of 35,200 to 35,500 um2). Release 2.0.1's die was 36,281 um2, fixed at
-  RTL freeze, and its netlist filled 50.7% of the core.
-- The floorplan keeps its topology, with the stripes, stack gaps and spare
-  grid derived again from the core (specification, Section 9.1).
-- The pins keep release 1.1's names, directions, layers, widths, edges and
-  order, placed for the new edges, and the read-back compares the abstract
-  with release 1.1's in a derivative mode that requires all of those and
-  reports every offset.
-- The clock trees are built with sink clusters of at most 16 registers, and
-  core_clk's first trunk buffer is one size stronger, so that the arrivals
-  at the port registers stay within 10 ps of release 1.1's.
-- The straps, taps and bump sites are laid out again for the new die, and
-  both sign-off configurations' feed points are written from the final
-  layout (`make power-sources`).
-
-Release 2.1's RTL, model, bench and constraints are release 2.0.1's. The
-standard cells' workload energy is 1.1% below release 2.0.1's at both
-grades and 14.7% and 14.9% below release 1.3's, and u_col_fifo, which had
-116 endpoints below a spare stage's cost in release 2.0.1, has none. The
-core_clk port skew is 12.1 ps at SS, over the 10 ps aim, and the read-back's
-flat hold at FF is +9.6 ps on one input, under the 10 ps margin (Release,
-open).
+The port skew at SS rose to 22.7 ps on core_clk and 10.3 ps on noc_clk in
+func mode (25.0 ps in shift mode, where every scan flip-flop faces scan_en)
+against the 10 ps aim (release 2.1: 12.1 and 3.9 ps), 2,214 endpoints at
+0.833 ns lie below a spare stage's cost against the limit of 1,632, and
+`make correlate` was not run (Release, open).
 
 ## Targets and results
 
-The table gives each target of the specification for release 2.1.1 in the
-release run r22, beside release 2.0.1's in run r20. Release 2.1.1 is
-release 2.1's layout, and run r22's sign-off figures equal run r21's, so
-the figures that the run did not measure again (energy, spare stage,
-correlation) are r21's. Both grades of a release are one layout. Register-file paths rest on the kit's typical-only
-fakeregfile views, derated by 10%, so their slacks, power and drop are
-estimates.
+The table gives each target of the specification for release 2.2 in the
+release run r23, beside release 2.1.1's in run r22 (whose layout figures
+are run r21's). Both grades of a release are one layout. Register-file
+paths rest on the kit's typical-only fakeregfile views, derated by 10%, so
+their slacks, power and drop are estimates.
 
-| Target | Limit | 2.1.1, 1.1 GHz | 2.1.1, 1.2 GHz | 2.0.1, 1.1 GHz | 2.0.1, 1.2 GHz |
+| Target | Limit | 2.2, 1.1 GHz | 2.2, 1.2 GHz | 2.1.1, 1.1 GHz | 2.1.1, 1.2 GHz |
 |---|---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 | core_clk period, func | as the grade | 0.909 ns | 0.833 ns | 0.909 ns | 0.833 ns |
 | Function, bench at the grade's period | 12 runs pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
-| Runs under gaps and stalls where a test sets none (`make check-gap-runs`, `check-k2`, `check-reset-seeds`) | every run passes, RTL and both netlists | 24 of 24 runs of the design file, 120 of 120 reset seeds, K2 case 2 of 2, on each | the same runs, both periods | reset_core fails (K2) | the same |
+| Runs under gaps and stalls where a test sets none (`make check-gap-runs`, `check-k2`, `check-reset-seeds`) | every run passes, RTL and both netlists | 24 of 24 gap runs, 120 of 120 reset seeds, K2 case 2 of 2 in the RTL; the gap runs and reset seeds also on the final netlist | the same runs, both periods | 24 of 24 runs of the design file, 120 of 120 reset seeds, K2 case 2 of 2, on each | the same runs, both periods |
 | Gate simulation, synthesized and final netlists | 24 runs pass, 4 starts each | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
-| Stimulus of a seed the same in every run (`make check-digests`) | every log of a run equal | 480 logs of 12 runs in 17 sets, both grades, the gap runs in the RTL and on both netlists, and release 2.1's bench and final-netlist runs, all equal; reset_core's stimulus adds two requests after release 2.1's, whose 15 digests it repeats | the same check | 300 logs of 12 runs, both grades, all equal | the same check |
-| Synthesized netlist | equal to release 2.0.1's | SHA-256 equal to r20's and r21's | the same | release 2.0's | the same |
-| Layout | release 2.1's | final DEF equal by SHA-256 to r21's, GDS apart from header dates (XOR of 43 layers empty) | the same | release 2.0's | the same |
-| Sustained gather rate, slowest engine, `adj_tlast` at every row end | at least 3.2 nonzeros per cycle | 3.397 | 3.400 | 3.397 | 3.400 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | at least 0; at least +20 ps at 0.833 ns | +125.6 ps | +49.6 ps | +112.0 ps | +36.0 ps |
-| Setup at SS, flat with the hand-off SPEF | at least 0 | +125.6 ps | +49.6 ps | +112.0 ps | +36.0 ps |
-| Hold at SS and FF | at least 0; at least +10 ps at FF | +28.7 ps SS, +10.6 ps FF | the same | +29.9 ps SS, +12.4 ps FF | the same |
+| Stimulus of a seed the same in every run (`make check-digests`) | every log of a run equal | not run in r23 (no earlier release's runs at hand) | the same | 480 logs of 12 runs in 17 sets, both grades, the gap runs in the RTL and on both netlists, and release 2.1's bench and final-netlist runs, all equal; reset_core's stimulus adds two requests after release 2.1's, whose 15 digests it repeats | the same check |
+| Synthesized netlist | equal to release 2.0.1's | new (write port), 71,104 cells | the same | SHA-256 equal to r20's and r21's | the same |
+| Layout | release 2.1's | new, on release 2.1's outline and pins | the same | final DEF equal by SHA-256 to r21's, GDS apart from header dates (XOR of 43 layers empty) | the same |
+| Sustained gather rate, slowest engine, `adj_tlast` at every row end | at least 3.2 nonzeros per cycle | 3.397 (sign-off) | 3.400 (sign-off) | 3.397 | 3.400 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | at least 0; at least +20 ps at 0.833 ns | +113.1 ps | +37.1 ps | +125.6 ps | +49.6 ps |
+| Setup at SS, flat with the hand-off SPEF | at least 0 | +113.1 ps | +37.1 ps | +125.6 ps | +49.6 ps |
+| Hold at SS and FF | at least 0; at least +10 ps at FF | +35.5 ps SS, +10.9 ps FF | the same | +28.7 ps SS, +10.6 ps FF | the same |
 | Equivalence | the final netlist proved equal to the synthesized RTL | proved | proved | proved | proved |
-| Port budgets, clocks, slew, capacitance | as specified | pass; clock slew 35.0 ps | pass, the same trees | pass; clock slew 31.2 ps | pass, the same trees |
-| Port skew at SS | at most 10 ps on each clock | core_clk 12.1 ps, noc_clk 3.9 ps (open) | the same trees | core_clk 17.3 ps, noc_clk 5.0 ps | the same trees |
-| Clock arrival at port registers, SS | within 10 ps of release 1.1's 1.1 GHz grade (335.1, 190.2 ps) | core_clk 340.2 ps, noc_clk 190.0 ps | the same | core_clk 339.8 ps, noc_clk 184.7 ps | the same |
+| Port budgets, clocks, slew, capacitance | as specified | pass; clock slew 26.1 ps | pass, the same trees | pass; clock slew 35.0 ps | pass, the same trees |
+| Port skew at SS | at most 10 ps on each clock | core_clk 22.7 ps, noc_clk 10.3 ps in func mode, 25.0 ps in shift mode (open) | the same trees | core_clk 12.1 ps, noc_clk 3.9 ps (open) | the same trees |
+| Clock arrival at port registers, SS | within 10 ps of release 1.1's 1.1 GHz grade (335.1, 190.2 ps) | core_clk 331.1 ps, noc_clk 185.2 ps | the same | core_clk 340.2 ps, noc_clk 190.0 ps | the same |
 | Unapproved instances in every saved netlist | 0 | 0 | 0 | 0 | 0 |
-| SLVT share of instances | at most 28% | 10.1% of logic instances | the same | 8.3% | the same |
-| Standard-cell energy, workload at TT (power check, same tile) | at most 1% above release 2.0.1's and at least 10% below release 1.3's | 237.6 nJ (27.081 mW over 8,775 ns), -1.1% against 2.0.1, -14.7% against 1.3 (278.7 nJ) | 236.6 nJ (29.452 mW over 8,033 ns), -1.1% against 2.0.1, -14.9% against 1.3 (277.9 nJ) | 240.3 nJ | 239.3 nJ |
-| Standard-cell energy, sign-off's power table | reported | 236.4 nJ | 235.4 nJ | 239.1 nJ | 238.1 nJ |
-| Total energy with the register files' estimate | reported | 1,078.4 nJ | 1,054.1 nJ | 1,081.2 nJ | 1,056.9 nJ |
-| Power at TT, workload | none | 122.9 mW | 131.2 mW | 123.2 mW | 131.6 mW |
-| Idle against workload standard-cell power | at most 15% | 1.754 mW, 6.5% | 1.869 mW, 6.3% | 1.792 mW, 6.5% | 1.911 mW, 6.4% |
-| Endpoints below one spare stage's cost (`make spare-stage`) | at most 1,632 at 0.833 ns, against the layout's own cost | 34 (144.0 ps) | 1,323 (144.0 ps) | 291 (151.9 ps) | 1,632 (151.9 ps) |
-| Spare cells | 1.5 to 2% of logic instances; every logic cell within 20 um of each gate type, 30 um of a flip-flop | 1,360 (1.51% of 90,178), worst 17.57 and 17.01 um | the same layout | 1,360 (1.51%), worst 17.78 and 17.12 um | the same layout |
-| Outline | aspect 1.2, long side north, die area 35,200 to 35,500 um2 | 206.064 x 171.720 um, 35,385 um2 | the same | 208.656 x 173.880 um, 36,281 um2 (then 36,200 to 36,400) | the same |
-| Pins | release 1.1's names, directions, layers, widths, edges and order | equal, offsets reported (derivative read-back) | the same | equal to release 1.1's in every shape | the same |
-| Starting utilization | 52% +/- 0.5% | 52.0% at the floorplan (57.2% placed) | the same layout | 50.7% (55.8% placed) | the same layout |
+| SLVT share of instances | at most 28% | 7.7% of logic instances | the same | 10.1% of logic instances | the same |
+| Standard-cell energy, workload at TT (power check, same tile) | at most 1% above release 2.0.1's and at least 10% below release 1.3's | 239.5 nJ (27.299 mW over 8,775 ns), -0.3% against 2.0.1's 240.3 nJ, -14.1% against 1.3's 278.7 nJ (recorded figures; `make energy-compare` not run) | 238.2 nJ (29.658 mW over 8,033 ns), -0.5% against 239.3 nJ, -14.3% against 277.9 nJ (the same) | 237.6 nJ (27.081 mW over 8,775 ns), -1.1% against 2.0.1, -14.7% against 1.3 (278.7 nJ) | 236.6 nJ (29.452 mW over 8,033 ns), -1.1% against 2.0.1, -14.9% against 1.3 (277.9 nJ) |
+| Standard-cell energy, sign-off's power table | reported | 238.9 nJ | 237.5 nJ | 236.4 nJ | 235.4 nJ |
+| Total energy with the register files' estimate | reported | 1,080.9 nJ | 1,056.3 nJ | 1,078.4 nJ | 1,054.1 nJ |
+| Power at TT, workload | none | 123.2 mW | 131.5 mW | 122.9 mW | 131.2 mW |
+| Idle against workload standard-cell power | at most 15% | 1.689 mW, 6.2% | 1.800 mW, 6.1% | 1.754 mW, 6.5% | 1.869 mW, 6.3% |
+| Endpoints below one spare stage's cost (`make spare-stage`) | at most 1,632 at 0.833 ns, against the layout's own cost | 458 (153.8 ps) | 2,214 (153.8 ps), over the limit (open) | 34 (144.0 ps) | 1,323 (144.0 ps) |
+| Spare cells | 1.5 to 2% of logic instances; every logic cell within 20 um of each gate type, 30 um of a flip-flop | 1,360 (1.49% of 91,372) | the same layout | 1,360 (1.51% of 90,178), worst 17.57 and 17.01 um | the same layout |
+| Outline | aspect 1.2, long side north, die area 35,200 to 35,500 um2 | 206.064 x 171.720 um, 35,385 um2 | the same | 206.064 x 171.720 um, 35,385 um2 | the same |
+| Pins | release 1.1's names, directions, layers, widths, edges and order | release 2.1's positions, derivative read-back passes | the same | equal, offsets reported (derivative read-back) | the same |
+| Starting utilization | 52% +/- 0.5% | 52.1% at the floorplan (57.5% placed) | the same layout | 52.0% at the floorplan (57.2% placed) | the same layout |
 | Routing layers | signals M1 to M7, power M8 and M9 | pass | pass | pass | pass |
-| Static drop per rail | under 3% | VDD 1.63%, VSS 1.77% | VDD 1.75%, VSS 1.89% | VDD 1.64%, VSS 1.77% | VDD 1.76%, VSS 1.89% |
+| Static drop per rail | under 3% | VDD 1.63%, VSS 1.76% | VDD 1.75%, VSS 1.88% | VDD 1.63%, VSS 1.77% | VDD 1.75%, VSS 1.89% |
 | DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass |
 | Coverage | 90% of lines and branches | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% | 99.5%, 99.2% |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| Mutants of the changed lines (`make changed-mutants`) | every one killed | 66 of 66, control passing (r22) | the same run | 66 of 66 | the same run |
-| Scan shift through every chain | 16 chains, unused spares exempt | 16 of 16 at 5 ns | the same | 16 of 16 | the same |
-| No unknown control output after reset | four-state | all 6 known, netlist and RTL | the same | all 6 known | the same |
+| Mutants of the changed lines (`make changed-mutants`) | every one killed | 66 of 66, control passing (r23) | the same run | 66 of 66, control passing (r22) | the same run |
+| Scan shift through every chain | 16 chains, unused spares exempt | 16 of 16 at 5 ns | the same | 16 of 16 at 5 ns | the same |
+| No unknown control output after reset | four-state | all 6 known, netlist and RTL | the same | all 6 known, netlist and RTL | the same |
 | Floorplan check of the final layout | utilization, outline, pins, macros, keep-outs, chains, scan_en tree, layers | all pass | the same | all pass | the same |
-| Correlation, flow and hand-off against sign-off | within 5 ps on the 50 worst endpoints | flow -6.9 to +0.1 ps (7 endpoints beyond 5 ps, open), hand-off 0.0 ps | the same | flow -3.2 to +0.1 ps, hand-off 0.0 ps | the same |
-| Size | about 50,000 placed instances planned | 90,178 placed logic cells (1,360 spares), 70,679 synthesized | the same | 90,327, 70,679 synthesized | the same |
+| Correlation, flow and hand-off against sign-off | within 5 ps on the 50 worst endpoints | not run in r23 | not run | flow -6.9 to +0.1 ps (7 endpoints beyond 5 ps, open), hand-off 0.0 ps | the same |
+| Size | about 50,000 placed instances planned | 91,372 placed logic cells (1,360 spares), 71,104 synthesized | the same | 90,178 placed logic cells (1,360 spares), 70,679 synthesized | the same |
 
 The mutant survivors are 1 and 106 (they fail `make check-bound`);
-mutant 25 is proved equivalent by `make equiv-mutant25`. Energy is the project's power check
-(`make energy-compare`) on the same workload tile as release 2.0.1's, with
-equal stimulus digests: release 2.0.1 measured in its built tree of commit
-41fe1e3 (the layout of r20) and release 1.3 in its built tree of commit
-153bf8a (the patched layout), in the same run r21. Sign-off's power table
-was run on release 2.1 only; release 2.0.1's figures in that row are r20's.
+mutant 25 is proved equivalent by `make equiv-mutant25`. Standard-cell
+energy is the project's power check in the sign-off steps of run r23, on
+the same workload tile and window as releases 2.0.1 and 2.1; the
+comparisons are with the figures recorded in runs r20 and r21, since `make
+energy-compare` needs built trees of those releases and was not run in r23.
+The workload rates are sign-off's bench figures; `make throughput` in r23
+found row and pass equal and the goal met at both periods.
 
 ## Building
 
@@ -178,10 +170,11 @@ folder (`build/checks`, `build/checks_1200`) and the grade's timing views.
 | `make check-gap-runs` | Fails when any of the digest runs fails: the 12 runs of the design file at both periods with gaps and stalls where a test sets none (20% of 1 to 4 cycles on each port, port stream seed 5) |
 | `make check-reset-seeds` | reset_core, reset_noc and reset_stall with seeds 1 to 20 (`RESET_SEEDS`) at both periods under the same gaps and stalls, port stream seed + 4; tabulates where every reset request fell (`build/lintel_agg/bench/reset_seeds/requests.txt`) and fails unless reset_core sees a core reset request inside a row, between rows and between passes at each period |
 | `make check-gap-runs-netlist`, `make check-reset-seeds-netlist` | The same runs on the synthesized or final netlist (`NETLIST_RUNS=synth` or `final`) in the four-state simulator |
+| `make check-noc-reset-valid`, `make check-noc-reset-valid-netlist`, `make check-noc-reset-valid-selftest` | reset_noc_valid with seeds 1 to 10 (`NOC_VALID_SEEDS`) at both periods: ten noc resets at points spread over the noc_clk cycle while the router holds a write beat, requiring wr_tvalid at 0 at every rising noc_clk edge of the reset and both readies at 0 from the fourth; the same runs on a netlist (`NETLIST_RUNS=synth` or `final`); and a bench with the write port's valid taken straight from its register, which must fail it at both periods |
 | `make check-router-selftest` | A bench whose router offers the next packet at once after a core reset request must fail the assertion of the router rule in reset_core at both periods |
 | `make study-period STUDY_PERIOD=PS` | Times the final layout at SS with core_clk at another period and sorts the 50 worst endpoints into units and classes; no limit is judged |
 | `make digest-runs`, `make check-digests` | The bench's runs with gaps and stalls where a test sets none, then the comparison of every run's STIMULUS and DIGEST lines over sign-off's runs of both grades (bench, gate-level runs, coverage, mutant control), those runs and, given `DIGEST_REF_1100` and `DIGEST_REF_1200`, an earlier release's sign-off bench and final-netlist runs (`build/lintel_agg/bench/digests/report.txt`); fails on any difference or a missing run |
-| `make compare-layout LAYOUT_REF_GDS=GDS` | The synthesized netlist and final DEF against a release's hashes (`LAYOUT_HASHES`, by default release 2.1's, `runs/r21_layout.sha256`), and the GDS against a reference GDS by bytes or by an XOR of every layer |
+| `make compare-layout LAYOUT_REF_GDS=GDS` | The synthesized netlist and final DEF against a release's hashes (`LAYOUT_HASHES`, by default release 2.2's, `runs/r23_layout.sha256`), and the GDS against a reference GDS by bytes or by an XOR of every layer |
 | `make pin-positions-derivative` | Writes `flow/pin_positions_derivative.tcl` (committed): release 1.0's pins placed for the outline in `flow/settings.tcl`, each keeping its name, layer, size, edge and order |
 | `make power-sources` | Writes both sign-off configurations' supply feed points at the assumed bump sites from the final layout's M9 straps |
 | `make compare-views VIEWS_REF=DIR` | Every hand-off view against a reference hand-off folder: equal, equal apart from the date written, or listed as different |
@@ -198,13 +191,16 @@ case, the reset seeds with their request table), the self-tests of the
 request table and of the router rule's assertion, the self-tests of the
 throughput comparison, the changed-line mutants, the power breakdown, the
 layout, view and energy comparisons, and the self-tests of the metal fix's
-spare, scan, floorplan and slack checks, 43 steps in all. Its function
+spare, scan, floorplan and slack checks, and the noc reset case
+with its self-test, 45 steps in all. Its function
 steps pass on SIGNOFF PARTIAL. A fix's layout and checks, the throughput,
 the power breakdown, the energy comparison, the runs on the netlists (7
 minutes in run r22) and the mutants of the changed lines (17 minutes) run
 on request, as in
-the release run, not in CI, so that CI stays under its 20-minute aim. At
-release 2.1.1 the 43 steps passed in 1,045 s (17.4 minutes) from a fresh
+the release run, not in CI, so that CI stays near its 20-minute aim. At
+release 2.2 the 45 steps passed in 1,278 s (21.3 minutes) from a fresh
+clone of commit 96c125c with an empty HOME, while the release run's
+hand-off steps ran beside it. At release 2.1.1 the 43 steps passed in 1,045 s (17.4 minutes) from a fresh
 clone of commit 5de463b with an empty HOME on an otherwise idle machine
 (sign-off of lock, design, bench, coverage and mutants 293 s, the 1.2 GHz
 grade's lock, design and bench 51 s, synthesis 73 s, the early sign-off run
@@ -237,14 +233,17 @@ spare map marking the used spare and the mask change list beside them.
 Section 13 of the integration notes gives what changed in release 1.3
 against release 1.2, Section 14 what changes in release 2.0 against
 release 1.3, Section 15 that release 2.0.1's views equal release 2.0's,
-and Section 16 what changes in release 2.1. Release 2.1.1's views are
+Section 16 what changes in release 2.1 and Section 17 what changes in
+release 2.2. Release 2.1.1's views are
 release 2.1's: in run r22 `make compare-views` found 19 of the 33 files
 equal and the other 14 equal apart from the date written.
 
 ## RTL freeze
 
-Releases 2.0.1 and 2.1 change no RTL: their RTL is release 2.0's, and
-release 2.1's synthesized netlist equals release 2.0.1's by SHA-256. Release 2.0's RTL
+Release 2.2's RTL is release 2.0's with the write port's valid gated by
+noc_rst_n (commit dd10be1, its only RTL change). Releases 2.0.1 to 2.1.1
+change no RTL: their RTL is release 2.0's, and release 2.1's synthesized
+netlist equals release 2.0.1's by SHA-256. Release 2.0's RTL
 is frozen at commit 8651509 (the pass-end fetch stop),
 its last RTL change; commit 414c91e before it folded in ECO 1's rule. No
 RTL change was made for power, since the breakdown showed no register or
@@ -260,10 +259,30 @@ final database of the build folder.
 The repository holds no tags; each release is named by its commit and the
 run that rebuilt it.
 
+Release 2.2 is commit 96c125c: a new layout with the write port's valid
+gated by noc_rst_n and scan_en timed in shift mode, on release 2.1's
+outline, pins and abstract (Status). It replaces release 2.1.1 on the main
+line. Run r23 (`runs/r23_release_2_2.rst`) made, from a clean clone of
+commit 1fac017 with the lock beside it, `make signoff GRADE=1200
+SIGNOFF_FLAGS=--record` and `make signoff SIGNOFF_FLAGS=--record` (both
+SIGNOFF PASS, with every project check), `make check-noc-reset-valid` with
+its self-test and its runs on both netlists, `make check-k2`,
+`check-gap-runs` and `check-reset-seeds` with the gap runs and reset seeds
+on the final netlist, `make throughput`, `make spare-stage`, `make
+power-breakdown` and `make changed-mutants`. Its hand-off read-backs failed
+on one port slack of the stand-alone constraints, which commit 96c125c
+mends in the constraints' writer and nowhere else, so a clean clone of
+96c125c rebuilt the layout (the synthesized netlist, final DEF and final
+netlist equal to r23's by SHA-256) and made `make handoff handoff-readback`
+for both grades and the pin and grade tables. Its `--record` runs wrote
+both configurations' figures into `runs/signoff.csv`; the synthesized
+netlist's and final DEF's hashes are in `runs/r23_layout.sha256`. Release
+2.1.1 rebuilds from a clean checkout of d0f0109 with the lock of its time.
+
 Release 2.1.1 is commit d0f0109: release 2.1's RTL, constraints, layout and
 masks with the corrected testbench (bench only), signed off as `lintel_agg`
 and `lintel_agg_1200` with SIGNOFF PASS at both grades from one commit
-(Status). It replaces release 2.1 on the main line. From a clean checkout of
+(Status), superseded by release 2.2. From a clean checkout of
 that commit with the lock beside it, `make signoff GRADE=1200
 SIGNOFF_FLAGS=--record`, `make compare-layout` against release 2.1's GDS,
 `make check-k2`, `check-gap-runs`, `check-reset-seeds` and
@@ -339,49 +358,31 @@ rebuilt in run r13 (`runs/r13_release_1_1.rst`); its two layouts come from
 commit d267bdd: the 1.1 GHz grade, signed off in run r09 and rebuilt in run
 r10 (`runs/r10_release.rst`).
 
-Open in releases 2.1.1 and 2.1, each with its best figure and cause:
+Open in release 2.2, each with its best figure and cause:
 
-- The core_clk port skew is 12.1 ps at SS, over the 10 ps aim (noc_clk
-  3.9 ps); release 2.0.1 had 17.3 ps and release 1.3 7.7 ps. The 30
-  port registers of core_clk are the scan chains' first and last
-  flip-flops and the two sideband registers, spread from the north FIFOs
-  to the south lanes behind 0 to 3 clock gates, and the tree builder
-  balances all 20,800 clock pins to its own target, not the port
-  registers as a group. The latest, u_col_fifo.read_gray[0] at 352.2 ps,
-  has one buffer level more than its neighbour 1 um away. The arrivals
-  hold within 10 ps of release 1.1's (340.2 and 190.0 ps), and every port
-  budget passes. A clock delay buffer on each early port register added 18
-  to 30 ps and was not kept (run r21, Section 3). A new layout would take
-  the chain ends from ungated leaves near the scan pins, place the
-  sideband registers near their pins and balance the port registers as a
-  group (study s22, Section 4).
-- In the read-back's flat timing with the stand-alone constraints, the
-  worst hold at FF is +9.6 ps on adj_tdata[24] (and +9.9 ps on
-  adj_tdata[59]), 0.4 ps under the 10 ps margin that a metal fix keeps;
-  sign-off's hold at FF, against the mean arrival, is +10.6 ps. The
-  stand-alone constraints time each port against its own register's
-  arrival, which the flow's hold repair does not see.
-- The flow's timing of 7 of sign-off's 50 worst endpoints at SS (in
-  u_engine_2's row-end multiply) is 6.6 to 6.9 ps pessimistic against
-  sign-off's, over the 5 ps limit of `make correlate`, which fails at both
-  grades. Each of them runs through an AO221x2_ASAP7_75t_SL whose A1 and
-  A2 share one net. The flow's timer times such inputs as switching
-  together and adds 6.37 ps to the rising A1 arc (57.2 against 50.5 ps
-  after derate); no conditional arc is the cause, since both timers take
-  the worst of the cell's four A1 arcs. A setting of the flow's timer
-  times the inputs one at a time and then agrees within 0.1 ps on all 50
-  endpoints, but neither the flow nor `make correlate` uses it (study s22,
-  Section 5). The hand-off SPEF in sign-off's timer agrees within 0.0 ps.
-- Hold at FF is +10.6 ps at both grades, 0.6 ps above its margin, and
-  setup at SS +49.6 ps at 0.833 ns.
-- A fix through a spare costs up to 144.0 ps of setup at SS, and 1,323
-  setup endpoints at 0.833 ns (34 at 0.909 ns) have less slack than that;
-  a fix there needs a cell change.
-- The SLVT share of the logic instances rose to 10.1% from 8.3%, within
-  the 28% bar; the leakage is 2.8 mW of the 131.2 mW at 0.833 ns.
-- The shift-mode Liberty models carry the func-mode arcs, because the model
-  writer ignores the scan enable's case analysis (integration notes,
-  Section 10).
+- 2,214 setup endpoints at 0.833 ns (458 at 0.909 ns) have less slack at
+  SS than one spare stage costs on this layout (153.8 ps), over the
+  specification's 1,632; release 2.1 had 1,323 against 144.0 ps. The new
+  tree's larger skew (43.7 ps at the tree) leaves setup at +37.1 ps
+  against +49.6 ps, and the stage's cost rose with it; most of the
+  endpoints are in the three engines and the layer combination. A fix in
+  metal only through a spare there needs a cell change as well. Closing it
+  needs another layout, which this release did not make.
+- The port skew at SS is 22.7 ps on core_clk and 10.3 ps on noc_clk in
+  func mode, and 25.0 ps in shift mode, where scan_en makes every scan
+  flip-flop a port register (sign-off, r23), over the 10 ps aim; release
+  2.1 had 12.1 and 3.9 ps. The port registers are the scan chains' ends and the sideband
+  registers, spread over the core, and the tree builder balances all
+  20,800 clock pins, not the port registers as a group (study s22,
+  Section 4). Every port budget passes.
+- `make correlate`, `make energy-compare`, `make check-digests` and `make
+  compare-views` were not run in r23. Release 2.1's correlation miss (the
+  flow's timer 6.6 to 6.9 ps pessimistic on AO221x2 cells with tied inputs,
+  study s22, Section 5) is in the flow's timer, not the layout, and is
+  expected to stand.
+- The noc reset's gate into the write port's handshake registers is listed
+  to sign-off as a crossing of scheme other, taken on its reason and not
+  verified by the command.
 - Register-file figures are estimates: the kit gives the fakeregfile macros
   a typical-only timing view (derated by 10%) and no layout, so the GDS
   holds them as empty cells and LVS takes them at their LEF pins. Their
@@ -395,6 +396,16 @@ Open in releases 2.1.1 and 2.1, each with its best figure and cause:
 ## Open items
 
 The following weaknesses are known. None fails a check of the release.
+
+- The bench's router, like a router reset by noc_rst_n, holds wr_tready at
+  0 during a noc reset. No test holds TREADY at 1 during reset, which
+  AXI4-Stream allows, so none shows that the write port then neither pops
+  nor counts its held beat.
+- reset_noc_valid drops noc_rst_n 1 to 3 edges after a held, waiting write
+  beat and never while wr_tvalid is 0 or a beat has just appeared. Its
+  pulses of 3 to 6 ns leave the readies unchecked in 38 of its 200 resets,
+  whose pulse ends before a fourth edge, and its check of the fourth edge
+  assumes no synchronizer stage resolves late, as none does in simulation.
 
 - The bench's router keeps the reset table's rule since release 2.1.1
   (design review, K2). A core reset request between passes with the next
