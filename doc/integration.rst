@@ -223,9 +223,9 @@ provide for each reset alone.
 |                  | slice keeps its inputs closed and does |                                        |
 |                  | not enter reset.                       |                                        |
 +------------------+----------------------------------------+----------------------------------------+
-| Input ports      | Closed from the request until both     | Closed from the fourth rising noc_clk  |
-|                  | domains have left reset.               | edge after noc_rst_n falls until both  |
-|                  |                                        | domains have left reset.               |
+| Input ports      | Closed from the fourth rising noc_clk  | Closed from the fourth rising noc_clk  |
+|                  | edge after core_rst_n falls until both | edge after noc_rst_n falls until both  |
+|                  | domains have left reset.               | domains have left reset.               |
 +------------------+----------------------------------------+----------------------------------------+
 | Restart          | Send the tile again from its           | The same.                              |
 |                  | configuration packet. The slice        |                                        |
