@@ -650,6 +650,10 @@ SPARE_PATHS      := 50
 SPARE_LENGTH_UM  := 20
 SPARE_LAYERS     := M2 M3 M4
 SPARE_VIAS       := V1 V2
+# LINTEL-AGG Specification, Section 12, target "Endpoints below a spare
+# stage": at most this many setup endpoints at the layout's period with less
+# slack than one spare stage costs on the layout itself.
+SPARE_LIMIT      := 1632
 SPARE_GRADES     := $(LAYOUT_GRADE) $(filter-out $(LAYOUT_GRADE),$(GRADES))
 SPARE_ENV         = FLOW_HOME=$(FLOW_HOME) STAGE_NETLIST=$(SPARE_NETLIST) STAGE_SPEF=$(SPARE_SPEF) \
                     STAGE_SDC=$(FUNC_SDC) STAGE_SETTINGS=flow/settings.tcl STAGE_PATHS=$(SPARE_PATHS)
@@ -673,7 +677,8 @@ spare-stage: scripts/spare_stage.tcl scripts/spare_endpoints.py flow/settings.tc
 	@grep "^stage:" $(SPARE_STAGE)/stage.log
 	@$(PYTHON) scripts/spare_endpoints.py report --networks $(SPARE_STAGE)/networks.json \
 	  --stage $(SPARE_STAGE)/stage.csv --grades $(SPARE_GRADES:%=$(SPARE_STAGE)/%) --netlist $(SPARE_NETLIST) \
-	  --spef $(SPARE_SPEF) --csv $(SPARE_STAGE)/below_cost.csv --out $(SPARE_STAGE)/report.txt > /dev/null
+	  --spef $(SPARE_SPEF) --csv $(SPARE_STAGE)/below_cost.csv --out $(SPARE_STAGE)/report.txt \
+	  --limit $(SPARE_LIMIT) > /dev/null || { grep "^stage:" $(SPARE_STAGE)/report.txt; exit 1; }
 	@grep "^stage:" $(SPARE_STAGE)/report.txt
 	@grep -q "^stage: cost of one spare stage" $(SPARE_STAGE)/report.txt
 
@@ -694,6 +699,18 @@ spare-stage-selftest: scripts/spare_stage.tcl scripts/spare_endpoints.py tests/c
 	@grep -q "^stage: cost of one spare stage 60.0 ps" $(SPARE_SELFTEST)/good.log
 	@grep -q "^stage: 0.833 ns: 2 of 3 core_clk endpoints below 60.0 ps" $(SPARE_SELFTEST)/good.log
 	@grep -q "^stage: 0.833 ns: 1 endpoints of spare cells left out" $(SPARE_SELFTEST)/good.log
+	@$(PYTHON) scripts/spare_endpoints.py report --networks $(SPARE_SELFTEST)/networks.json \
+	    --stage tests/cases/spare_stage.csv --grades tests/cases/spare_grade --netlist none --spef none \
+	    --csv $(SPARE_SELFTEST)/at_limit.csv --out $(SPARE_SELFTEST)/at_limit.txt --limit 2 \
+	    > $(SPARE_SELFTEST)/at_limit.log 2>&1 || \
+	  { cat $(SPARE_SELFTEST)/at_limit.log; echo "selftest: the report failed with 2 endpoints at a limit of 2"; exit 1; }
+	@if $(PYTHON) scripts/spare_endpoints.py report --networks $(SPARE_SELFTEST)/networks.json \
+	    --stage tests/cases/spare_stage.csv --grades tests/cases/spare_grade --netlist none --spef none \
+	    --csv $(SPARE_SELFTEST)/over_limit.csv --out $(SPARE_SELFTEST)/over_limit.txt --limit 1 \
+	    > $(SPARE_SELFTEST)/over_limit.log 2>&1; then \
+	  echo "selftest: the report passed 2 endpoints below the cost at a limit of 1"; exit 1; fi
+	@grep -q "^FAIL spare stage: 2 endpoints at 0.833 ns below the cost of 60.0 ps, over the limit of 1" \
+	  $(SPARE_SELFTEST)/over_limit.log
 	@if $(SPARE_ENV) STAGE_NETLIST=tests/cases/power_bad.v STAGE_SPEF=$(SPARE_SELFTEST)/missing.spef \
 	    STAGE_STEP=endpoints STAGE_OUT=$(SPARE_SELFTEST) $(STA) scripts/spare_stage.tcl > $(SPARE_SELFTEST)/missing.log 2>&1; \
 	  then echo "selftest: the timing step ran without its SPEF"; exit 1; fi
@@ -714,7 +731,7 @@ spare-stage-selftest: scripts/spare_stage.tcl scripts/spare_endpoints.py tests/c
 	    --csv $(SPARE_SELFTEST)/short_endpoints.csv --out $(SPARE_SELFTEST)/short.txt > $(SPARE_SELFTEST)/short.log 2>&1; \
 	  then echo "selftest: the report passed a stage table without a gate"; exit 1; fi
 	@grep -q "^FAIL spare stage: .*short.csv: XOR2xp5_ASAP7_75t_L timed on 1 of 2 paths" $(SPARE_SELFTEST)/short.log
-	@echo "selftest: the spare stage check failed on a missing SPEF, an empty path list, an unparsed SPEF line and a short stage table, as it must"
+	@echo "selftest: the spare stage check failed on a missing SPEF, an empty path list, an unparsed SPEF line, a short stage table and a count over its limit, as it must"
 
 # ---------------------------------------------------------------------------
 # Pin table of the integration notes

@@ -332,9 +332,16 @@ def command_report(args):
             writer.writerow([row["clock"], row["unit"], row["endpoint"], f"{row['slack']:.2f}"] +
                             [f"{other[key]:.2f}" if key in other else "" for other in others])
     lines.append(f"stage: {len(tight)} endpoints below the cost at {first['label']} written to {args.csv}")
+    over = args.limit is not None and len(tight) > args.limit
+    if args.limit is not None:
+        lines.append(f"stage: {first['label']}: {len(tight)} endpoints below the cost, at most {args.limit} "
+                     f"allowed: {'over the limit' if over else 'within the limit'}")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    if over:
+        fail(f"{len(tight)} endpoints at {first['label']} below the cost of {cost:.1f} ps, over the limit of "
+             f"{args.limit}")
 
 
 def main():
@@ -360,6 +367,8 @@ def main():
     report.add_argument("--spef", required=True)
     report.add_argument("--csv", required=True)
     report.add_argument("--out", required=True)
+    report.add_argument("--limit", type=int,
+                        help="most endpoints of the first grade below the cost; more fails the report")
     args = parser.parse_args()
     if args.command == "wiring":
         command_wiring(args)

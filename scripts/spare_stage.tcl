@@ -231,12 +231,20 @@ proc apply_model {model} {
   }
 }
 
+# The worst setup path to a pin. An endpoint that two path groups reach (a
+# register behind a crossing with its own bound) has one path in each.
 proc endpoint_path {pin} {
   set ends [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1]
-  if {[llength $ends] != 1} {
+  if {[llength $ends] == 0} {
     error "stage: no setup path to [get_full_name $pin]"
   }
-  return [lindex $ends 0]
+  set worst [lindex $ends 0]
+  foreach end $ends {
+    if {[$end slack] < [$worst slack]} {
+      set worst $end
+    }
+  }
+  return $worst
 }
 
 proc close_to {first second tolerance} {
