@@ -42,6 +42,7 @@ NETLIST     := $(BUILD)/synth.v
 FUNC_SDC    := constraints/lintel_agg_func.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/scan.tcl flow/pins.tcl flow/reports.tcl flow/checks.tcl flow/modes.tcl \
+               flow/clocks.tcl \
                flow/pin_positions_derivative.tcl
 MAX_SLVT    := 28
 

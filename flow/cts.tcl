@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/libraries.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/modes.tcl
+source $flow_dir/clocks.tcl
 
 # ---------------------------------------------------------------------------
 # Placed design
@@ -88,6 +89,17 @@ dict for {clock count} $clock_root_delay {
 # constraints are read again once the tree stands.
 set ::clock_tree_built 1
 read_sdc $func_sdc
+
+# ---------------------------------------------------------------------------
+# Port registers
+# ---------------------------------------------------------------------------
+# The tree is balanced over all its registers, not over the few that face
+# the ports, so those that it reaches early are brought towards their mean
+# here, ahead of the repairs.
+estimate_parasitics -placement
+report_port_arrivals cts-tree
+balance_port_registers cts
+report_port_arrivals cts-balanced
 
 # Setup is repaired in functional mode, with scan_en held at 0 as the
 # constraints say, so that the scan enable's tree to the clock gates' test

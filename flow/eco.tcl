@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/libraries.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/modes.tcl
+source $flow_dir/clocks.tcl
 
 # ---------------------------------------------------------------------------
 # Routed design and its parasitics
@@ -38,72 +39,8 @@ foreach corner [dict keys $corners] {
 set block [ord::get_db_block]
 
 # Port registers
-# The chip times each port against the mean arrival at the registers that
-# face the ports, so their arrivals are reported on the routed parasitics
-# ahead of the repairs. Clock gates are left out, since the gated registers
-# behind them carry their arrival.
-proc clock_arrival {pin_name} {
-  sta::redirect_string_begin
-  report_arrival -digits 4 -scene ss [get_pins $pin_name]
-  set text [sta::redirect_string_end]
-  if {![regexp -line {^\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $text -> clock late]} {
-    return {}
-  }
-  list $clock $late
-}
-
-proc port_register_pins {} {
-  global scan_enable_port async_ports
-  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
-  set inputs {}
-  foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if {$name ni $clock_ports && $name ne $scan_enable_port && $name ni $async_ports} {
-      lappend inputs $port
-    }
-  }
-  set pins {}
-  foreach path [find_timing_paths -from $inputs -path_delay max -corner ss -group_path_count 100000 \
-                  -endpoint_path_count 1] {
-    set end [get_property $path endpoint]
-    if {[get_property $end is_port]} {
-      continue
-    }
-    set cell [get_cells -of_objects $end]
-    if {![get_property [get_lib_cells -of_objects $cell] is_sequential] ||
-        [string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
-      continue
-    }
-    foreach clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
-      dict set pins [get_full_name $clock_pin] 1
-    }
-  }
-  foreach path [find_timing_paths -to [all_outputs] -path_delay max -corner ss -group_path_count 100000 \
-                  -endpoint_path_count 1] {
-    set start [get_property $path startpoint]
-    if {[get_property $start is_port] ||
-        [string match ICG* [get_property [get_lib_cells -of_objects [get_cells -of_objects $start]] name]]} {
-      continue
-    }
-    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_clock == 1"] {
-      dict set pins [get_full_name $clock_pin] 1
-    }
-  }
-  dict keys $pins
-}
-
-set port_arrivals {}
-foreach pin [port_register_pins] {
-  set arrival [clock_arrival $pin]
-  if {[llength $arrival]} {
-    dict lappend port_arrivals {*}$arrival
-  }
-}
-dict for {clock values} $port_arrivals {
-  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-  puts [format "eco: %d %s port registers at SS, arrival %.1f to %.1f ps, mean %.1f ps" [llength $values] $clock \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
-}
+# Their arrivals on the routed parasitics, ahead of the repairs.
+report_port_arrivals eco
 
 # Fill and decap cells go, so that repair buffers find room.
 set fill_removed 0

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/libraries.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/modes.tcl
+source $flow_dir/clocks.tcl
 
 read_db $build_dir/6_final.odb
 foreach corner [dict keys $corners] {
@@ -28,6 +29,7 @@ report_checks -path_delay max -corner ss -group_path_count 3 -fields {slew cap f
 report_checks -path_delay min -corner ff -group_path_count 3 -fields {slew cap fanout} >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts "final: worst paths in $report"
+report_port_arrivals final
 
 # ---------------------------------------------------------------------------
 # Shift mode

@@ -30,6 +30,15 @@ global_route -start_incremental
 set_max_fanout $max_fanout [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# A metal-only fix adds one spare stage to a path, so setup is repaired once
+# more towards the cost of one spare stage, by a change of threshold voltage
+# alone and to LVT at most: sizing, buffering and SLVT cost more energy per
+# endpoint won. The approved cell list is set again behind it.
+set_dont_use [get_lib_cells $spare_setup_barred]
+repair_timing -setup -setup_margin $spare_setup_margin -sequence vt_swap
+unset_dont_use [get_lib_cells $spare_setup_barred]
+set_dont_use [get_lib_cells -quiet $barred_cells]
 repair_shift_setup global_route $setup_margin
 
 # Hold is repaired with scan_en free, so that shift paths get their repair.

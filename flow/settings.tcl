@@ -115,6 +115,10 @@ set place_seed        1
 set cts_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root          BUFx12_ASAP7_75t_L
 set cts_wire_layer    M5
+# A skew goal of 40 ps, where the tree builder keeps its own balance (7 to
+# 10 levels on core_clk). A tighter goal pads the early branches to the
+# deepest one and brings the registers in well after release 1.1's
+# insertion delay, which stronger trunk buffers cannot win back.
 set cts_max_skew      40
 
 # Sink clusters of at most 16 registers. On this core the tool's own choice
@@ -122,19 +126,27 @@ set cts_max_skew      40
 # left 4,116 endpoints below a spare stage's cost against 1,323.
 set cts_cluster_size  16
 
-# With a skew goal of 30 ps the tree builder padded the early branches of
-# core_clk to the deepest one (12 levels, 393 to 421 ps at the tree), and
-# the port registers came in 36 ps after release 1.1's insertion delay.
-# At 40 ps it keeps its own balance (7 to 10 levels, 346 to 390 ps).
-
 # Buffers at the root of each clock, by count, and levels below the root
 # whose buffers are one size stronger, that bring its insertion delay at the
 # registers near release 1.1's
 set clock_root_buffer BUFx4_ASAP7_75t_L
 set clock_root_delay  {noc_clk 1}
 set clock_trunk_levels {core_clk 1}
+
+# A port register that the tree reaches more than this before the mean of
+# its clock's port registers gets a clock buffer of its own (clocks.tcl).
+set port_skew_goal    6
+set port_delay_cell   BUFx3_ASAP7_75t_L
+
 set hold_margin       10
 set setup_margin      20
+
+# Setup slack that a repair on global routes aims for at each endpoint by
+# threshold voltage alone, about one spare stage's cost on this layout (make
+# spare-stage reports the cost), and the cells that it may not use.
+set spare_setup_margin 160
+set spare_setup_barred *_ASAP7_75t_SL
+
 set eco_setup_margin  30
 set hold_barred       {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL}
 
