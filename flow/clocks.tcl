@@ -90,48 +90,138 @@ proc report_port_arrivals {stage} {
   }
 }
 
-# A port register that the tree reaches more than port_skew_goal before its
-# clock's mean gets one clock buffer of its own, placed at the register,
-# ahead of its clock pin. The buffer is kept only where the register then
-# lies nearer the mean than before, since one buffer adds more delay than a
-# register near the goal lacks; otherwise the buffer and its net are taken
-# out and the pin goes back to its leaf net. Registers that come late are
-# left as they are. Run on a propagated tree, ahead of the repairs behind it.
-proc balance_port_registers {stage} {
-  global port_skew_goal port_delay_cell
+# Largest distance from the mean of the given clock pins' arrivals.
+proc port_deviation {pins mean} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, abs([lindex [clock_arrival $pin] 1] - $mean))}]
+  }
+  return $worst
+}
+
+# Driver of the net on a clock pin, or an empty string.
+proc net_driver_inst {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return {}
+}
+
+# The tree is balanced over all its registers, not over the port registers,
+# so each port register further than port_skew_goal from its clock's mean is
+# brought towards it, the farthest first, in two steps, the mean being taken
+# again before each register:
+# - the leaf buffer that drives it takes the size of port_leaf_cells that
+#   brings the port registers on that leaf nearest the mean (a smaller one
+#   is later, a larger one earlier);
+# - a register still early by more than the goal gets a clock buffer of its
+#   own (port_delay_cell) at the register, sized among port_leaf_cells to
+#   bring it nearest the mean, kept only where the register then lies nearer
+#   the mean than before, and taken out otherwise.
+# Run on a propagated tree, ahead of the repairs behind it. With parasitics
+# read from the extraction of the routed database (routed 1), only the leaf
+# buffers are resized, since a resized cell keeps its nets and their
+# parasitics, and no buffer is added; a resized leaf buffer is left free to
+# move for the placement and routing of what changed.
+proc balance_port_registers {stage {routed 0}} {
+  global port_skew_goal port_delay_cell port_leaf_cells
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set resized 0
   set delayed 0
   dict for {clock entries} [port_arrivals] {
     set mean [mean_arrival $entries]
-    foreach entry [lsort -real -index 1 $entries] {
-      lassign $entry pin late
-      set early [expr {$mean - $late}]
-      if {$early <= $port_skew_goal} {
-        break
-      }
+    set pins [lmap entry $entries {lindex $entry 0}]
+    set terms {}
+    foreach pin $pins {
+      dict set terms $pin [sta::sta_to_db_pin [get_pins $pin]]
+    }
+    set order [lsort -real -decreasing -index 1 [lmap entry $entries {
+      list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]}]]
+    foreach item $order {
+      set pin [lindex $item 0]
+      set mean [expr {[tcl::mathop::+ {*}[lmap other $pins {lindex [clock_arrival $other] 1}]] / double([llength $pins])}]
       set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      set leaf [$iterm getNet]
+      set before [expr {[lindex [clock_arrival $pin] 1] - $mean}]
+      if {abs($before) <= $port_skew_goal} {
+        continue
+      }
+
+      # Leaf buffer size
+      set driver [net_driver_inst $leaf]
+      if {$driver ne "" && [[$driver getMaster] getName] in $port_leaf_cells} {
+        set mates {}
+        foreach other $pins {
+          if {[[dict get $terms $other] getNet] eq $leaf} {
+            lappend mates $other
+          }
+        }
+        set original [[$driver getMaster] getName]
+        set best $original
+        set best_cost [port_deviation $mates $mean]
+        foreach cell $port_leaf_cells {
+          if {$cell eq $original} {
+            continue
+          }
+          replace_cell [$driver getName] $cell
+          if {!$routed} {
+            estimate_parasitics -placement
+          }
+          set cost [port_deviation $mates $mean]
+          if {$cost < $best_cost - 0.05} {
+            set best $cell
+            set best_cost $cost
+          }
+        }
+        replace_cell [$driver getName] $best
+        if {!$routed} {
+          estimate_parasitics -placement
+        }
+        if {$best ne $original} {
+          incr resized
+          if {[$driver getPlacementStatus] eq "LOCKED"} {
+            $driver setPlacementStatus PLACED
+          }
+          puts [format "%s: %s %+.1f ps from the %s mean, leaf buffer %s from %s to %s, %d port registers on it within %.1f ps" \
+            $stage $pin $before $clock [$driver getName] $original $best [llength $mates] $best_cost]
+        }
+      }
+
+      # Clock buffer of its own
+      set early [expr {$mean - [lindex [clock_arrival $pin] 1]}]
+      if {$routed || $early <= $port_skew_goal} {
+        continue
+      }
       set leaf [$iterm getNet]
       lassign [[$iterm getInst] getLocation] x y
       insert_buffer -buffer_cell $port_delay_cell -load_pins [list $pin] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name portclk -net_name portclk
+      set own [$iterm getNet]
+      set buffer [net_driver_inst $own]
+      if {$buffer eq "" || [[$buffer getMaster] getName] ne $port_delay_cell} {
+        error "$stage: no $port_delay_cell drives $pin"
+      }
+      set size $port_delay_cell
+      set now {}
+      foreach cell [concat [list $port_delay_cell] $port_leaf_cells] {
+        replace_cell [$buffer getName] $cell
+        estimate_parasitics -placement
+        set offset [expr {[lindex [clock_arrival $pin] 1] - $mean}]
+        if {$now eq "" || abs($offset) < abs($now) - 0.05} {
+          set now $offset
+          set size $cell
+        }
+      }
+      replace_cell [$buffer getName] $size
       estimate_parasitics -placement
-      set now [lindex [clock_arrival $pin] 1]
-      if {abs($now - $mean) < $early} {
+      if {abs($now) < $early} {
         incr delayed
-        set verdict kept
+        set verdict "kept as $size"
       } else {
-        set own [$iterm getNet]
-        set buffer {}
-        foreach term [$own getITerms] {
-          if {[$term isOutputSignal]} {
-            set buffer [$term getInst]
-          }
-        }
-        if {$buffer eq "" || [[$buffer getMaster] getName] ne $port_delay_cell} {
-          error "$stage: no $port_delay_cell drives $pin"
-        }
         $iterm disconnect
         $iterm connect $leaf
         odb::dbInst_destroy $buffer
@@ -139,9 +229,9 @@ proc balance_port_registers {stage} {
         estimate_parasitics -placement
         set verdict "taken out"
       }
-      puts [format "%s: %s %.1f ps before the %s mean, %.1f ps from it behind one %s, %s" \
-        $stage $pin $early $clock [expr {$now - $mean}] $port_delay_cell $verdict]
+      puts [format "%s: %s %.1f ps before the %s mean, %+.1f ps from it behind a clock buffer of its own, %s" \
+        $stage $pin $early $clock $now $verdict]
     }
   }
-  puts "$stage: $delayed port registers delayed towards the mean of their clock"
+  puts "$stage: $resized leaf buffers resized and $delayed port registers given a clock buffer of their own"
 }

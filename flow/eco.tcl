@@ -101,6 +101,12 @@ dict for {clock levels} $clock_trunk_levels {
   puts "eco: $resized buffers of the first $levels levels of $clock one size stronger"
 }
 
+# The port registers are balanced again on the routed parasitics, where
+# routing has moved their arrivals from the estimates behind the tree, by
+# leaf buffer sizes alone.
+balance_port_registers eco 1
+report_port_arrivals eco-balanced
+
 
 set_dont_use $hold_barred
 

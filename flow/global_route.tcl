@@ -29,6 +29,45 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 set_max_fanout $max_fanout [current_design]
 repair_design
+# A register whose data input a full or half adder's output drives directly
+# takes a spare stage at a far higher cost than one behind any other gate,
+# since that output is the weakest in the library. Its setup is repaired
+# with spare_weak_margin more, by a larger clock uncertainty on its clock
+# pin during the repairs below.
+set weak_pins {}
+foreach pin [get_pins -hierarchical */D] {
+  set cell [get_cells -of_objects $pin]
+  if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name]
+    foreach pattern $spare_weak_drivers {
+      if {[string match $pattern $master]} {
+        lappend weak_pins [get_pins -of_objects $cell -filter "is_clock == 1"]
+      }
+    }
+  }
+}
+# A clock pin's own uncertainty replaces its clock's, so the clock's is read
+# off one register's setup slack with and without a pin uncertainty of 0.
+if {![llength $weak_pins]} {
+  error "global_route: no register behind an adder output"
+}
+set probe [lindex $weak_pins 0]
+set probe_end [get_pins -of_objects [get_cells -of_objects $probe] -filter "lib_pin_name == D"]
+set with_clock [get_property [lindex [find_timing_paths -to $probe_end -path_delay max] 0] slack]
+set_clock_uncertainty -setup 0 $probe
+set without [get_property [lindex [find_timing_paths -to $probe_end -path_delay max] 0] slack]
+set core_uncertainty [expr {$without - $with_clock}]
+set_clock_uncertainty -setup [expr {$core_uncertainty + $spare_weak_margin}] $weak_pins
+puts [format "global_route: %d registers behind an adder output repaired with %s ps more than the clock's %.1f ps" \
+  [llength $weak_pins] $spare_weak_margin $core_uncertainty]
+
 repair_timing -setup -setup_margin $setup_margin
 
 # A metal-only fix adds one spare stage to a path, so setup is repaired once
@@ -39,6 +78,7 @@ set_dont_use [get_lib_cells $spare_setup_barred]
 repair_timing -setup -setup_margin $spare_setup_margin -sequence vt_swap
 unset_dont_use [get_lib_cells $spare_setup_barred]
 set_dont_use [get_lib_cells -quiet $barred_cells]
+unset_clock_uncertainty -setup $weak_pins
 repair_shift_setup global_route $setup_margin
 
 # Hold is repaired with scan_en free, so that shift paths get their repair.

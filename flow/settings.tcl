@@ -133,9 +133,15 @@ set clock_root_buffer BUFx4_ASAP7_75t_L
 set clock_root_delay  {noc_clk 1}
 set clock_trunk_levels {core_clk 1}
 
-# A port register that the tree reaches more than this before the mean of
-# its clock's port registers gets a clock buffer of its own (clocks.tcl).
+# A port register further than this from the mean of its clock's port
+# registers has its leaf buffer resized among these cells, and one still
+# early gets a clock buffer of its own, sized among them (clocks.tcl). The
+# RVT buffers give the later steps; the trees themselves stay LVT.
 set port_skew_goal    6
+set port_leaf_cells   {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                       BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+                       BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                       BUFx8_ASAP7_75t_R}
 set port_delay_cell   BUFx3_ASAP7_75t_L
 
 set hold_margin       10
@@ -146,6 +152,13 @@ set setup_margin      20
 # spare-stage reports the cost), and the cells that it may not use.
 set spare_setup_margin 160
 set spare_setup_barred *_ASAP7_75t_SL
+
+# Drivers whose output takes a spare stage at a far higher cost than other
+# gates (the adder outputs, the weakest in the library), and the setup
+# margin that the registers behind them get on top of the others' during the
+# repairs on global routes.
+set spare_weak_drivers {FAx1_* HAxp5_*}
+set spare_weak_margin 40
 
 set eco_setup_margin  30
 set hold_barred       {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL}
