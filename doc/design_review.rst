@@ -442,3 +442,16 @@ are recorded in runs/.
 |      | nothing.                                 |          | setup in each repair stage and repairs it    | in each repair stage (r23) |
 |      |                                          |          | where it misses.                             |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| M3   | The 40 ps tree of release 2.2 spread the | medium   | Behind the tree and again on the routed      | Sign-off's port skew       |
+|      | port registers at SS: 22.7 ps on         |          | parasitics, each port register further than  | items: 5.0 and 3.0 ps      |
+|      | core_clk and 10.3 ps on noc_clk from     |          | 6 ps from its clock's mean has its leaf      | (r24)                      |
+|      | their means, against the 10 ps target.   |          | buffer resized to bring the registers on     |                            |
+|      |                                          |          | that leaf nearest the mean; one still early  |                            |
+|      |                                          |          | may get a clock buffer of its own.           |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| M4   | 2,214 setup endpoints at 0.833 ns lay    | high     | make spare-stage fails over the limit.       | make spare-stage: fails on |
+|      | below a spare stage's cost against the   |          | Global routing repairs setup towards 160 ps  | r23's layout, 1,271 below  |
+|      | 1,632 allowed, and make spare-stage      |          | by Vt alone, to LVT, and gives registers     | 137.9 ps in r24            |
+|      | passed.                                  |          | behind adder outputs, where a spare stage    |                            |
+|      |                                          |          | costs most, 40 ps more.                      |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+

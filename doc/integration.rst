@@ -22,9 +22,12 @@ placed for the new edges, so a chip floorplan that took an earlier release
 needs the new outline and pin positions, and no other change. Release 2.2
 is a new layout on release 2.1's outline, pins and abstract, in which a noc
 reset clears ``wr_tvalid`` at once and shift mode times ``scan_en``
-(Section 17). Section 11 gives each grade's timing, clocks, power and drop
-side by side. Figures without a named run come from run r23, the release run of
-2.2, with the sign-off and read-back of its layout at both periods. Figures
+(Section 17). Release 2.3 is a new layout of release 2.2's netlist on the
+same outline, pins and abstract, with its port registers balanced on each
+clock and more room for a metal-only fix (Section 18). Section 11 gives
+each grade's timing, clocks, power and drop side by side. Figures without a
+named run come from run r24, the release run of 2.3, with the sign-off and
+read-back of its layout at both periods. Figures
 that rest on the register files' typical-only timing view or on their
 specified power are estimates.
 
@@ -110,10 +113,10 @@ must then drive both clocks from one source.
 The following table gives the insertion delay of each tree, taken as the mean
 arrival at the registers that face the ports, and the largest distance of
 those arrivals from that mean (port skew), from the func-mode clock checks of
-sign-off run r23. Both grades share these trees. They differ from release
-1.1's 1.1 GHz grade (core_clk 335.1 ps, noc_clk 190.2 ps at SS) by -4.0 and
--5.0 ps at SS, within the 10 ps that chips balanced to it allow, and from
-release 2.1's (340.2 and 190.0 ps) by -9.1 and -4.8 ps. The chip tree must
+sign-off run r24. Both grades share these trees. They differ from release
+1.1's 1.1 GHz grade (core_clk 335.1 ps, noc_clk 190.2 ps at SS) by -4.9 and
+-4.7 ps at SS, within the 10 ps that chips balanced to it allow, and from
+release 2.2's (331.1 and 185.2 ps) by -0.9 and +0.3 ps. The chip tree must
 deliver each clock to its pin so that the slice's port registers and the
 router's registers see the same edge, which means the router's registers are
 balanced against the pin arrival plus this insertion delay. The Liberty
@@ -123,31 +126,33 @@ models carry the range of each tree's insertion delay over all its registers
 +-----------+--------+------------------------+-----------------+
 | Clock     | Corner | Insertion delay (ps)   | Port skew (ps)  |
 +===========+========+========================+=================+
-| core_clk  | SS     | 331.1                  | 22.7            |
+| core_clk  | SS     | 330.2                  | 5.0             |
 +-----------+--------+------------------------+-----------------+
-| core_clk  | TT     | 244.5                  | 17.5            |
+| core_clk  | TT     | 243.7                  | 6.9             |
 +-----------+--------+------------------------+-----------------+
-| core_clk  | FF     | 194.9                  | 14.8            |
+| core_clk  | FF     | 194.2                  | 8.9             |
 +-----------+--------+------------------------+-----------------+
-| noc_clk   | SS     | 185.2                  | 10.3            |
+| noc_clk   | SS     | 185.5                  | 3.0             |
 +-----------+--------+------------------------+-----------------+
-| noc_clk   | TT     | 134.6                  | 5.7             |
+| noc_clk   | TT     | 134.8                  | 3.8             |
 +-----------+--------+------------------------+-----------------+
-| noc_clk   | FF     | 105.8                  | 4.8             |
+| noc_clk   | FF     | 105.9                  | 5.0             |
 +-----------+--------+------------------------+-----------------+
 
 The trees are built with a skew goal of 40 ps and sink clusters of at most
-16 registers, and noc_clk has one BUFx4_ASAP7_75t_L at its root. The skew
-over all 20,800 clock pins is 43.1 ps, and the clock slew at the register
-and macro clock pins is at most 26.1 ps at TT (limit 60 ps). The port skew
-at SS is 22.7 ps on core_clk, over its 30 port registers, and 10.3 ps on
-noc_clk, over its 789, against 12.1 and 3.9 ps in release 2.1. Both miss
-the 10 ps aim (LINTEL-AGG Specification, Section 12). The stand-alone
-constraints carry each port register's own arrival, and every port slack is
-positive in them. In shift mode ``scan_en`` makes every scan flip-flop a
-port register, and the port skew at SS is 25.0 ps on core_clk and 12.8 ps on
-noc_clk. The spare flip-flops and clock gates have their clock pins tied low
-and are on no tree.
+16 registers, and noc_clk has one BUFx4_ASAP7_75t_L at its root. Behind the
+tree and again on the routed parasitics, the leaf buffers of port registers
+far from their clock's mean are resized (seven in each step, among them
+RVT buffers), which brings the port skew at SS to 5.0 ps on core_clk, over
+its 30 port registers, and 3.0 ps on noc_clk, over its 789, within the
+10 ps of the LINTEL-AGG Specification (Section 12); release 2.2 had 22.7
+and 10.3 ps. The skew over all 20,800 clock pins is 41.4 ps, and the clock
+slew at the register and macro clock pins is at most 38.9 ps at TT (limit
+60 ps), at a resized leaf. The stand-alone constraints carry each port
+register's own arrival. In shift mode ``scan_en`` makes every scan
+flip-flop a port register, and the port skew at SS is 24.3 ps on core_clk
+and 12.2 ps on noc_clk. The spare flip-flops and clock gates have their
+clock pins tied low and are on no tree.
 
 4. Port budgets
 ===============
@@ -268,11 +273,11 @@ run r09.
 The 3% limit covers the drop inside the slice from its M9 straps to every cell
 and macro. The chip grid and package up to those straps must fit in what
 remains of the chip's budget. The drop table above is release 1.0's. On
-release 2.2's layout, fed at the bump sites of release 2.1's die (Section
+release 2.3's layout, fed at the bump sites of release 2.1's die (Section
 16.3), the drop is 1.63% (VDD) and 1.76% (VSS) in the 1.1 GHz grade and
-1.75% and 1.88% in the 1.2 GHz grade (run r23). The slice draws 123.2 mW in
+1.75% and 1.88% in the 1.2 GHz grade (run r24). The slice draws 123.4 mW in
 the workload window at TT in the 1.1 GHz grade, of which 96.0 mW is the
-register files' specified power (an estimate), and 131.5 mW in the 1.2 GHz
+register files' specified power (an estimate), and 131.7 mW in the 1.2 GHz
 grade (101.9 mW).
 
 7. Scan
@@ -285,7 +290,7 @@ flip-flops of one clock, so no chain needs a lockup latch. Each scan
 flip-flop passes its QN to the next, and the chains also pass through
 inverting buffers, so a chain inverts its data when the count of inversions
 along it is odd. The following table gives each chain as stitched in run
-r23, with that polarity, from the trace of the final netlist.
+r24, with that polarity, from the trace of the final netlist.
 
 =====  ========  ===========  ========
 Chain  Clock     Flip-flops   Inverts
@@ -316,8 +321,8 @@ the clocks are timed as synchronous paths of the shift period, so its paths
 to every scan enable and clock-gate test enable of either clock are timed.
 Hold between the clocks stays cut. The chip must hold ``noc_rst_n`` at 1
 while it shifts and captures. In flat shift timing with the stand-alone
-constraints ``scan_en`` has +2,853.8 ps of setup and +95.5 ps of hold at SS
-(run r23). The scan shift simulation of run r23 shifted
+constraints ``scan_en`` has +2,859.8 ps of setup and +95.5 ps of hold at SS
+(run r24). The scan shift simulation of run r24 shifted
 64 bits through each of the 16 chains of the final netlist at that period,
 with the polarity of the table.
 
@@ -375,13 +380,13 @@ reads each view back once. What the read-back saw is recorded in runs/.
 +-------------------------------+------------------------------------------------------+----------------------------------+
 
 The read-back of the 1.1 GHz grade's views saw the following figures (run
-r23). The 1.2 GHz grade's saw the same layout views, and its timing figures
+r24). The 1.2 GHz grade's saw the same layout views, and its timing figures
 differ only where the core_clk period enters.
 
 +-------------------+-----------------------------------------------------------------------+
 | View              | Seen on read-back                                                     |
 +===================+=======================================================================+
-| GDS               | Top cell lintel_agg with 336 cells below it, 2 of them empty (the     |
+| GDS               | Top cell lintel_agg with 348 cells below it, 2 of them empty (the     |
 |                   | register files), 43 layers, outline 206.064 x 171.720 um, equal to    |
 |                   | the LEF's SIZE, with every shape inside it.                           |
 +-------------------+-----------------------------------------------------------------------+
@@ -392,43 +397,42 @@ differ only where the core_clk period enters.
 |                   | layers, widths and pitch, equal to release 1.1's abstract, with the   |
 |                   | same offsets as release 2.1's (Section 16).                           |
 +-------------------+-----------------------------------------------------------------------+
-| Netlist and SPEF  | 93,512 nets read, no loaded net unannotated. 1,352 drivers have no    |
+| Netlist and SPEF  | 93,984 nets read, no loaded net unannotated. 1,353 drivers have no    |
 |                   | load and so no wire: the spares' open outputs, unused full-adder      |
 |                   | carry outputs and register-file read bits.                            |
 +-------------------+-----------------------------------------------------------------------+
 | Stand-alone SDC   | Read with no warning. At SS its worst slack per clock equals the      |
-|                   | flow's constraints' in both modes (func: core_clk setup +113.1 ps,    |
-|                   | hold +35.5 ps), and every port slack agrees within 0.001 ps, that of  |
-|                   | wr_tvalid's path from noc_rst_n among them (+338.1 ps of setup).      |
+|                   | flow's constraints' in both modes (func: core_clk setup +113.5 ps,    |
+|                   | hold +32.8 ps), and every port slack agrees within 0.001 ps, that of  |
+|                   | wr_tvalid's path from noc_rst_n among them (+332.1 ps of setup).      |
 +-------------------+-----------------------------------------------------------------------+
 | Liberty and LEF   | A top that holds the block once, timed through the model with the     |
-| in a top          | stand-alone SDC, against the flat block: wr_tready setup +167.1 ps    |
-|                   | flat and +166.4 ps through the model at SS. Over 853 clocked port     |
-|                   | slacks the largest difference is 6.9 ps at SS and 3.9 ps at FF, on    |
-|                   | input hold of wr_tready. Over 856 in shift mode, scan_en's among      |
-|                   | them, the shift models differ from flat shift timing by at most       |
-|                   | 3.5 ps at SS and 3.9 ps at FF. The top reads the SDC's current_design |
-|                   | line with one warning.                                                |
+| in a top          | stand-alone SDC, against the flat block: wr_tready setup +206.9 ps    |
+|                   | flat and +200.2 ps through the model at SS. Over 853 clocked port     |
+|                   | slacks the largest difference is 6.8 ps at SS (setup of wr_tready)    |
+|                   | and 6.2 ps at FF (setup of scan_in[11]). Over 856 in shift mode,      |
+|                   | scan_en's among them, the shift models differ from flat shift timing  |
+|                   | by at most 6.0 ps at SS and 6.2 ps at FF. The top reads the SDC's     |
+|                   | current_design line with one warning.                                 |
 +-------------------+-----------------------------------------------------------------------+
 | Liberty           | 432 pins. The func models carry 281 setup, 277 hold and 300           |
 |                   | clock-to-output arcs and the arc from noc_rst_n to wr_tvalid. The     |
 |                   | shift models carry scan_en's setup and hold arcs against both clocks  |
 |                   | in place of noc_rst_n's arcs (Section 10). Insertion delay of         |
-|                   | core_clk 282 to 404 ps at SS, 208 to 297 ps at TT and 166 to 237 ps   |
-|                   | at FF, of noc_clk 160 to 246 ps at SS, 118 to 176 ps at TT and 93 to  |
-|                   | 136 ps at FF. Each model is written in a session of its own mode and  |
+|                   | core_clk 282 to 403 ps at SS, 208 to 296 ps at TT and 166 to 236 ps   |
+|                   | at FF, of noc_clk 160 to 259 ps at SS, 117 to 183 ps at TT and 93 to  |
+|                   | 140 ps at FF. Each model is written in a session of its own mode and  |
 |                   | corner.                                                               |
 +-------------------+-----------------------------------------------------------------------+
-| Clock arrival     | At SS the port-budget reference registers see core_clk at 331.2 ps    |
-|                   | and noc_clk at 185.3 ps, 3.9 and 4.9 ps before release 1.1's 1.1 GHz  |
+| Clock arrival     | At SS the port-budget reference registers see core_clk at 330.2 ps    |
+|                   | and noc_clk at 185.7 ps, 4.9 and 4.5 ps before release 1.1's 1.1 GHz  |
 |                   | grade (limit 10 ps).                                                  |
 +-------------------+-----------------------------------------------------------------------+
 
-The flat block with the hand-off SPEF reads +113.1 ps of setup at SS at
-0.909 ns, +37.1 ps at 0.833 ns, +35.5 ps of hold at SS and +10.9 ps at FF,
+The flat block with the hand-off SPEF reads +113.5 ps of setup at SS at
+0.909 ns, +37.5 ps at 0.833 ns, +32.8 ps of hold at SS and +10.5 ps at FF,
 equal to sign-off, because the SPEF is sign-off's own extraction. The
-lowest port slack in the stand-alone constraints is +15.8 ps of hold at FF,
-on the input adj_tdata[84]. The read-back fails on any negative flat slack
+read-back fails on any negative flat slack
 at SS (setup and hold), at FF (hold) and in shift mode, and on any port
 slack of the stand-alone constraints more than 1 ps from the flow's at SS.
 
@@ -459,13 +463,13 @@ The views have the following known limits.
   free and ``noc_rst_n`` held at 1. They carry ``scan_en``'s setup and hold
   arcs against both clocks and no arc of ``noc_rst_n``, so they hold only
   while the chip keeps ``noc_rst_n`` at 1 in that mode. They agree with flat
-  shift timing within 3.5 ps at SS and 3.9 ps at FF (run r23).
+  shift timing within 6.0 ps at SS and 6.2 ps at FF (run r24).
 - The models' clock-to-output arcs carry no OCV derate. The chip must apply
   its 5% derate to the slice's arcs as to its own cells, as the stand-alone
   constraints do.
 - The models turn the set_max_delay of the reset inputs into setup arcs.
-  That of ``core_rst_n`` reads looser than the flat design (by 163.9 ps at
-  SS, run r23), while that of ``noc_rst_n``, which its path to
+  That of ``core_rst_n`` reads looser than the flat design (by 171.0 ps at
+  SS, run r24), while that of ``noc_rst_n``, which its path to
   ``wr_tvalid`` sets, agrees within 0.3 ps. The reset inputs are
   asynchronous, so the chip should time them as the flat netlist does.
 - The LEF abstract carries no antenna data, and ASAP7 has no antenna rules.
@@ -486,11 +490,12 @@ back each grade's timing views beside the one set of layout views (Section
 grades, and so are the clock trees and their arrivals (Section 3). Only the
 Liberty models and the stand-alone SDC differ, by the core_clk period.
 
-The following tables come from the release run r23 (runs/). They hold the
-sign-off of release 2.2's layout at both periods and the read-back of its
+The following tables come from the release run r24 (runs/). They hold the
+sign-off of release 2.3's layout at both periods and the read-back of its
 views at both periods, each from a clean checkout, and are generated by
 ``make grade-table``. Both grades are signed off (PASS). The workload
-figures and power are taken on the bench of release 2.2.
+figures and power are taken on the bench of release 2.2, which release
+2.3 keeps.
 
 .. include:: integration_grades.rst
 
@@ -498,10 +503,10 @@ What changed for the chip since release 1.1:
 
 - From release 1.2 on, one layout replaces the two, with 1,360 spare cells
   (Section 12). Release 2.0's layout is new again (Section 14), and so are
-  release 2.1's (Section 16) and release 2.2's (Section 17). The netlist,
-  DEF, GDS and SPEF are new for both grades.
-- The clock arrivals at the port registers are 331.1 ps on core_clk and
-  185.2 ps on noc_clk at SS, against 335.1 and 190.2 ps in release 1.1's
+  release 2.1's (Section 16), release 2.2's (Section 17) and release
+  2.3's (Section 18). The DEF, GDS and SPEF are new for both grades.
+- The clock arrivals at the port registers are 330.2 ps on core_clk and
+  185.5 ps on noc_clk at SS, against 335.1 and 190.2 ps in release 1.1's
   1.1 GHz grade and 343.1 and 222.5 ps in its 1.2 GHz grade.
 - Each grade has shift-mode Liberty models beside the func-mode ones, and
   the views sit in one folder (Section 8).
@@ -518,11 +523,11 @@ What changed for the chip since release 1.1:
 
 The slice carries 80 clusters of spare cells on a grid of 10 by 8 over the
 core, for a functional fix made in metal only. Every logic cell lies within
-20 um of a spare of each gate type (17.79 um at most in r23) and within 30 um
+20 um of a spare of each gate type (17.74 um at most in r24) and within 30 um
 of a spare flip-flop (17.10 um). The spare map, build/lintel_agg/handoff/
 lintel_agg.spares.csv, gives each spare's instance, cell, centre and
 cluster, generated from the final DEF. The following table gives the spares
-by type (run r23).
+by type (run r24).
 
 +-------------+-------+-----------------------------------------+
 | Type        | Count | Cell                                    |
@@ -553,7 +558,7 @@ by type (run r23).
 +-------------+-------+-----------------------------------------+
 | Tie         | 160   | TIELOx1_ASAP7_75t_R, TIEHIx1_ASAP7_75t_R|
 +-------------+-------+-----------------------------------------+
-| Total       | 1,360 | 1.49% of 91,372 logic instances,        |
+| Total       | 1,360 | 1.48% of 91,845 logic instances,        |
 |             |       | 164.5 um2, 1.44 uW leakage at TT        |
 +-------------+-------+-----------------------------------------+
 
@@ -563,14 +568,15 @@ the spare flip-flops and clock gates are in no scan chain and on no clock
 tree. They count in the placed area, the leakage and the cell-list audit.
 
 A fix through a spare adds a stage and up to 40 um of wire. At SS that cost
-is up to 153.8 ps (90th percentile of the slowest spare gate on the 50 worst
-paths, r23), and 2,214 setup endpoints at 0.833 ns (458 at 0.909 ns) have
-less slack than that, against 1,323 and 34 below 144.0 ps in release 2.1,
-1,632 and 291 below 151.9 ps in release 2.0.1 and 1,997 and 324 in release
-1.3. All of them are on core_clk, most in the engines and u_combine. The
-count at 0.833 ns is over the 1,632 that the LINTEL-AGG Specification
-(Section 12) allows. A fix at such an endpoint needs a cell change, not a
-metal-only one.
+is up to 137.9 ps (90th percentile of the slowest spare gate on the 50 worst
+paths, r24), and 1,271 setup endpoints at 0.833 ns (112 at 0.909 ns) have
+less slack than that, within the 1,632 that the LINTEL-AGG Specification
+(Section 12) allows; release 2.2 had 2,214 and 458 below 153.8 ps. All of
+them are on core_clk, most in the engines and u_combine. A fix at such an
+endpoint needs a cell change, not a metal-only one. Behind a full or half
+adder output a spare stage costs more, 190 to 220 ps, and the layout gives
+the 152 registers there 40 ps of extra setup margin (LINTEL-AGG
+Specification, Section 9.5).
 
 13. ECO 1
 =========
@@ -990,6 +996,70 @@ release 2.1's.
 17.3 Open
 ---------
 
-The port skew misses the 10 ps aim on both clocks (Section 3), and the
-count of endpoints below a spare stage's cost is over its bound (Section
-12).
+The port skew misses the 10 ps aim on both clocks, and the count of
+endpoints below a spare stage's cost is over its bound (run r23). Release
+2.3 meets both (Section 18).
+
+18. Release 2.3
+===============
+
+Release 2.3 is a new layout of release 2.2's synthesized netlist (equal by
+SHA-256) on the same outline, pins and abstract. Its port registers are
+balanced on each clock, and its setup leaves room for a spare stage. The
+RTL, the constraints and the function are release 2.2's, one layout serves
+both grades, and release 2.3 replaces release 2.2. Both grades are signed
+off (SIGNOFF PASS). Figures in this section come from run r24, against run
+r23.
+
+18.1 What changes
+-----------------
+
+The following table gives what a chip that took release 2.2 must take from
+release 2.3.
+
++-----------------------------+------------------------------------------------------------------+
+| Item                        | Change against release 2.2                                       |
++=============================+==================================================================+
+| Layout views                | The netlist, the supply-connected netlist, DEF, GDS, SPEF, spare |
+|                             | map and cell-list audit are new. The placement before the clock  |
+|                             | tree is release 2.2's.                                           |
++-----------------------------+------------------------------------------------------------------+
+| Timing views                | The Liberty models and stand-alone SDC of both grades are new,   |
+|                             | with the same pins, arcs and modes.                              |
++-----------------------------+------------------------------------------------------------------+
+| Clock insertion delay and   | The mean arrival at the port registers is 330.2 ps on core_clk   |
+| port skew                   | and 185.5 ps on noc_clk at SS, against 331.1 and 185.2 ps, and   |
+|                             | the port skew 5.0 and 3.0 ps, against 22.7 and 10.3 ps (Section  |
+|                             | 3). Seven leaf buffers of the trees were resized behind the tree |
+|                             | and seven in the ECO stage, some to RVT buffers; the clock slew  |
+|                             | at a register is at most 38.9 ps at TT, against 26.1 ps.         |
++-----------------------------+------------------------------------------------------------------+
+| Timing                      | Setup at SS +113.5 ps at 0.909 ns and +37.5 ps at 0.833 ns,      |
+|                             | against +113.1 and +37.1 ps. Hold +32.8 ps at SS and +10.5 ps    |
+|                             | at FF, against +35.5 and +10.9 ps.                               |
++-----------------------------+------------------------------------------------------------------+
+| Threshold voltages          | Global routing repairs setup towards a spare stage's cost by     |
+|                             | threshold voltage alone, so 26.3% of the logic instances are LVT |
+|                             | and 7.9% SLVT, against 7.7% SLVT before (LINTEL-AGG              |
+|                             | Specification, Section 9.5).                                     |
++-----------------------------+------------------------------------------------------------------+
+| Power and drop              | 123.4 and 131.7 mW at TT in the workload run, against 123.2 and  |
+|                             | 131.5 mW; standard-cell energy 241.2 and 239.9 nJ, within 1% of  |
+|                             | release 2.0.1's. The drop is 1.63% and 1.76% at 1.1 GHz and      |
+|                             | 1.75% and 1.88% at 1.2 GHz, unchanged.                           |
++-----------------------------+------------------------------------------------------------------+
+| Spares                      | The same 1,360 spares on the same grid. 1,271 setup endpoints at |
+|                             | 0.833 ns lie below one spare stage's cost of 137.9 ps, against   |
+|                             | 2,214 below 153.8 ps (Section 12).                               |
++-----------------------------+------------------------------------------------------------------+
+
+18.2 What stays
+---------------
+
+The outline, the pins and their places, the macro sites, the M8 and M9
+straps, the LEF abstract, the port budgets, the reset rules, the scan
+chains and their ports, the two speed grades and their periods, the names
+and kinds of the hand-off views, the approved cell list and the spare plan.
+The read-back compares the abstract with release 1.1's in its derivative
+mode and passes with release 2.1's offsets, and the pin table that run r24
+generates from the final DEF equals release 2.2's.

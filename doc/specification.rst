@@ -989,50 +989,51 @@ Chips balance their clocks against the insertion delays that release 1.1's
 the ports, 335.1 ps on core_clk and 190.2 ps on noc_clk. A tree that comes in
 early is delayed at its root by BUFx4_ASAP7_75t_L buffers, and one that comes
 in late has the buffers of its first levels below the root one size
-stronger. Both move every register of that clock alike. Release 2.0 took one
-root buffer on noc_clk.
+stronger, in the ECO stage. Both move every register of that clock alike.
+noc_clk takes one root buffer. The first trunk buffer of core_clk is
+already a BUFx12, the largest of the tree's cells, so the ECO step changes
+nothing on it.
 
-On release 2.1's smaller core the tree builder's own choice of sink clusters
-gave 2,077 leaf buffers on core_clk, against 1,349 in release 2.0.1, and put
-4,116 endpoints below a spare stage's cost. Clusters of at most 16
-registers gave 1,472 leaf buffers, as many as release 2.0.1's tree, and
-1,323 endpoints below the cost. That tree came in at 345.4 ps on core_clk,
-10.3 ps late, so the ECO stage takes the first trunk buffer of core_clk
-one size stronger (BUFx8 to BUFx12), on the routed tree, because the same
-change ahead of the repairs behind the tree gave them other paths and cost
-14 ps of setup. noc_clk keeps its root buffer. In release 2.2 the first
-trunk buffer is already a BUFx12, so that step changes nothing.
+The trees are built of LVT buffers with a skew goal of 40 ps and sink
+clusters of at most 16 registers. At 40 ps the tree builder keeps its own
+balance, 7 to 10 levels on core_clk. A tighter goal pads the early branches
+to the deepest one and brings the registers in later than release 1.1's
+insertion delay by more than stronger trunk buffers win back. Clusters of
+at most 16 registers hold the leaf buffers to about 1,500 on core_clk; the
+builder's own, larger clusters leave many more endpoints below a spare
+stage's cost.
 
-On release 2.2's placement the same settings with a skew goal of 30 ps gave
-a tree of 12 levels on core_clk, 393 to 421 ps at the tree, whose early
-branches the builder had padded to the deepest one, and sign-off read the
-port registers 35.7 ps late. With a goal of 40 ps the builder keeps its own
-balance, 7 to 10 levels and 346 to 390 ps, and 1,656 leaf buffers. The
-following table gives the mean arrival and the port skew, the largest
+The tree is balanced over all 20,800 clock pins, not over the port
+registers, whose arrivals would spread with the tree's own skew (about
+40 ps at the tree). The 30 port registers of core_clk are the first and
+last flip-flops of its 14 scan chains and the sideband registers, and they
+lie all over the core; noc_clk has 789. The flow therefore balances them
+behind the tree, before the repairs, and again in the ECO stage on the
+routed parasitics. Each port register further than 6 ps from the mean of
+its clock's port registers has the leaf buffer that drives it resized,
+among LVT buffers of BUFx3 to BUFx12 and RVT ones of BUFx3 to BUFx8, to the
+size that brings the port registers on that leaf nearest the mean. One that
+is still early then gets a clock buffer of its own, kept only where it
+brings the register nearer the mean, since the smallest such buffer adds
+about 15 to 25 ps at SS. In release 2.3 seven leaf buffers were resized
+behind the tree and seven more in the ECO stage, and no port register
+needed a buffer of its own (r24). The resized leaves raise the largest
+clock slew at a register to 38.9 ps at TT, against the limit of 60 ps.
+The following table gives the mean arrival and the port skew, the largest
 distance of a port register's arrival from that mean, at SS in sign-off.
 
-+-----------+--------------+-----------------------+-----------------------+-----------------------+
-| Clock     | Target (ps)  | Release 2.1, r21 (ps) | Release 2.2, goal of  | Release 2.2 as built, |
-|           |              |                       | 30 ps (ps)            | r23 (ps)              |
-+===========+==============+=======================+=======================+=======================+
-| core_clk  | 335.1        | 340.2, skew 12.1      | 370.8                 | 331.1, skew 22.7      |
-+-----------+--------------+-----------------------+-----------------------+-----------------------+
-| noc_clk   | 190.2        | 190.0, skew 3.9       | not read              | 185.2, skew 10.3      |
-+-----------+--------------+-----------------------+-----------------------+-----------------------+
++-----------+--------------+-----------------------+-----------------------+
+| Clock     | Target (ps)  | Release 2.2, r23 (ps) | Release 2.3, r24 (ps) |
++===========+==============+=======================+=======================+
+| core_clk  | 335.1        | 331.1, skew 22.7      | 330.2, skew 5.0       |
++-----------+--------------+-----------------------+-----------------------+
+| noc_clk   | 190.2        | 185.2, skew 10.3      | 185.5, skew 3.0       |
++-----------+--------------+-----------------------+-----------------------+
 
 The skews above are func mode's. In shift mode scan_en makes every scan
-flip-flop a port register, and sign-off's port skew of release 2.2, the
-largest over both clocks and modes, is 25.0 ps (core_clk, shift mode).
-
-The 30 port registers of core_clk are the first and last flip-flops of its
-14 scan chains, which the stitching takes wherever the placement has them,
-and the two sideband registers, so they lie all over the core. Some of them
-hang directly on merged clock gates. Their arrivals spread with the tree's
-own skew over all its pins (43.7 ps at the tree in release 2.2), and the
-port skew misses the 10 ps of Section 12. A clock delay buffer of its own
-on each early port register was tried on release 2.1 and rejected, since
-the smallest buffer adds 18 to 20 ps at SS and would make those registers
-the latest.
+flip-flop a port register, and sign-off's port skew over both clocks and
+modes is 24.3 ps in release 2.3 (core_clk, shift mode, r24). No target
+applies to shift mode's skew.
 
 9.5 Repair margins
 ------------------
@@ -1055,6 +1056,22 @@ chip level reads the slice's paths in flat timing.
 | Setup  | 30 ps  | ECO stage only. Routing took up to 9 ps from paths that repair |
 | (ECO)  |        | behind the tree had left at 20 ps, and the base must keep      |
 |        |        | 20 ps at SS in sign-off for a metal-only fix.                  |
++--------+--------+----------------------------------------------------------------+
+| Setup  | 160 ps | Global routes only, after the repair to 20 ps, by a change of  |
+| (spare |        | threshold voltage alone and to LVT at most. A metal-only fix   |
+| stage) |        | adds one spare stage to a path, about 140 to 160 ps at SS      |
+|        |        | (Section 9.6), and at most 1,632 endpoints may lie below that  |
+|        |        | cost (Section 12). Sizing, buffering and SLVT were left out    |
+|        |        | because they cost far more energy for each endpoint won, and   |
+|        |        | the energy target (Section 12) leaves about 1%.                |
++--------+--------+----------------------------------------------------------------+
+| Setup  | +40 ps | Global routes only, on registers whose data input an FAx1 or   |
+| (adder |        | HAxp5 output drives directly, on top of the two setup margins  |
+| output)|        | above, by a larger clock uncertainty on their clock pins       |
+|        |        | during those repairs. Behind these outputs, the weakest in the |
+|        |        | library, a spare stage costs 190 to 220 ps, and once a few of  |
+|        |        | them are among the 50 worst paths they set the cost that every |
+|        |        | endpoint is counted against (Section 9.6).                     |
 +--------+--------+----------------------------------------------------------------+
 
 The ECO stage repairs on the parasitics of the extraction stage, which uses
@@ -1117,7 +1134,11 @@ distances. The spare check reads the final DEF, and the spare map
 A fix through a spare adds one stage and up to 40 um of wire. The endpoints
 whose setup slack at SS lies below that cost are listed with each release,
 by unit, since a metal-only change cannot resize a cell or change its Vt to
-win the time back.
+win the time back. ``make spare-stage`` measures the cost on the final
+layout as the 90th percentile, over the 50 worst core_clk paths at SS, of
+the slack that the slowest of the spare gate types takes when it is put
+into the path's last net with 20 um of wire each way, and fails when more
+endpoints at 0.833 ns lie below that cost than Section 12 allows.
 
 9.7 Metal-only change
 ---------------------
