@@ -835,7 +835,7 @@ ci-signoff-1200:
 # final DEF equal by SHA-256 to the hashes recorded for that release, and its
 # GDS equal to that release's GDS byte for byte, or apart from the dates in
 # its headers with an XOR of every layer that leaves nothing.
-LAYOUT_HASHES  ?= runs/r23_layout.sha256
+LAYOUT_HASHES  ?= runs/r24_layout.sha256
 LAYOUT_REF_GDS ?=
 LAYOUT_FILES   := synth.v 6_final.def
 

@@ -58,6 +58,10 @@ r22    d0f0109   sign-off, 1.2G   +49.6      0        +10.6     4 gcell edges   
 r22    d0f0109   sign-off         +125.6     0        +10.6     4 gcell edges     0      13,704
 r23    1fac017   sign-off, 1.2G   +37.1      0        +10.9     4 gcell edges     0      13,793
 r23    1fac017   sign-off         +113.1     0        +10.9     4 gcell edges     0      13,793
+t6     (trial)   GDS              +54.4      0        n/a       n/a               0      n/a
+t7     (trial)   GDS              +40.7      0        n/a       n/a               0      n/a
+r24    c65756a   sign-off, 1.2G   +37.5      0        +10.5     2 gcell edges     0      13,828
+r24    c65756a   sign-off         +113.5     0        +10.5     2 gcell edges     0      13,828
 =====  ========  ===============  =========  =======  ========  ================  =====  =============
 
 Area marked (fp) is the floorplan's standard-cell area with flip-flops at
@@ -116,9 +120,15 @@ under gaps and stalls; r22_reset_requests.txt lists where each reset
 request of those runs fell) and r23_release_2_2.rst (the release run of
 release 2.2: the write port's valid gated by noc_rst_n and scan_en timed in
 shift mode, a new layout on release 2.1's outline and pins, signed off at
-both grades; r23_layout.sha256 holds its netlist's and DEF's hashes).
+both grades; r23_layout.sha256 holds its netlist's and DEF's hashes) and
+r24_release_2_3.rst (the release run of release 2.3: release 2.2's netlist
+laid out again with the port registers balanced and setup repaired towards
+a spare stage's cost, signed off at both grades; its Section 3 gives the
+trial layouts t1 to t8, of which the rows show t6 and t7 with the flow's
+final setup at 0.833 ns, and r24_layout.sha256 holds the hashes).
 
-The pictures are place_2_2.png and layout_2_2.png (release 2.2's placed
+The pictures are layout_2_3.png (release 2.3's routed design, r24, whose
+placement is release 2.2's), place_2_2.png and layout_2_2.png (release 2.2's placed
 and routed design, r23), place_2_1.png and layout_2_1.png (release 2.1's
 placed and routed design, r21), place_2_0.png and layout_2_0.png (release 2.0's placed
 and routed design, supply wires hidden, r19; release 2.0.1's layout is the
