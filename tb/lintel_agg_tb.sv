@@ -212,6 +212,115 @@ module lintel_agg_tb;
   );
 
   // ---------------------------------------------------------------------------
+  // Fall of sb_done after a configuration beat
+  // ---------------------------------------------------------------------------
+  // The bound is 1 noc_clk cycle plus 8 core_clk cycles from the handshake
+  // (LINTEL-AGG Specification, Section 4.2). Only legal configuration beats
+  // taken while sb_done is 1, sb_error is 0 and both resets are high count.
+  // A reset or an error inside the window leaves the beat unchecked. A late
+  // fall is reported when it comes, with its delay.
+  bit      fall_packet_start = 1;
+  longint  fall_taken_ps [$];
+  string   fall_tile_text [$];
+  int      fall_checked      = 0;
+  int      fall_unchecked    = 0;
+  longint  fall_worst_ps     = -1;
+  longint  fall_last_ps      = -1;
+
+  function automatic longint to_ps(real ns);
+    return longint'($rtoi(ns * 1000.0 + 0.5));
+  endfunction
+
+  function automatic longint fall_bound_ps();
+    return to_ps(noc_period_ns + 8.0 * core_period_ns);
+  endfunction
+
+  function automatic bit legal_size(logic [15:0] value, int limit);
+    return value >= 16'd1 && value <= 16'(limit);
+  endfunction
+
+  // Tile of the beat on the adjacency port, from the router's unit or else
+  // from the tile that the scoreboard expects
+  function automatic string fall_tile_name(beat_t beat);
+    unit_info_t info;
+    info = unit_info(adj_tag.unit);
+    if (info.tile != 0 && info.pass < 0)
+      return $sformatf("tile %0d (N %0d, F %0d)", info.tile, beat[15:0], beat[31:16]);
+    if (u_scoreboard.active != null)
+      if (u_scoreboard.active.config_beat() == beat)
+        return $sformatf("tile %0d (N %0d, F %0d)", u_scoreboard.active.id, beat[15:0], beat[31:16]);
+    return $sformatf("an unnamed tile (N %0d, F %0d)", beat[15:0], beat[31:16]);
+  endfunction
+
+  function automatic void fall_judge(longint delay_ps, int index);
+    fall_checked++;
+    fall_last_ps = delay_ps;
+    if (delay_ps > fall_worst_ps)
+      fall_worst_ps = delay_ps;
+    if (delay_ps > fall_bound_ps())
+      fail($sformatf("sb_done fall: sb_done fell %0.3f ns after the configuration beat of %s was taken at the adjacency port at %0.3f ns, bound %0.3f ns (1 noc_clk cycle plus 8 core_clk cycles)",
+                     delay_ps / 1000.0, fall_tile_text[index], fall_taken_ps[index] / 1000.0,
+                     fall_bound_ps() / 1000.0));
+  endfunction
+
+  // Beats still waiting when a reset, an error or the end of the run comes:
+  // unchecked inside their window, failed after it
+  function automatic void fall_stop(string reason);
+    longint now_ps;
+    now_ps = to_ps($realtime);
+    foreach (fall_taken_ps[i])
+      if (now_ps - fall_taken_ps[i] <= fall_bound_ps())
+        fall_unchecked++;
+      else begin
+        fall_checked++;
+        if (now_ps - fall_taken_ps[i] > fall_worst_ps)
+          fall_worst_ps = now_ps - fall_taken_ps[i];
+        fail($sformatf("sb_done fall: sb_done still 1 %0.3f ns after the configuration beat of %s was taken at the adjacency port at %0.3f ns, at %s, bound %0.3f ns (1 noc_clk cycle plus 8 core_clk cycles)",
+                       (now_ps - fall_taken_ps[i]) / 1000.0, fall_tile_text[i], fall_taken_ps[i] / 1000.0,
+                       reason, fall_bound_ps() / 1000.0));
+      end
+    fall_taken_ps.delete();
+    fall_tile_text.delete();
+  endfunction
+
+  function automatic void fall_report();
+    fall_stop("the end of the run");
+    note($sformatf("sb_done fall: %0d configuration beats checked, %0d unchecked, worst fall %s, bound %0.3f ns",
+                   fall_checked, fall_unchecked,
+                   (fall_checked > 0) ? $sformatf("%0.3f ns", fall_worst_ps / 1000.0) : "none",
+                   fall_bound_ps() / 1000.0));
+  endfunction
+
+  always @(posedge noc_clk)
+    if (noc_rst_n !== 1'b1)
+      fall_packet_start = 1;
+    else if (adj_tvalid === 1'b1 && adj_tready === 1'b1) begin
+      if (fall_packet_start && adj_tlast === 1'b1 && adj_tdata[127:124] == CODE_CONFIG
+          && legal_size(adj_tdata[15:0], MAX_NODES) && legal_size(adj_tdata[31:16], MAX_FEATURES)
+          && sb_done === 1'b1 && sb_error === 1'b0 && core_rst_n === 1'b1) begin
+        fall_taken_ps.push_back(to_ps($realtime));
+        fall_tile_text.push_back(fall_tile_name({adj_tlast, adj_tdata}));
+      end
+      fall_packet_start = adj_tlast === 1'b1;
+    end
+
+  always @(sb_done)
+    if (sb_done === 1'b0) begin
+      foreach (fall_taken_ps[i])
+        fall_judge(to_ps($realtime) - fall_taken_ps[i], i);
+      fall_taken_ps.delete();
+      fall_tile_text.delete();
+    end
+
+  always @(negedge core_rst_n or negedge noc_rst_n)
+    if (fall_taken_ps.size() > 0)
+      fall_stop("a reset");
+
+  always @(posedge sb_error)
+    if (sb_error === 1'b1 && fall_taken_ps.size() > 0)
+      fall_stop("the rise of sb_error");
+
+  // ---------------------------------------------------------------------------
   // Watchdog
   // ---------------------------------------------------------------------------
   real watchdog_ns = 400000.0;
@@ -2135,6 +2244,126 @@ module lintel_agg_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // done_fall
+  // ---------------------------------------------------------------------------
+  // Each configuration beat is taken while sb_done of the tile before is 1,
+  // and both streams then idle for 20 to 50 core_clk cycles. The header of
+  // the layer-0 column of feature 0 comes before the configuration (held,
+  // LINTEL-AGG Interface, Section 5), after it (late) or with the rest of
+  // the tile (plain). The idle stays under the scoreboard's own limit of 64
+  // core_clk cycles on the fall, so that the sideband check judges it.
+  typedef enum {FALL_HELD, FALL_PLAIN, FALL_LATE} fall_case_t;
+
+  localparam int FALL_TILES     = 7;
+  localparam int FALL_IDLE_LOW  = 20;
+  localparam int FALL_IDLE_HIGH = 50;
+
+  fall_case_t fall_cases [FALL_TILES] = '{FALL_HELD, FALL_HELD, FALL_PLAIN, FALL_LATE, FALL_HELD, FALL_LATE,
+                                          FALL_HELD};
+  int         fall_low   [FALL_TILES] = '{9, 1, 8, 8, 1, 1, 9};
+  int         fall_high  [FALL_TILES] = '{40, 8, 40, 40, 8, 8, 40};
+  int         fall_head  [FALL_TILES] = '{1, 2, 0, 1, 1, 2, 1};
+
+  // The first count beats of the column. Gives the beats pushed.
+  function automatic int push_column_head(tile t, beat_t column [$], int count);
+    u_col_source.name_unit($sformatf("tile %0d layer-0 column 0", t.id));
+    for (int i = 0; i < count; i++)
+      u_col_source.push(column[i]);
+    if (count == column.size())
+      t.layer0_last_beat[0] = u_col_source.pushed;
+    return count;
+  endfunction
+
+  function automatic string fall_case_name(fall_case_t kind, int count);
+    case (kind)
+      FALL_HELD: return (count == 2) ? "column header and data beat held" : "column header held";
+      FALL_LATE: return (count == 2) ? "column header and data beat after the configuration"
+                                     : "column header after the configuration";
+      default:   return "no column before the idle";
+    endcase
+  endfunction
+
+  task automatic run_done_fall();
+    tile     previous;
+    tile     t;
+    beat_t   column [$];
+    int      nodes;
+    int      features;
+    int      idle_cycles;
+    int      sent;
+    int      checked_start;
+    int      checked_before;
+    realtime deadline;
+    string   fall_text;
+
+    checked_start = fall_checked;
+    nodes    = random_range(8, 40);
+    features = random_range(1, 3);
+    previous = random_tile(nodes, features, 3.0, 0, 1);
+    start_tile(previous);
+
+    for (int i = 0; i < FALL_TILES; i++) begin
+      // Every draw in a fixed order, one a statement
+      nodes       = random_range(fall_low[i], fall_high[i]);
+      features    = random_range(1, 3);
+      idle_cycles = random_range(FALL_IDLE_LOW, FALL_IDLE_HIGH);
+      t = random_tile(nodes, features, 3.0, 0, 1);
+      column.delete();
+      t.layer0_packet(0, column);
+      sent = 0;
+      if (fall_cases[i] == FALL_HELD)
+        sent = push_column_head(t, column, fall_head[i]);
+
+      wait_tile(previous, 20000.0);
+      if (!previous.complete)
+        return;
+
+      checked_before = fall_checked;
+      u_scoreboard.expect_tile(t);
+      push_config(t);
+      deadline = $realtime + 1000.0 * time_scale;
+      while (!t.config_seen && $realtime < deadline)
+        @(posedge noc_clk);
+      if (!t.config_seen) begin
+        fail($sformatf("done_fall: configuration beat of tile %0d not taken within 1000 ns", t.id));
+        return;
+      end
+      if (fall_cases[i] == FALL_LATE)
+        sent = push_column_head(t, column, fall_head[i]);
+      wait_ns(idle_cycles * core_period_ns);
+
+      if (fall_checked > checked_before)
+        fall_text = $sformatf("sb_done fell %0.3f ns after its configuration beat", fall_last_ps / 1000.0);
+      else
+        fall_text = $sformatf("sb_done %b", sb_done);
+      note($sformatf("done_fall tile %0d (N %0d, F %0d), %s: both streams idle for %0d core_clk cycles, %s, bound %0.3f ns",
+                     t.id, t.nodes, t.features, fall_case_name(fall_cases[i], fall_head[i]), idle_cycles, fall_text,
+                     fall_bound_ps() / 1000.0));
+
+      // The rest of the tile
+      if (sent == 0)
+        u_col_source.name_unit($sformatf("tile %0d layer-0 column 0", t.id));
+      if (sent < column.size()) begin
+        for (int b = sent; b < column.size(); b++)
+          u_col_source.push(column[b]);
+        t.layer0_last_beat[0] = u_col_source.pushed;
+      end
+      push_passes(t, t.features + 2);
+      for (int g = 1; g < t.features; g++) begin
+        push_layer0(t, g);
+        push_comb(t, g - 1);
+      end
+      push_comb(t, t.features - 1);
+      previous = t;
+    end
+    wait_tile(previous, 20000.0);
+
+    if (fall_checked - checked_start < FALL_TILES)
+      fail($sformatf("done_fall: %0d configuration beats checked for the fall of sb_done, expected at least %0d",
+                     fall_checked - checked_start, FALL_TILES));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------------
   initial begin : main
@@ -2178,8 +2407,11 @@ module lintel_agg_tb;
       "model":           run_model();
       "reset_stall":     run_reset_stall();
       "backpressure":    run_backpressure();
+      "done_fall":       run_done_fall();
       default:           fail($sformatf("unknown run %s", test_name));
     endcase
+
+    fall_report();
 
     $display("DIGEST stream adj %0d %016h", u_adj_source.pushed, u_adj_source.push_digest);
     $display("DIGEST stream col %0d %016h", u_col_source.pushed, u_col_source.push_digest);

@@ -608,6 +608,62 @@ check-noc-reset-valid-selftest: $(NOC_VALID_SELFTEST)/obj/bench
 	  "reset, at $(BENCH_PERIODS) ns, as they must"
 
 # ---------------------------------------------------------------------------
+# Fall of sb_done after a configuration
+# ---------------------------------------------------------------------------
+# done_fall with seeds 1 to DONE_FALL_SEEDS at each period. Each run chains
+# tiles whose configuration beat is taken while sb_done is 1, with the next
+# tile's layer-0 column header held or not, and idles both input streams
+# after it for longer than the bound of 1 noc_clk cycle plus 8 core_clk
+# cycles. The bench's check of the fall applies in every run, and done_fall
+# fails unless it checked every configuration beat of the run.
+DONE_FALL_DIR       := $(BENCH_DIR)/done_fall
+DONE_FALL_SEEDS     ?= 10
+DONE_FALL_RUNS_LIST  = for period in $(BENCH_PERIODS); do for seed in $$(seq 1 $(DONE_FALL_SEEDS)); do \
+  echo "test=done_fall,seed=$$seed,period=$$period +test=done_fall +seed=$$seed +period_ns=$$period"; \
+  done; done
+
+.PHONY: check-done-fall check-done-fall-netlist check-done-fall-selftest
+
+check-done-fall: $(BENCH_DIR)/obj/bench scripts/bench_runs.py
+	@rm -rf $(DONE_FALL_DIR) && mkdir -p $(DONE_FALL_DIR)
+	@$(DONE_FALL_RUNS_LIST) > $(DONE_FALL_DIR)/runs.txt
+	@$(BENCH_RUNS) --runs $(DONE_FALL_DIR)/runs.txt --out $(DONE_FALL_DIR)/logs --label "done fall" \
+	  --command "$(BENCH_DIR)/obj/bench +verilator+seed+1"
+
+# The same runs on a netlist, synth or final, as the reset seeds above
+check-done-fall-netlist: $(NETLIST_RUNS_DEPS)
+	@rm -rf $(NETLIST_RUNS_DIR)/done_fall && mkdir -p $(NETLIST_RUNS_DIR)/done_fall
+	@$(DONE_FALL_RUNS_LIST) > $(NETLIST_RUNS_DIR)/done_fall_runs.txt
+	@$(BENCH_RUNS) --runs $(NETLIST_RUNS_DIR)/done_fall_runs.txt --out $(NETLIST_RUNS_DIR)/done_fall \
+	  --label "done fall on the $(NETLIST_RUNS) netlist" \
+	  --timeout $(NETLIST_SECONDS) --command "$(call SIM_NETLIST,$(NETLIST_RUNS_DIR)/files.f,$(BENCH_TOP))"
+
+# A beat buffer that reports busy only while empty stops the front end's
+# clock with a beat in both buffers, so a configuration beat behind a held
+# column header waits for the next beat of the router. It must fail
+# done_fall seed 1 at each period in the check of the fall, with the bound
+# of the period.
+DONE_FALL_SELFTEST := $(BENCH_DIR)/done_fall_selftest
+DONE_FALL_FAULT    := 's/^\(  assign busy       = count \)!=\( 2.d0;\)$$/\1==\2/'
+DONE_FALL_MESSAGE   = ^BENCH FAIL at [0-9.]* ns: sb_done fall: sb_done fell [0-9.]* ns after the configuration beat of tile [0-9]* (N [0-9]*, F [0-9]*) was taken at the adjacency port at [0-9.]* ns, bound $(1) ns (1 noc_clk cycle plus 8 core_clk cycles)$$
+
+$(DONE_FALL_SELFTEST)/obj/bench: $(BENCH_DIR)/sources.txt $(BENCH_DIR)/clock_gates.sv $(BENCH_RTL) $(BENCH_TB) $(BENCH_MACROS)
+	@$(call FAULT_BUILD,$(DONE_FALL_SELFTEST),rtl/front_end_beat_buffer.sv,$(DONE_FALL_FAULT))
+
+check-done-fall-selftest: $(DONE_FALL_SELFTEST)/obj/bench
+	@for period in $(BENCH_PERIODS); do \
+	  log=$(DONE_FALL_SELFTEST)/done_fall_$$period.log; \
+	  bound=$$(awk -v period=$$period 'BEGIN { printf "%.3f", 1.0 + 8 * period }' | sed 's/\./\\./'); \
+	  if { $(call BENCH_RUN,$(DONE_FALL_SELFTEST),$$log,+test=done_fall +seed=1 +period_ns=$$period); }; then \
+	    echo "selftest: done_fall passed with the beat buffer's fault at $$period ns"; exit 1; fi; \
+	  grep -q "$(call DONE_FALL_MESSAGE,$$bound)" $$log || \
+	    { grep -m3 FAIL $$log; echo "selftest: no late fall of sb_done reported at $$period ns, see $$log"; exit 1; }; \
+	  grep -m1 "$(call DONE_FALL_MESSAGE,$$bound)" $$log; \
+	done
+	@echo "selftest: done_fall failed a late fall of sb_done behind a held column header, at $(BENCH_PERIODS) ns," \
+	  "as it must"
+
+# ---------------------------------------------------------------------------
 # Router rule after a core reset
 # ---------------------------------------------------------------------------
 # A router that offers the next packet at once after the one in flight, as
