@@ -792,6 +792,7 @@ CI_STEPS := ci-signoff ci-signoff-1200 synth floorplan place equiv early check-f
             check-idle-power-selftest check-ir-selftest check-bound check-bound-selftest check-fetch \
             check-fetch-selftest check-digests-selftest ci-check-digests check-gap-runs check-k2 check-reset-seeds \
             check-reset-requests-selftest check-router-selftest check-noc-reset-valid check-noc-reset-valid-selftest \
+            check-done-fall check-done-fall-selftest \
             compare-layout-selftest compare-views-selftest energy-compare-selftest throughput-selftest changed-mutants-selftest power-breakdown-selftest \
             check-correlate-selftest spare-stage-selftest equiv-mutant25 equiv-mutant25-selftest eco check-spares-selftest \
             handoff-readback-selftest eco-check-spares-selftest eco-check-scan-selftest eco-check-floorplan-selftest \
