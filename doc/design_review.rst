@@ -27,7 +27,9 @@ which keeps release 2.1's. L1 to L4 come from
 the review of the plan for release 2.1, the same netlist on an outline drawn
 for 52% starting utilization (LINTEL-AGG Specification, Section 9.1). M1
 and M2 are faults of the signed-off slice found after release 2.1.1, fixed
-in release 2.2 with a new layout of release 2.1's outline. Each
+in release 2.2 with a new layout of release 2.1's outline, and M3 and M4
+are misses of release 2.2's layout, fixed in release 2.3. M5 is a gap in
+the testbench found after release 2.3 with a one-line fault in the RTL. Each
 row of the following table is a fault shown with a
 concrete failing case, with its severity, the fix now in the design and the
 LINTEL-AGG Specification or the reason for none, and the test or run that
@@ -454,4 +456,12 @@ are recorded in runs/.
 |      | 1,632 allowed, and make spare-stage      |          | by Vt alone, to LVT, and gives registers     | 137.9 ps in r24            |
 |      | passed.                                  |          | behind adder outputs, where a spare stage    |                            |
 |      |                                          |          | costs most, 40 ps more.                      |                            |
++------+------------------------------------------+----------+----------------------------------------------+----------------------------+
+| M5   | A beat buffer that reports busy only     | medium   | None in the design, which meets the bound.   | make check-done-fall, RTL  |
+|      | while empty passed every test. With a    |          | Every bench run checks that sb_done falls    | and both netlists, and its |
+|      | beat in both buffers and both input      |          | within 1 noc_clk cycle plus 8 core_clk       | self-test with this fault  |
+|      | FIFOs empty the front end's clock stops, |          | cycles of a legal configuration beat taken   | (v25)                      |
+|      | so a configuration beat behind a held    |          | while it is 1 (LINTEL-AGG Specification,     |                            |
+|      | column header waits for the router's     |          | Section 4.2), and +test=done_fall idles both |                            |
+|      | next beat, and sb_done falls late.       |          | streams after such beats.                    |                            |
 +------+------------------------------------------+----------+----------------------------------------------+----------------------------+
