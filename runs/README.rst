@@ -125,7 +125,10 @@ r24_release_2_3.rst (the release run of release 2.3: release 2.2's netlist
 laid out again with the port registers balanced and setup repaired towards
 a spare stage's cost, signed off at both grades; its Section 3 gives the
 trial layouts t1 to t8, of which the rows show t6 and t7 with the flow's
-final setup at 0.833 ns, and r24_layout.sha256 holds the hashes).
+final setup at 0.833 ns, and r24_layout.sha256 holds the hashes) and
+v25_done_fall.rst (a bench run, not a layout: the check of the fall of
+sb_done after a configuration beat and the run done_fall on release 2.3's
+RTL and netlists, with the fault that they catch).
 
 The pictures are layout_2_3.png (release 2.3's routed design, r24, whose
 placement is release 2.2's), place_2_2.png and layout_2_2.png (release 2.2's placed

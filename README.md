@@ -72,6 +72,15 @@ sign-off and the hand-off views within 0.0 ps on the 50 worst endpoints.
 No target of the table below is open. The shift-mode port skew (24.3 ps)
 has no target.
 
+Since release 2.3 every bench run also checks that sb_done falls within 1
+noc_clk cycle plus 8 core_clk cycles of a configuration beat (specification,
+Section 4.2), and the run done_fall idles both input streams behind such
+beats (`make check-done-fall`). Its self-test inverts the beat buffer's
+busy flag, which stops the front end's clock with a beat in both buffers,
+and done_fall then fails by more than 20 ns. The RTL and layout are
+release 2.3's. Run v25 (`runs/v25_done_fall.rst`) made these
+runs in the RTL and on both netlists from a clean clone of 3772e33.
+
 ## Targets and results
 
 The table gives each target of the specification for release 2.3 in the
@@ -84,6 +93,7 @@ their slacks, power and drop are estimates.
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 | core_clk period, func | as the grade | 0.909 ns | 0.833 ns | 0.909 ns | 0.833 ns |
 | Function, bench at the grade's period | 12 runs pass | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
+| Fall of sb_done after a configuration beat (`make check-done-fall`, checked in every bench run) | at most 1 noc_clk cycle plus 8 core_clk cycles: 8.272 ns, 7.664 ns | 70 of 70 beats in done_fall, worst 8.260 ns; 8.270 ns in the gap runs; RTL and both netlists (run v25) | 70 of 70 beats, worst 7.642 ns; 7.664 ns, equal to the bound, in the gap run errors (run v25) | not checked (no such check then) | the same |
 | Runs under gaps and stalls where a test sets none (`make check-gap-runs`, `check-k2`, `check-reset-seeds`) | every run passes, RTL and both netlists | 24 of 24 gap runs, 120 of 120 reset seeds, K2 case 2 of 2 in the RTL; the gap runs and reset seeds also on the final netlist | the same runs, both periods | 24 of 24 gap runs, 120 of 120 reset seeds, K2 case 2 of 2 in the RTL; the gap runs and reset seeds also on the final netlist | the same runs, both periods |
 | Gate simulation, synthesized and final netlists | 24 runs pass, 4 starts each | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
 | Stimulus of a seed the same in every run (`make check-digests`) | every log of a run equal | not run in r24 (RTL and bench are release 2.2's) | the same | not run in r23 (no earlier release's runs at hand) | the same |
@@ -166,6 +176,7 @@ folder (`build/checks`, `build/checks_1200`) and the grade's timing views.
 | `make check-reset-seeds` | reset_core, reset_noc and reset_stall with seeds 1 to 20 (`RESET_SEEDS`) at both periods under the same gaps and stalls, port stream seed + 4; tabulates where every reset request fell (`build/lintel_agg/bench/reset_seeds/requests.txt`) and fails unless reset_core sees a core reset request inside a row, between rows and between passes at each period |
 | `make check-gap-runs-netlist`, `make check-reset-seeds-netlist` | The same runs on the synthesized or final netlist (`NETLIST_RUNS=synth` or `final`) in the four-state simulator |
 | `make check-noc-reset-valid`, `make check-noc-reset-valid-netlist`, `make check-noc-reset-valid-selftest` | reset_noc_valid with seeds 1 to 10 (`NOC_VALID_SEEDS`) at both periods: ten noc resets at points spread over the noc_clk cycle while the router holds a write beat, requiring wr_tvalid at 0 at every rising noc_clk edge of the reset and both readies at 0 from the fourth; the same runs on a netlist (`NETLIST_RUNS=synth` or `final`); and a bench with the write port's valid taken straight from its register, which must fail it at both periods |
+| `make check-done-fall`, `make check-done-fall-netlist`, `make check-done-fall-selftest` | done_fall with seeds 1 to 10 (`DONE_FALL_SEEDS`) at both periods: seven configuration beats taken while sb_done is 1, each followed by 20 to 50 idle core_clk cycles on both streams, with the next tile's layer-0 column header held before it, sent after it or not sent; the run fails unless every one was judged against the fall bound; the same runs on a netlist (`NETLIST_RUNS=synth` or `final`); and a bench with the beat buffer's busy flag inverted, which must fail it at both periods |
 | `make check-router-selftest` | A bench whose router offers the next packet at once after a core reset request must fail the assertion of the router rule in reset_core at both periods |
 | `make study-period STUDY_PERIOD=PS` | Times the final layout at SS with core_clk at another period and sorts the 50 worst endpoints into units and classes; no limit is judged |
 | `make digest-runs`, `make check-digests` | The bench's runs with gaps and stalls where a test sets none, then the comparison of every run's STIMULUS and DIGEST lines over sign-off's runs of both grades (bench, gate-level runs, coverage, mutant control), those runs and, given `DIGEST_REF_1100` and `DIGEST_REF_1200`, an earlier release's sign-off bench and final-netlist runs (`build/lintel_agg/bench/digests/report.txt`); fails on any difference or a missing run |
@@ -400,6 +411,15 @@ Open in release 2.3, each with its best figure and cause:
 ## Open items
 
 The following weaknesses are known. None fails a check of the release.
+
+- The fall of sb_done meets its bound with no margin in simulation: 7.664
+  ns at 0.833 ns in the gap run errors, equal to the bound, and 8.270 ns
+  at 0.909 ns (run v25). The bench judges only configuration beats taken
+  while sb_done is 1, so never the first one after a reset, and it does
+  not check the rise of sb_done. No run puts a reset or an error inside a
+  beat's window, so the check's paths for those ran in no committed run.
+  A column header held with its one data beat (N of 8 or less) does not
+  show the inverted busy flag; only a header held alone does.
 
 - The spare-stage count rests on a cost taken from the 50 worst paths, and
   that cost moves with which paths those are: on trial layouts of release
